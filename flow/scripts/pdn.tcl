@@ -80,21 +80,78 @@ set metal1 [$tech findLayer TopMetal1]
 set metal2 [$tech findLayer TopMetal2]
 set um $dbu
 set via_pitch [expr {2 * $um}]
+set cut_half [expr {round(0.45 * $um)}]
+set cut_spacing [[$tech findLayer TopVia2] getSpacing]
 
-proc via_array {swire box} {
-  lassign $box x1 y1 x2 y2
-  set margin [expr {$::um}]
-  for {set x [expr {$x1 + $margin}]} {$x <= $x2 - $margin} {incr x $::via_pitch} {
-    for {set y [expr {$y1 + $margin}]} {$y <= $y2 - $margin} {incr y $::via_pitch} {
-      odb::dbSBox_create $swire $::via $x $y STRIPE
+# Each join is a row of fingers, since a plate wider than 30 um needs slits. Lines of TopMetal2
+# wider than 5 um that run side by side for more than 50 um want 5 um between them, so the gap
+# between fingers and their clearance from the grid's straps grow to that where the run is long.
+set finger_width [expr {25 * $um}]
+set finger_least [expr {4 * $um}]
+set long_run [expr {50 * $um}]
+set wide_spacing [expr {5 * $um}]
+
+# The plain spacing is rounded up to half a micron, so fingers and their gaps stay on a coarse grid.
+proc spacing {layer run} {
+  if {$layer eq "TopMetal2" && $run > $::long_run} {
+    return $::wide_spacing
+  }
+  set spacing [[$::tech findLayer $layer] getSpacing]
+  return [expr {($spacing + $::um / 2 - 1) / ($::um / 2) * ($::um / 2)}]
+}
+
+# grid shapes on the two top metals as {net layer box}, and the TopVia2 vias
+set shapes {}
+set cuts {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        set owner [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$owner getTopLayer] getName] eq "TopMetal2"} {
+          lappend cuts $rect
+        }
+      } elseif {[[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+        lappend shapes [list $name [[$box getTechLayer] getName] $rect]
+      }
     }
   }
 }
 
-proc overlap {a b} {
+proc apart {a b distance} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2
-  return [list [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}] [expr {min($ax2, $bx2)}] [expr {min($ay2, $by2)}]]
+  return [expr {$ax1 >= $bx2 + $distance || $bx1 >= $ax2 + $distance || $ay1 >= $by2 + $distance || $by1 >= $ay2 + $distance}]
+}
+
+# A cut goes in only where no TopVia2 via lies within the cut spacing, so ours never land on
+# pdngen's own ring and strap vias.
+proc via_array {swire box} {
+  lassign $box x1 y1 x2 y2
+  set near {}
+  foreach cut $::cuts {
+    if {![apart $cut $box $::cut_spacing]} {
+      lappend near $cut
+    }
+  }
+  set margin [expr {$::um}]
+  for {set x [expr {$x1 + $margin}]} {$x <= $x2 - $margin} {incr x $::via_pitch} {
+    for {set y [expr {$y1 + $margin}]} {$y <= $y2 - $margin} {incr y $::via_pitch} {
+      set cut [list [expr {$x - $::cut_half}] [expr {$y - $::cut_half}] [expr {$x + $::cut_half}] [expr {$y + $::cut_half}]]
+      set free 1
+      foreach other $near {
+        if {![apart $cut $other $::cut_spacing]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set box [odb::dbSBox_create $swire $::via $x $y STRIPE]
+        lappend ::cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
 }
 
 # A rectangle from depth d1 to d2 inward of the pad's outer edge, over the along-edge span.
@@ -139,6 +196,77 @@ proc ring_lines {edge outer span} {
   return [lsort -integer -index 2 $lines]
 }
 
+# Stretches of the span that the grid's shapes on the join's layers leave free, as along-edge
+# intervals. regions holds {layer box} for each piece of the join. A line of the other net across
+# the whole span would be a short.
+proc free_span {inst net edge span regions} {
+  set free [list $span]
+  foreach region $regions {
+    lassign $region layer box
+    lassign $box r1 s1 r2 s2
+    foreach shape $::shapes {
+      lassign $shape owner shape_layer rect
+      if {$shape_layer ne $layer || [apart $rect $box $::wide_spacing]} {
+        continue
+      }
+      lassign $rect x1 y1 x2 y2
+      if {$edge in {south north}} {
+        lassign [list $x1 $x2 [expr {min($y2, $s2) - max($y1, $s1)}]] b1 b2 run
+      } else {
+        lassign [list $y1 $y2 [expr {min($x2, $r2) - max($x1, $r1)}]] b1 b2 run
+      }
+      set distance [spacing $layer $run]
+      if {[apart $rect $box $distance]} {
+        continue
+      }
+      if {$b1 <= [lindex $span 0] && $b2 >= [lindex $span 1]} {
+        if {$owner ne $net && ![apart $rect $box [[$::tech findLayer $layer] getSpacing]]} {
+          error "the join of [$inst getName] meets a $owner line on $layer"
+        }
+        continue
+      }
+      set b1 [expr {$b1 - $distance}]
+      set b2 [expr {$b2 + $distance}]
+      set next {}
+      foreach piece $free {
+        lassign $piece a1 a2
+        if {$b2 <= $a1 || $b1 >= $a2} {
+          lappend next $piece
+          continue
+        }
+        if {$b1 > $a1} {
+          lappend next [list $a1 $b1]
+        }
+        if {$b2 < $a2} {
+          lappend next [list $b2 $a2]
+        }
+      }
+      set free $next
+    }
+  }
+  return $free
+}
+
+# equal fingers across each free stretch, none wider than the finger width
+proc fingers {free gap} {
+  set grid [expr {$::um / 100}]
+  set result {}
+  foreach piece $free {
+    lassign $piece a1 a2
+    set length [expr {$a2 - $a1}]
+    if {$length < $::finger_least} {
+      continue
+    }
+    set count [expr {($length + $gap + $::finger_width + $gap - 1) / ($::finger_width + $gap)}]
+    set width [expr {($length - ($count - 1) * $gap) / $count / $grid * $grid}]
+    for {set i 0} {$i < $count} {incr i} {
+      set f1 [expr {$a1 + $i * ($width + $gap)}]
+      lappend result [list $f1 [expr {$f1 + $width}]]
+    }
+  }
+  return $result
+}
+
 set core [$block getCoreArea]
 set report [open $build/reports/supply_pads.txt w]
 foreach inst [$block getInsts] {
@@ -174,28 +302,50 @@ foreach inst [$block getInsts] {
   }
   set own [lsearch -inline -index 0 $lines $net]
   lassign $own - layer near far
-  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  if {$layer eq "TopMetal1" || [lindex $lines 0 0] eq $net} {
-    set strap [strip $edge $outer $span $start $far]
-    odb::dbSBox_create $swire $metal2 {*}$strap STRIPE
-    if {$layer eq "TopMetal1"} {
-      via_array $swire [overlap $strap [strip $edge $outer $span $near $far]]
-    }
-  } else {
+  set jumper [expr {$layer eq "TopMetal2" && [lindex $lines 0 0] ne $net}]
+  if {$jumper} {
     set landing [list [expr {182 * $um}] [expr {[lindex $lines 0 2] - 2 * $um}]]
-    set strap [strip $edge $outer $span $start [lindex $landing 1]]
-    set jumper [strip $edge $outer $span [lindex $landing 0] $far]
-    odb::dbSBox_create $swire $metal2 {*}$strap STRIPE
-    odb::dbSBox_create $swire $metal1 {*}$jumper STRIPE
-    via_array $swire [strip $edge $outer $span {*}$landing]
-    via_array $swire [overlap $jumper [strip $edge $outer $span $near $far]]
+    set end [lindex $landing 1]
+    set regions [list \
+      [list TopMetal2 [strip $edge $outer $span $start $end]] \
+      [list TopMetal1 [strip $edge $outer $span [lindex $landing 0] $far]]]
+  } else {
+    set end $far
+    set regions [list [list TopMetal2 [strip $edge $outer $span $start $end]]]
   }
-  if {$net eq "VSS"} {
-    via_array $swire [strip $edge $outer $span [expr {160 * $um}] [expr {178 * $um}]]
+  set fingers [fingers [free_span $inst $net $edge $span $regions] [spacing TopMetal2 [expr {$end - $start}]]]
+  if {$fingers eq {}} {
+    error "no room for the join of [$inst getName]"
   }
 
-  # feed point for the drop analysis: the strap's middle at the pad's inner edge
-  lassign [strip $edge $outer $span [expr {179 * $um}] [expr {181 * $um}]] x1 y1 x2 y2
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set total 0
+  foreach finger $fingers {
+    set total [expr {$total + [lindex $finger 1] - [lindex $finger 0]}]
+    if {$jumper} {
+      odb::dbSBox_create $swire $metal2 {*}[strip $edge $outer $finger $start $end] STRIPE
+      odb::dbSBox_create $swire $metal1 {*}[strip $edge $outer $finger [lindex $landing 0] $far] STRIPE
+      via_array $swire [strip $edge $outer $finger {*}$landing]
+      via_array $swire [strip $edge $outer $finger $near $far]
+    } else {
+      odb::dbSBox_create $swire $metal2 {*}[strip $edge $outer $finger $start $end] STRIPE
+      if {$layer eq "TopMetal1"} {
+        via_array $swire [strip $edge $outer $finger $near $far]
+      }
+    }
+    if {$net eq "VSS"} {
+      via_array $swire [strip $edge $outer $finger [expr {160 * $um}] [expr {178 * $um}]]
+    }
+  }
+  puts [format "%s: %d fingers, %.1f um of %.1f um" [$inst getName] [llength $fingers] \
+    [expr {$total / double($dbu)}] [expr {([lindex $span 1] - [lindex $span 0]) / double($dbu)}]]
+
+  # feed point for the drop analysis: at the pad's inner edge, on the finger nearest the span's middle
+  set middle [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+  set feed [lindex [lsort -integer -index 0 [lmap finger $fingers {
+    list [expr {abs(([lindex $finger 0] + [lindex $finger 1]) / 2 - $middle)}] $finger
+  }]] 0 1]
+  lassign [strip $edge $outer $feed [expr {179 * $um}] [expr {181 * $um}]] x1 y1 x2 y2
   puts $report [format "%s %s TopMetal2 %.3f %.3f" [$inst getName] $net \
     [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
 }
