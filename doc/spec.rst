@@ -351,6 +351,14 @@ backs of ``u_path2`` and the upper banks need 1,879 um. The core is 1,879.2 x 1,
 2,603 um square, and the utilization is 48.7% at the floorplan and 52.3% after placement, once repair
 and scan have grown the cells (run ``placement-two-lanes``).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that adds this section. The die outline is 2,603 x 2,603 um with the
+core at (361.92, 359.10) um, 1,879.2 x 1,882.4 um, which gives 52% utilization once repair and scan have
+grown the cells. A later change to the RTL needs a reason from a report, a review or a failing test,
+and its run record names that reason.
+
 Macros are placed R0 (pins on the south edge) or MX (pins north) only, so that their Metal2 pins are
 reached straight, and every pin edge faces the logic that uses it across a channel of at least 180 um.
 
@@ -389,6 +397,14 @@ measured fed from the pads alone. The chip is one level, so the whole budget bel
 The power budgets rest on the clock gating and on SRAM enables. Idle standard-cell power must be at
 most 15% of full load, and partial-load power (touch-only scanning at 60 frames/s, the time-weighted sum
 of per-phase runs), SRAMs included, at most 35% of full load.
+
+Below the nine unit gates, synthesis gives every group of four or more flops that share a load enable a
+register gate of its own. In idle only the flops of the ungated root then see the clock, so the RTL
+loads a register only when its value can change. The host-window staging registers of ``u_regs`` load
+only inside a window access, the interrupt status only on an event or a clear, the control pulses,
+enables and hold counts of ``u_seq`` only while some unit is wanted, and the FIFO pointers only on a push
+or a pop. This brought the idle power from 19.5% to 10.9% of full load at the clock tree stage, and the
+partial load from 28.3% to 23.9% (run ``register-gating``).
 
 Verification
 ------------

@@ -317,7 +317,9 @@ module otc_regs #(
       irq_enable <= 7'd0;
       irq <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | irq_events;
+      if (irq_events != 7'd0 || irq_clear != 7'd0) begin
+        irq_status <= (irq_status & ~irq_clear) | irq_events;
+      end
       if (register_write && access_address == ADDRESS_IRQ_ENABLE) begin
         irq_enable <= spi_wdata[6:0];
       end
@@ -423,14 +425,24 @@ module otc_regs #(
   end
 
   // window requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_request <= 1'b0;
+    end else if (window_go) begin
+      window_request <= 1'b1;
+    end else if (window_end) begin
+      window_request <= 1'b0;
+    end
+  end
+
   // Every request output is zero outside the one access cycle, since otc_chip ORs the users' requests.
+  // They are zero already outside STATE_WINDOW, so we load them only there and synthesis gates them.
   logic [8:0]  path_address;
   logic [1:0]  path_mask;
   logic [31:0] path_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_request <= 1'b0;
       path_men <= 3'd0;
       path_wen <= 3'd0;
       path_address <= 9'd0;
@@ -438,13 +450,7 @@ module otc_regs #(
       path_data <= 32'd0;
       image_men <= 1'b0;
       image_addr <= 9'd0;
-    end else begin
-      if (window_go) begin
-        window_request <= 1'b1;
-      end else if (window_end) begin
-        window_request <= 1'b0;
-      end
-
+    end else if (state == STATE_WINDOW) begin
       if (window_access) begin
         path_men <= path_hit ? 3'(1 << path_index) : 3'd0;
         path_wen <= path_hit && access_write ? 3'(1 << path_index) : 3'd0;

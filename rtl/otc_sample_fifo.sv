@@ -45,7 +45,7 @@ module otc_sample_fifo (
     if (!wr_rst_n) begin
       write_binary <= 5'd0;
       write_gray <= 5'd0;
-    end else begin
+    end else if (write) begin
       write_binary <= write_next;
       write_gray <= write_next ^ (write_next >> 1);
     end
@@ -73,7 +73,7 @@ module otc_sample_fifo (
     if (!rd_rst_n) begin
       read_binary <= 5'd0;
       read_gray <= 5'd0;
-    end else begin
+    end else if (read) begin
       read_binary <= read_next;
       read_gray <= read_next ^ (read_next >> 1);
     end

@@ -365,6 +365,12 @@ module otc_seq #(
   end
 
   // unit control pulses and levels
+  // All of them are zero while the engine stays in S_IDLE (S_READ never returns there directly), so we
+  // load them only when the engine is or will be elsewhere, and synthesis gates their clock in idle.
+  logic control_update;
+
+  assign control_update = (state != S_IDLE) || (state_next != S_IDLE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_run <= 1'b0;
@@ -374,7 +380,7 @@ module otc_seq #(
       recon_start <= 1'b0;
       peak_start <= 1'b0;
       bist_start <= 1'b0;
-    end else begin
+    end else if (control_update) begin
       frame_run <= (state_next == S_SLOT)
                  | (state_next == S_READ_LEAD)
                  | (state_next == S_READ)
@@ -549,6 +555,7 @@ module otc_seq #(
   logic [8:0] want;
   logic [8:0] enable;
   logic [8:0][1:0] hold;
+  logic enable_update;
 
   assign want_lockin = (state == S_START)
                      | (state == S_SLOT)
@@ -571,18 +578,19 @@ module otc_seq #(
   assign want[7] = want_pathproc | want_recon | want_mbist | clear_busy;
   assign want[8] = want_recon | want_peak | want_mbist | window_request;
 
+  // Enables and hold counts rest at zero while no unit is wanted, so we load all of them under one
+  // common enable. The hold count stops at zero through its data path rather than a per-unit enable,
+  // which keeps every bit on that one enable and lets synthesis gate the group with one clock gate.
+  assign enable_update = (want != 9'd0) || (hold != '0) || (enable != 9'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= '0;
       hold <= '0;
-    end else begin
+    end else if (enable_update) begin
       for (int i = 0; i < 9; i++) begin
         enable[i] <= want[i] | (hold[i] != 2'd0);
-        if (want[i]) begin
-          hold[i] <= HOLD_CYCLES;
-        end else if (hold[i] != 2'd0) begin
-          hold[i] <= hold[i] - 2'd1;
-        end
+        hold[i] <= want[i] ? HOLD_CYCLES : hold[i] - 2'(hold[i] != 2'd0);
       end
     end
   end
