@@ -1,5 +1,5 @@
-# Activ and GatPoly fill outside every cell inside the seal ring, after the kit's metal fill, and
-# the seal ring and all fill flattened into the top cell (klayout -zz -r)
+# Activ and GatPoly fill outside every cell and Metal2 to Metal4 fill between the wires, inside the
+# seal ring after the kit's metal fill, all flattened into the top cell (klayout -zz -r)
 import pya
 
 # Run-time variables from klayout -rd: input, output
@@ -65,6 +65,76 @@ footprint = pya.Box(um(-0.3), 0, um(3.7), um(3.4))
 count_before = top.child_instances()
 area.fill(top, cell.cell_index(), footprint, pya.Vector(um(5.0), 0), pya.Vector(0, um(5.0)), pya.Point(0, 0))
 print(f"{cell.name}: {top.child_instances() - count_before} fill arrays")
+
+# Metal fill in the gaps the kit's fill leaves. The kit steps its squares 2.5 um and more apart, so
+# the routed cell rows stay near their wire density, below the 25% window minimum on Metal2 to
+# Metal4. We add squares of the minimum fill width (MnFil.a1) on the minimum fill space (MnFil.b),
+# 0.42 um from wires and the kit's fill (MnFil.c, MnFil.b) and 1 um from TRANS (MnFil.d). The SRAMs,
+# pads and bond pads keep their own metal, so their outlines stay empty. Metal1 and Metal5 meet the window minimum
+# with the kit's fill alone.
+METALS = {"metal2": 10, "metal3": 30, "metal4": 50}
+TILE_UM = 1.0
+FILL_SPACE_UM = 0.42
+TRANS_SPACE_UM = 1.0
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+THREADS = 4
+
+macros = pya.Region()
+macro_cells = []
+for instance in top.each_inst():
+    if instance.cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        macros.insert(instance.bbox())
+        macro_cells.append(instance.cell_index)
+
+
+def shapes(layer, datatype):
+    iterator = pya.RecursiveShapeIterator(layout, top, layout.layer(layer, datatype))
+    iterator.unselect_cells(macro_cells)
+    return iterator
+
+
+# The gaps are cut into 100 um tiles, which keeps the fill's search per polygon short. Each tile
+# fills 0.21 um short of its edge, so squares of neighbouring tiles keep the fill space.
+class TileFill(pya.TileOutputReceiver):
+    def __init__(self, cell_index):
+        self.cell_index = cell_index
+
+    def put(self, ix, iy, tile, gaps, dbu, clip):
+        rest = pya.Region()
+        top.fill_region(gaps, self.cell_index, square, pitch_x, pitch_y, None, rest, margin, None)
+        top.fill_region(rest, self.cell_index, square, pitch_x, pitch_y, None, None, margin, None)
+
+
+square = pya.Box(0, 0, um(TILE_UM), um(TILE_UM))
+pitch_x = pya.Vector(um(TILE_UM + FILL_SPACE_UM), 0)
+pitch_y = pya.Vector(0, um(TILE_UM + FILL_SPACE_UM))
+margin = pya.Vector(um(FILL_SPACE_UM), um(FILL_SPACE_UM))
+for name, layer in METALS.items():
+    cell = layout.create_cell(f"otc_fill_{name}")
+    cell.shapes(layout.layer(layer, 22)).insert(square)
+
+    tiles = pya.TilingProcessor()
+    tiles.dbu = dbu
+    tiles.threads = THREADS
+    tiles.tile_size(100.0, 100.0)
+    tiles.tile_border(2.0, 2.0)
+    tiles.input("wires", shapes(layer, 0))
+    tiles.input("pins", shapes(layer, 2))
+    tiles.input("fill", shapes(layer, 22))
+    tiles.input("blocks", shapes(layer, 23))
+    tiles.input("slits", shapes(layer, 24))
+    tiles.input("macros", macros)
+    tiles.input("trans", shapes(*TRANS))
+    tiles.input("no_fill", shapes(*NO_METAL_FILL))
+    tiles.input("frame", frame)
+    tiles.output("gaps", TileFill(cell.cell_index()))
+    keep_out = f"(wires + pins + fill + macros).sized({um(FILL_SPACE_UM)}) + trans.sized({um(TRANS_SPACE_UM)})"
+    keep_out += " + blocks + slits + no_fill"
+    tiles.queue(f"_output(gaps, (frame & _tile.sized({-um(FILL_SPACE_UM / 2)})) - ({keep_out}))")
+    count_before = top.child_instances()
+    tiles.execute(f"{name} fill")
+    print(f"{cell.name}: {top.child_instances() - count_before} fill arrays")
 
 # The GDS must hold the database's cells and no others, so what we added becomes shapes of the top.
 # Flattening one instance at a time takes half an hour here: the instances move into a holder cell,
