@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 # The bench passes, so coverage and the mutants run in CI too.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all synth floorplan place reports ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco eco-signoff clean
+.PHONY: all synth floorplan place reports ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
 
 all: reports
 
@@ -139,8 +139,8 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 
 route: $(BUILD)/5_2_route.odb
 
-# final database, netlist and DEF
-$(STAMPS)/6_final: $(BUILD)/5_2_route.odb $(SCRIPTS)/finish.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
+# final database, netlist and DEF, after the ECO rounds
+$(STAMPS)/6_final: $(BUILD)/6_2_eco.odb $(SCRIPTS)/finish.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/6_final
@@ -216,41 +216,22 @@ $(HANDOFF)/otc_chip.lef: $(STAMPS)/handoff
 
 handoff: $(HANDOFF)/otc_chip.lef
 
-# ECO on the routed database: repair on sign-off's parasitics, incremental routing
-ECO := build/eco
-SIGNOFF_SPEF := build/signoff/otc_chip/parasitics
-
-$(ECO)/stamps/7_eco: $(BUILD)/6_final.odb $(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(SCRIPTS)/eco.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
-	@mkdir -p $(ECO)/stamps
+# ECO on the routed database: repair on extracted parasitics and an incremental route, a round per mode
+$(STAMPS)/6_1_eco: $(BUILD)/5_2_route.odb $(SCRIPTS)/eco.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
 	$(stamp)
 
-$(ECO)/7_eco.odb: $(ECO)/stamps/7_eco
-	mkdir -p $(ECO)/parasitics $(ECO)/reports
-	cp $(BUILD)/6_final.odb $(ECO)/6_final.odb
-	cp $(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(ECO)/parasitics/
-	BUILD_DIR=$(ECO) ECO_INPUT=$(ECO)/6_final.odb ECO_OUTPUT=$@ ECO_SPEF_DIR=$(ECO)/parasitics NUM_CORES=6 \
-	  $(OPENROAD) $(SCRIPTS)/eco.tcl > $(ECO)/7_eco.log 2>&1
+$(BUILD)/6_1_eco.odb: $(STAMPS)/6_1_eco
+	ECO_STEP=func ECO_EXTRACT=1 $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/6_1_extract.log 2>&1
+	ECO_STEP=func $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/6_1_eco.log 2>&1
 
-$(ECO)/7_eco.def: $(ECO)/7_eco.odb
+$(STAMPS)/6_2_eco: $(BUILD)/6_1_eco.odb $(SCRIPTS)/eco.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
+	$(stamp)
 
-$(ECO)/7_eco.gds: $(ECO)/7_eco.def $(SCRIPTS)/stream.py $(SCRIPTS)/fill.py
-	klayout -zz -r $(SCRIPTS)/stream.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map \
-	  -rd lefs="$(STREAM_LEFS)" -rd def_file=$(ECO)/7_eco.def -rd gds_files="$(STREAM_GDS)" \
-	  -rd top=otc_chip -rd output=$(ECO)/7_1_merged.gds > $(ECO)/7_gds.log 2>&1
-	units=$$(awk '/^UNITS DISTANCE MICRONS/ {print $$4}' $(ECO)/7_eco.def); \
-	size=$$(awk '/^DIEAREA/ {printf "%.3f", ($$7 - $$3) / '$$units'}' $(ECO)/7_eco.def); \
-	$(KIT_KLAYOUT) -r $(KIT_TECH)/tech/scripts/sealring.py -rd width=$$size -rd height=$$size \
-	  -rd input=$(ECO)/7_1_merged.gds -rd output=$(ECO)/7_2_sealed.gds >> $(ECO)/7_gds.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_TECH)/tech/scripts/filler.py -rd no_activ -rd output_file=$(ECO)/7_3_metal_fill.gds \
-	  $(ECO)/7_2_sealed.gds >> $(ECO)/7_gds.log 2>&1
-	klayout -zz -r $(SCRIPTS)/fill.py -rd input=$(ECO)/7_3_metal_fill.gds -rd output=$@ >> $(ECO)/7_gds.log 2>&1
+$(BUILD)/6_2_eco.odb: $(STAMPS)/6_2_eco
+	ECO_STEP=shift ECO_EXTRACT=1 $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/6_2_extract.log 2>&1
+	ECO_STEP=shift $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/6_2_eco.log 2>&1
 
-eco: $(ECO)/7_eco.gds
-
-eco-signoff: $(ECO)/7_eco.gds
-	cp $(ECO)/7_eco.odb $(BUILD)/7_eco.odb
-	cp $(ECO)/7_eco.gds $(BUILD)/7_eco.gds
-	signoff run signoff/otc_chip.toml -D layout=7_eco --only timing --out build/signoff_eco -j 6
+eco: $(BUILD)/6_2_eco.odb
 
 # sign-off: the whole flow from a clean build, the sign-off run and the project's own checks
 OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check
@@ -292,7 +273,7 @@ signoff:
 	mkdir -p build/signoff
 	$(MAKE) gds handoff stage-reports
 	@failed=""; \
-	signoff run signoff/otc_chip.toml --out build/signoff/otc_chip -j 8 2>&1 | tee build/signoff/otc_chip.log || failed="$$failed sign-off"; \
+	signoff run signoff/otc_chip.toml --record --out build/signoff/otc_chip -j 8 2>&1 | tee build/signoff/otc_chip.log || failed="$$failed sign-off"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "sign-off run and own checks done; the verdict is the last line of build/signoff/otc_chip.log"

@@ -21,10 +21,41 @@ proc read_stage_corners {name} {
   }
 }
 
-# Parasitics of routed nets, from the platform's extraction rules
-proc extract_routed {} {
+# Parasitics of routed nets
+# The kit's extraction rules give nominal RC. Maximum RC at the slow corner and minimum RC at the fast
+# one lie 12% either side of it, which the SPEF's capacitance unit carries. Extraction leaves wires
+# that the detailed router can no longer read (DRT-1010, non-orthogonal wire), so a session that
+# routes again reads the SPEF files of an earlier session instead.
+proc write_routed_spef {prefix corners} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set nominal $prefix.nominal.spef
+  write_spef $nominal
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  file delete $nominal
+  set scales {slow 1.12 typ 1 fast 0.88}
+  foreach corner $corners {
+    set file [open $prefix.$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $scales $corner] PF"]
+    close $file
+  }
+}
+
+# Extracted parasitics in this session: the one corner's, or those of each corner named
+proc extract_routed {{corners {}}} {
+  set prefix $::build/reports/extracted_[pid]
+  write_routed_spef $prefix [expr {$corners eq {} ? [list $::corner] : $corners}]
+  if {$corners eq {}} {
+    read_spef $prefix.$::corner.spef
+    file delete $prefix.$::corner.spef
+    return
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $prefix.$corner.spef
+    file delete $prefix.$corner.spef
+  }
 }
 
 # Worst setup, total negative setup and worst hold slack at each corner, in ns

@@ -13,7 +13,7 @@ if {$step eq "shift"} {
   read_sdc flow/constraints/shift.sdc
   set_wire_estimates
   set_routing_resources
-  set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}]
+  set_repair_dont_use
   estimate_parasitics -placement
   corner_figures shift
   repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -max_buffer_percent 5 -verbose
@@ -35,7 +35,7 @@ set_routing_resources
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}]
+set_repair_dont_use
 
 proc port_pad {port} {
   foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
@@ -96,17 +96,17 @@ foreach name $gates {
 # (the fanout limit), each on a small buffer at its centre, then clusters of those, then one
 # trunk buffer. The root gates stay next to the pad on two buffers of their own, so they keep
 # the earliest clock. The tree builder then gets only the gated nets and the two clock muxes.
-proc split_sinks {sinks} {
-  if {[llength $sinks] <= 8} {
-    return [list $sinks]
-  }
+proc split_sinks {sinks {span Inf}} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 8 && max($width, $height) <= $span} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set first [expr {8 * ((([llength $sinks] + 7) / 8) / 2)}]
-  return [concat [split_sinks [lrange $sorted 0 $first-1]] [split_sinks [lrange $sorted $first end]]]
+  set first [expr {[llength $sinks] <= 8 ? [llength $sinks] / 2 : 8 * ((([llength $sinks] + 7) / 8) / 2)}]
+  return [concat [split_sinks [lrange $sorted 0 $first-1] $span] [split_sinks [lrange $sorted $first end] $span]]
 }
 
 proc drive_clusters {clusters master prefix} {
@@ -148,7 +148,9 @@ foreach iterm [$pad_net getITerms] {
     lappend ungated [list $iterm $x $y]
   }
 }
-set leaves [drive_clusters [split_sinks $ungated] sg13g2_buf_2 clkbuf_ungated_leaf]
+# Leaves span at most 100 um: on the first routed layout, sg13g2_buf_2 leaves of up to 8 sinks over
+# wider boxes gave 323 ps of clock slew at the typical corner against 150.
+set leaves [drive_clusters [split_sinks $ungated [expr {100 * $dbu}]] sg13g2_buf_4 clkbuf_ungated_leaf]
 set branches [drive_clusters [split_sinks $leaves] sg13g2_buf_8 clkbuf_ungated_branch]
 set trunk [drive_clusters [list $branches] sg13g2_buf_16 clkbuf_ungated_trunk]
 set gate_drivers [drive_clusters [split_sinks $root_gates] sg13g2_buf_4 clkbuf_root_gates]
@@ -159,8 +161,10 @@ puts "ungated tree: [llength $ungated] sinks, [llength $leaves] leaves, [llength
 
 # gated trees
 # The Liberty fanout limit of 8 binds the tree too: leaf clusters of 8 at most, and a buffer every
-# 100 um on long nets (at 200 um the builder hung 16 loads on some branch buffers). A leaf drives
-# at most 8 sinks, for which sg13g2_buf_4 is enough.
+# 100 um on long nets (at 200 um the builder hung 16 loads on some branch buffers). Leaves of
+# sg13g2_buf_4 over clusters of 100 um left 93 clock pins over the typical corner's 150 ps on the
+# first routed layout, so the leaves are sg13g2_buf_8 over 80 um. The register clock gates count as
+# macros to the builder and get the same limit.
 # The dummy loads that balance the tree fail here (CTS-0118, no master for sg13g2_inv_4 with two
 # corners loaded), so the tree goes without them.
 set tree_nets {}
@@ -172,9 +176,9 @@ foreach inst [$block getInsts] {
 foreach mux {u_afe_clk_mux.u_mux u_spi_sck_mux.u_mux} {
   lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
 }
-clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 150 \
-  -macro_clustering_size 4 -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_8 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 80 -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # drivers of the long root nets
 # The pad and the gates are weak drivers, and the first buffer below each sits at the middle of its
@@ -192,6 +196,11 @@ foreach name $gates {
     -location [list [expr {($x + [[$gate getMaster] getWidth]) / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_${unit}_root_buffer -net_name clk_${unit}_root
 }
+# long clock wires
+# The ungated branches reach the FIFO read side 1.5 mm west of the column, and some register gates of a
+# unit hang straight on a branch buffer of the builder's tree. Their wires get repeaters.
+repair_clock_nets -max_wire_length 300
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -208,15 +217,29 @@ corner_figures tree
 
 # timing repair
 # The scan data pins keep their hold checks in func, so the shift paths get their hold repair here.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -max_buffer_percent 20 -verbose
 
+# Repair can resize an enable flop so that it no longer fits beside its locked gate, so the column
+# is legalized with the rest, which moves it by a few sites at most.
+foreach name $gates {
+  foreach inst [list [$block findInst $name] [$block findInst [string map {.u_gate .enable_q_reg} $name]]] {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 corner_figures repaired
+
+# clock pin slews
+# Sign-off holds them to 150 ps at the typical corner, which is about 190 ps at the slow one.
+set slews [lmap pin [get_pins -hierarchical */CLK] {get_property $pin slew_max}]
+set slews [lsort -real -decreasing [lmap slew $slews {expr {$slew eq "" ? [continue] : $slew}}]]
+puts [format "clock pins: worst slew %.3f ns, %d over 0.19 ns" [lindex $slews 0] \
+  [llength [lmap slew $slews {expr {$slew > 0.19 ? $slew : [continue]}}]]]
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $build/reports/4_1_cts.paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $build/reports/4_1_cts.paths.txt

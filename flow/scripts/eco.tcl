@@ -1,40 +1,43 @@
 # ECO on the routed database: electrical and timing repair on extracted parasitics, then an incremental route
 source [file dirname [info script]]/corners.tcl
 
-set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 6}]
 set ::clock_tree_built 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# slow and fast corners
-read_db $::env(ECO_INPUT)
-define_corners slow fast
-foreach corner {slow fast} {
-  read_liberty -corner $corner [cell_lib $corner]
-  read_liberty -corner $corner [pad_lib $corner]
-  foreach lib [macro_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
-# One mode a run: the reset's bound and the shift paths are timed only in shift.sdc.
-set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+# One mode a round: the reset's bound and the shift paths are timed only in shift.sdc, so the shift
+# round follows the functional one and sees what it added.
+set mode $::env(ECO_STEP)
+set input [dict get {func 5_2_route shift 6_1_eco} $mode]
+set output [dict get {func 6_1_eco shift 6_2_eco} $mode]
+read_stage_corners $input
 read_sdc flow/constraints/$mode.sdc
+
+# parasitics
+# The routed wires are extracted with the kit's rules in a session of their own, so that repair
+# sees the slews and slacks that sign-off reports.
+set spef $build/reports/$input.extracted
+if {[info exists ::env(ECO_EXTRACT)]} {
+  write_routed_spef $spef {slow fast}
+  exit
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef.$corner.spef
+}
 set_wire_estimates
 set_routing_resources
 
-# Estimates of the wires that repair adds
-# The platform's correlation gives 0.17 fF/um, and sign-off's extraction of this layout 0.28 fF per
-# um of span at the slow corner (max RC, 1.12 times nominal), 0.22 at the fast one. With the low
-# figure, repair split long nets with sg13g2_buf_1 and left weak drivers on 500 um wires.
-set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.8E-04
-set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 2.2E-04
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}]
+set_repair_dont_use
 
-# parasitics
-# Sign-off's own extraction of the input, so that repair sees the slews and slacks that sign-off reports
-read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 corner_figures routed
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/7_eco.$mode.electrical.txt
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    lappend slacks [sta::worst_slack_scene $corner max] [sta::worst_slack_scene $corner min]
+  }
+  return $slacks
+}
+set input_slacks [worst_slacks]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$output.$mode.electrical.txt
 
 set block [ord::get_db_block]
 remove_fillers
@@ -103,15 +106,18 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_buffer_percent 5 -verbose
+# The nets that repair split keep the parasitics of the whole net from the SPEF, which hid a hold miss
+# of -0.29 ns behind a flop whose long net had just been buffered. Hold is repaired on estimates.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -verbose
 
 legalize_new_cells $masters
 destroy_changed_wires $before
-global_route -end_incremental -congestion_report_file $build/reports/7_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/$output.congestion.rpt
 
-detailed_route -output_drc $build/reports/7_eco.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/$output.drc.rpt -droute_end_iter 64 -verbose 1
 
 # antennas
 # At most one round: each costs another pass of the detailed router.
@@ -120,14 +126,26 @@ if {[check_antennas] > 0} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   legalize_new_cells $masters
   destroy_changed_wires $before
-  detailed_route -output_drc $build/reports/7_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build/reports/$output.drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $build/reports/7_eco.antenna.txt
+check_antennas -report_file $build/reports/$output.antenna.txt
 
 # fill
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db $::env(ECO_OUTPUT)
-write_def [file rootname $::env(ECO_OUTPUT)].def
+write_stage $output
+
+# figures of the result, extracted after the database is written
+# A round that leaves a met slack missed, or a missed one worse, is dropped, and its input goes on.
+extract_routed {slow fast}
+corner_figures eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$output.$mode.electrical_after.txt
+foreach before $input_slacks after [worst_slacks] {
+  if {$after < min($before, 0.0) - 1e-12} {
+    puts "eco: $mode round dropped"
+    file copy -force $build/$input.odb $build/$output.odb
+    break
+  }
+}

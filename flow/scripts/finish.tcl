@@ -1,7 +1,7 @@
 # Final views of the routed design: database, netlist, DEF and constraints, before streaming
 source [file dirname [info script]]/corners.tcl
 
-read_stage 5_2_route
+read_stage 6_2_eco
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 

@@ -14,6 +14,7 @@ if {$step eq "views"} {
     file copy -force flow/constraints/$mode.sdc $handoff/otc_chip.$mode.sdc
   }
   read_sdc flow/constraints/func.sdc
+  set corner typ
   extract_routed
   write_spef $handoff/otc_chip.spef
   exit

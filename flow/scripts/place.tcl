@@ -22,12 +22,13 @@ set_routing_resources
 estimate_parasitics -placement
 
 # electrical repair
-# The pads keep their drive: no pad master may stand in for another. The test controls are
-# constant in both modes, so the repair would pass over their nets; it buffers them freed.
-set_dont_use [get_lib_cells sg13g2_IOPad*]
+# The test controls are constant in both modes, so the repair would pass over their nets. It
+# buffers them freed. The slew margin of 20% brings the SRAM inputs' slow-corner limit of 0.595 ns
+# down to their typical one of 0.476 ns.
+set_repair_dont_use
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

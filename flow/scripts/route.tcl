@@ -9,14 +9,14 @@ if {$step eq "global"} {
   read_sdc flow/constraints/func.sdc
   set_wire_estimates
   set_routing_resources
-  set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}]
+  set_repair_dont_use
 
   global_route -congestion_iterations 50 -verbose -congestion_report_file $build/reports/5_1_grt.congestion.rpt
   estimate_parasitics -global_routing
   corner_figures global
 
   # repair on global-route parasitics
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 15
   repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -max_buffer_percent 10 -verbose
   global_route -start_incremental
   detailed_placement

@@ -155,13 +155,68 @@ if {$total < $chains} {
   error "only $total scan flops"
 }
 
+set parts {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend parts [lrange $order [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+}
+
+# chain heads
+# In the functional mode a chain's head is a port register of scan_in's clock, and sign-off holds
+# the port registers of clk within 0.5 ns of their mean. The other one, irq_reg, is on the ungated
+# tree, about 1 ns ahead of the flops behind the root gates. So a chain that starts in the clk
+# domain starts on the ungated flop nearest its scan_in pad, taken from wherever the walk put it.
+set clk_net [pad_net $block u_pad_clk p2c]
+set ungated {}
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  if {[lindex $flop 1] eq "clk" && [[$inst findITerm CLK] getNet] eq $clk_net
+      && ![string match u_cg_* [$inst getName]] && ![first_stage $inst]} {
+    lappend ungated $inst
+  }
+}
+set heads {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {[dict get $domain [lindex $parts $chain 0]] ne "clk"} {
+    lappend heads {}
+    continue
+  }
+  set pad [[$block findInst u_pad_scan_in_$chain] getBBox]
+  set pad_x [expr {([$pad xMin] + [$pad xMax]) / 2}]
+  set pad_y [expr {([$pad yMin] + [$pad yMax]) / 2}]
+  set nearest {}
+  foreach inst $ungated {
+    lassign [$inst getLocation] x y
+    lappend nearest [list [expr {abs($x - $pad_x) + abs($y - $pad_y)}] $inst]
+  }
+  if {$nearest eq {}} {
+    error "no ungated flop left to head chain $chain"
+  }
+  set head [lindex [lsort -integer -index 0 $nearest] 0 1]
+  set ungated [lsearch -all -inline -not -exact $ungated $head]
+  lappend heads $head
+}
+
+# The walk is cut again without the heads, so that every chain keeps its length.
+foreach head $heads {
+  if {$head ne {}} {
+    set order [lsearch -all -inline -not -exact $order $head]
+  }
+}
+set parts {}
+set next 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set head [lindex $heads $chain]
+  set length [expr {($chain + 1) * $total / $chains - $chain * $total / $chains - ($head ne {})}]
+  set part [lrange $order $next [expr {$next + $length - 1}]]
+  lappend parts [expr {$head eq {} ? $part : [linsert $part 0 $head]}]
+  incr next $length
+}
+
 set scan_en [pad_net $block u_pad_scan_en p2c]
 set lockups 0
 set report [open $build/reports/scan.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $total / $chains}]
-  set last [expr {($chain + 1) * $total / $chains - 1}]
-  set members [lrange $order $first $last]
+  set members [lindex $parts $chain]
 
   # The end moves back past any first stage.
   set end [expr {[llength $members] - 1}]
