@@ -10,3 +10,5 @@ first-route,2026-12-21,8bbdc3d,5_2_route,0.026,0.000,-0.039,0,0,736057,"global-r
 first-signoff,2026-12-21,d720159,6_final,-1.672,-12.255,-0.026,0,0,736057,"sign-off extraction: func slow -1.672 ns on 25 endpoints of long u_regs nets, 150 slew and 22 cap misses; hold -0.026 ns fast on 1 endpoint; shift slow +0.674 ns; one VDD-VSS short in a grid pad join; lvs 25 of 26"
 clock-tree-study,2026-12-21,f964a25,4_1_cts,0.454,0.000,0.045,,,,"own ungated tree and smaller buffers: clk arrivals 1.69 to 3.49 ns slow, idle cells 19.5% of full load (was 29.5%), partial 28.3%; placement parasitics"
 first-eco,2026-12-21,835dbf2,7_eco,-0.487,-1.340,0.050,0,0,,"func slow -1.672 to -0.487 ns and hold fixed, but shift recovery -0.597 ns on rst_n and 58/15/10 slew pins; not the layout of record"
+wire-estimates,2026-12-21,5e5249d,5_2_route,0.001,0.000,-0.010,0,0,,"old RTL and grid, wire capacitance scaled to the extraction: sign-off timing setup +0.001 ns, hold -0.010 ns (3), 14 slew and 18 cap pins, 93 clock pins over 150 ps; an ECO round dropped (setup -0.083 ns after it)"
+register-gating,2026-12-21,172898c,4_2_shift,0.033,0.000,0.050,,,,"idle cells 10.9% of full load (was 19.5%), partial 23.9% (was 28.3%); placement parasitics; irq output -0.078 ns at the tree stage"
