@@ -413,6 +413,24 @@ The reference model in ``model/`` follows this document bit for bit and writes t
 expected results into ``tests/cases/``. The testbench ``tb/otc_chip_tb.sv`` is written from this document
 and the interface specification.
 
+Four mutants of the sign-off command's draw survive the testbench, and none of them changes what this
+document or the interface specification defines:
+
+=========================================  =============================================================
+mutant                                     why no test sees it
+=========================================  =============================================================
+``u_cg_iq.enable_q`` stuck at 1            the I/Q memories are clocked every cycle, but ``MEN`` is low
+                                           outside their use and the read data hold, so only idle power
+                                           changes
+``want[6]`` of ``u_seq`` stuck at 1        the same for the path memories
+``soft_count[0]`` stuck at 0               the soft reset lasts 8 core cycles instead of 16, and every
+                                           effect of it is followed by a drain or a clear of 64 cycles
+                                           or more, which the host cannot see apart
+frame configuration loaded every idle      only ``STATUS.slot`` outside a frame changes, which the
+cycle (``state_next == S_START`` stuck     interface specification leaves undefined
+at 1)
+=========================================  =============================================================
+
 Open points
 -----------
 

@@ -42,7 +42,7 @@ class Settings:
 
 # The corner frame runs with a low threshold and a finer image scale, so that it
 # has more peaks than the contact list holds.
-CORNER_SETTINGS = Settings(image_shift=3, peak_threshold=16, pen_size=10)
+CORNER_SETTINGS = Settings(image_shift=3, peak_threshold=8, pen_size=10)
 
 # Before the corner frame the host rewrites records 1000 to 1047 of slot 2. Every
 # third is reloaded as at power-up, so that records with and without a baseline

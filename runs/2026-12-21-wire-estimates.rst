@@ -59,4 +59,7 @@ corner and to -0.290 ns at the slow one: repair had buffered the long net of
 the whole net from the SPEF, so the hold repair saw the old slow edge. The ECO now repairs hold on
 estimates and drops a round that leaves any slack worse. Run so on this layout, the round fixed hold at
 the slow corner (+0.001 ns) but left setup at -0.083 ns and the fast hold at -0.010 ns, and was dropped.
-The ECO stays in the flow with that rule, and its repair on stale parasitics is still open.
+A split into rounds on fresh extractions (electrical and setup, then hold, then shift) was tried on
+the same layout and not kept: its first round, with no hold repair, left setup at -0.102 ns and hold
+at -0.290 ns after routing, where repair on the SPEF had seen neither. The ECO stays in the flow with
+the drop rule, and its repair on stale parasitics is still open.

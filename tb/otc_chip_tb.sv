@@ -822,16 +822,18 @@ module otc_chip_tb;
     // settings away from their defaults give more peaks than the list holds. The host rewrites
     // records 1000 to 1047, so that records without a baseline alternate with measured ones in
     // the readout and two bins each take the sum of two paths.
+    // At threshold 8 pixel (63, 1), of value 11, is a peak, so the listed peak at (1, 2) is the
+    // second peak of its pixel group.
     foreach (rewritten_records[i])
       host.buffer[i] = rewritten_records[i][31:0];
     host.write_burst(PATH_WINDOW + 16'd1000, 48);
-    reg_write(PEAK, 32'h0000_0A10);
+    reg_write(PEAK, 32'h0000_0A08);
     reg_write(IMAGE, 32'h3);
     reg_write(CTRL, 1);
     start_frame(CORNER, "corner frame");
     wait_frame_done("corner frame");
     reg_write(CTRL, 0);
-    check_image_contacts(image_corner, 16, 10, "corner frame");
+    check_image_contacts(image_corner, 8, 10, "corner frame");
     check_contacts(contacts_corner, "corner frame");
     check_record_sample(records_corner, 32'hFFFF_FFFF, "corner frame");
 
@@ -895,6 +897,8 @@ module otc_chip_tb;
   // BIST with a vsync while it runs, framing errors, then a good frame.
   task automatic test_bist_afe_errors();
     logic [31:0] value;
+    int started;
+    realtime deadline;
 
     reg_write(IRQ_ENABLE, FRAME_DONE | FRAME_DROPPED);
     reg_write(CTRL, 1);
@@ -925,6 +929,35 @@ module otc_chip_tb;
     reg_write(CTRL, 0);
     check_record_sample(records_baseline, 32'h0800_FFFF, "frame after BIST");
     check_image(image_baseline, contacts_baseline, "frame after BIST");
+
+    // A frame stopped after 385 samples leaves both FIFO pointers at 1 modulo 32. An AFE domain reset
+    // while idle resets both FIFO sides, so a vsync edge 230 ns after the write's last SCK edge, once
+    // the 16 core cycles of reset are over, starts a frame.
+    reg_write(CTRL, 1);
+    reg_write(SOFT_RESET, 2);
+    wait_ready(50.0e3, "engine ready after an idle AFE domain reset");
+    afe.inject(afe.FAULT_MISPLACED_FIRST, 0, 385, 1);
+    start_frame(BASELINE, "frame with afe_first misplaced at sample 385");
+    expect_drop(FRAME_DROPPED | AFE_ERROR, 100.0e3, "afe_first misplaced at sample 385");
+    started = afe.frames_started;
+    fork
+      reg_write(SOFT_RESET, 2);
+      begin
+        wait (host.edge_count == 56);
+        #230.0;
+        pulse_vsync();
+      end
+    join
+    deadline = $realtime + 20.0e3;
+    while (afe.frames_started == started) begin
+      if ($realtime > deadline)
+        fail("no frame from a vsync edge right after an idle AFE domain reset");
+      #50.0;
+    end
+    wait_position(0, 100, "frame started right after an idle AFE domain reset");
+    afe.abort();
+    reg_write(SOFT_RESET, 2);
+    expect_drop(FRAME_DROPPED, 50.0e3, "AFE domain reset in the frame started right after one");
   endtask
 
   // Every register class, both windows and the SPI frame rules.
