@@ -9,6 +9,9 @@ if {$step eq "global"} {
   set_wire_estimates
   set_routing_resources
 
+  # Timing-driven placement keeps the buffers of its repair, 3,295 on the last run, so the same cells
+  # are barred as in the repair after it.
+  set_repair_dont_use
   global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
   global_connect
   write_stage 3_1_gplace
