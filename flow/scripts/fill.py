@@ -94,16 +94,15 @@ def shapes(layer, datatype):
     return iterator
 
 
-# The gaps are cut into 100 um tiles, which keeps the fill's search per polygon short. Each tile
-# fills 0.21 um short of its edge, so squares of neighbouring tiles keep the fill space.
+# The gaps are cut into 100 um tiles, which keeps the fill's search per polygon short. Every square
+# sits on one lattice from the die's origin: with an origin of its own for each gap, squares of two
+# gaps that meet at a corner came 0.07 um apart (M2Fil.b to M4Fil.b, 1,112 markers).
 class TileFill(pya.TileOutputReceiver):
     def __init__(self, cell_index):
         self.cell_index = cell_index
 
     def put(self, ix, iy, tile, gaps, dbu, clip):
-        rest = pya.Region()
-        top.fill_region(gaps, self.cell_index, square, pitch_x, pitch_y, None, rest, margin, None)
-        top.fill_region(rest, self.cell_index, square, pitch_x, pitch_y, None, None, margin, None)
+        top.fill_region(gaps, self.cell_index, square, pitch_x, pitch_y, pya.Point(0, 0), None, margin, None)
 
 
 square = pya.Box(0, 0, um(TILE_UM), um(TILE_UM))
