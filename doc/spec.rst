@@ -404,7 +404,9 @@ loads a register only when its value can change. The host-window staging registe
 only inside a window access, the interrupt status only on an event or a clear, the control pulses,
 enables and hold counts of ``u_seq`` only while some unit is wanted, and the FIFO pointers only on a push
 or a pop. This brought the idle power from 19.5% to 10.9% of full load at the clock tree stage, and the
-partial load from 28.3% to 23.9% (run ``register-gating``).
+partial load from 28.3% to 23.9% (run ``register-gating``). On the routed layout, with extracted
+wires, idle reads 15.1% and partial load 26.7% (run ``clean-signoff``), since the repeaters on the long
+branches of the ungated tree and its root wires toggle in idle too.
 
 Verification
 ------------
