@@ -138,3 +138,8 @@ max = 0
 [[goal]]
 figure = "bench_readout_cycles"
 max = 1160
+
+# Die outline at the RTL freeze: 2,603 um square, the core sized for 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 6775610
