@@ -1,0 +1,83 @@
+# Own checks of the final layout, and the bad inputs that each must fail on
+
+BUILD ?= build/otc_chip
+SIGNOFF_DIR ?= build/signoff/otc_chip
+PARASITICS ?= $(SIGNOFF_DIR)/parasitics
+CHECKS_DIR ?= $(BUILD)/checks
+FINAL_ODB := $(BUILD)/6_final.odb
+
+CHECK_PYTHON := openroad -no_init -exit -python
+CHECK_TCL := env NUM_CORES=4 BUILD_DIR=$(CHECKS_DIR) openroad -no_init -exit
+CORNER_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test afe-timing afe-timing-test
+
+# Sign-off's top_layer row counts the bond pads' own TopMetal2 as signal wiring, so this check
+# stands in for it.
+layer-check: $(FINAL_ODB)
+	$(CHECK_PYTHON) flow/checks/layer_check.py $(FINAL_ODB)
+
+layer-check-test: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) tests/cases/layer_bad.py $(FINAL_ODB) $(CHECKS_DIR)/layer_bad.odb > $(CHECKS_DIR)/layer_bad.log 2>&1
+	! $(CHECK_PYTHON) flow/checks/layer_check.py $(CHECKS_DIR)/layer_bad.odb >> $(CHECKS_DIR)/layer_bad.log 2>&1
+	grep -q "FAIL layer check: .* 1 nets with 1 shapes above Metal5" $(CHECKS_DIR)/layer_bad.log
+	@echo "PASS the layer check fails on a TopMetal1 wire ($(CHECKS_DIR)/layer_bad.log)"
+
+utilization-check: $(FINAL_ODB)
+	$(CHECK_PYTHON) flow/checks/utilization_check.py $(FINAL_ODB)
+
+utilization-check-test: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) tests/cases/utilization_bad.py $(FINAL_ODB) $(CHECKS_DIR)/utilization_bad.odb > $(CHECKS_DIR)/utilization_bad.log 2>&1
+	! $(CHECK_PYTHON) flow/checks/utilization_check.py $(CHECKS_DIR)/utilization_bad.odb >> $(CHECKS_DIR)/utilization_bad.log 2>&1
+	grep -q "FAIL utilization check: 64" $(CHECKS_DIR)/utilization_bad.log
+	@echo "PASS the utilization check fails on 8,000 extra buffers ($(CHECKS_DIR)/utilization_bad.log)"
+
+# One corner a session, each with sign-off's extraction of that corner
+clock-check: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for pair in $(CORNER_SPEFS); do \
+	  corner=$${pair%%:*}; \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=$$corner CHECK_SPEF=$(PARASITICS)/$${pair#*:}.spef \
+	    $(CHECK_TCL) flow/checks/clock_check.tcl > $(CHECKS_DIR)/clock_check.$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  tail -n 1 $(CHECKS_DIR)/clock_check.$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL clock check at$$failed"; exit 1; fi; \
+	echo "PASS clock check at slow, typ and fast"
+
+# A delay cell at the root of the afe_clk tree puts its latest sink over the bound.
+$(CHECKS_DIR)/timing_bad.odb: $(FINAL_ODB) tests/cases/timing_bad.py
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) tests/cases/timing_bad.py $(FINAL_ODB) $@ > $(CHECKS_DIR)/timing_bad.log 2>&1
+
+clock-check-test: $(CHECKS_DIR)/timing_bad.odb
+	! CHECK_ODB=$(CHECKS_DIR)/timing_bad.odb CHECK_CORNER=slow CHECK_SPEF=$(PARASITICS)/slow_1p08V_125C.spef \
+	  $(CHECK_TCL) flow/checks/clock_check.tcl > $(CHECKS_DIR)/clock_bad.log 2>&1
+	grep -q "FAIL clock check slow, afe_clk over bound" $(CHECKS_DIR)/clock_bad.log
+	@echo "PASS the clock check fails on a delay cell in the afe_clk tree ($(CHECKS_DIR)/clock_bad.log)"
+
+# Output time at the slow corner and input hold at the fast one
+afe-timing: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  corner=$${pair%%:*}; \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=$$corner CHECK_SPEF=$(PARASITICS)/$${pair#*:}.spef \
+	    $(CHECK_TCL) flow/checks/afe_timing.tcl > $(CHECKS_DIR)/afe_timing.$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  tail -n 1 $(CHECKS_DIR)/afe_timing.$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL AFE timing at$$failed"; exit 1; fi; \
+	echo "PASS AFE timing at slow and fast"
+
+# No cheap layout breaks the input hold, which has almost 3 ns to spare at the fast corner, so
+# that half of the test asks for 3 ns of margin instead.
+afe-timing-test: $(CHECKS_DIR)/timing_bad.odb
+	! CHECK_ODB=$(CHECKS_DIR)/timing_bad.odb CHECK_CORNER=slow CHECK_SPEF=$(PARASITICS)/slow_1p08V_125C.spef \
+	  $(CHECK_TCL) flow/checks/afe_timing.tcl > $(CHECKS_DIR)/afe_bad.log 2>&1
+	! AFE_HOLD_MARGIN=3.0 CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=fast CHECK_SPEF=$(PARASITICS)/fast_1p32V_m40C.spef \
+	  $(CHECK_TCL) flow/checks/afe_timing.tcl >> $(CHECKS_DIR)/afe_bad.log 2>&1
+	grep -q "FAIL AFE timing slow: output time 1[2-9]" $(CHECKS_DIR)/afe_bad.log
+	grep -q "FAIL AFE timing fast: .* (margin 3)" $(CHECKS_DIR)/afe_bad.log
+	@echo "PASS the AFE timing check fails on a 4 mA pad and on 3 ns of hold margin ($(CHECKS_DIR)/afe_bad.log)"
