@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--spef", type=Path, help="extracted parasitics at the typical corner")
     parser.add_argument("--out", type=Path, default=ROOT / "build/power/phases", help="work folder")
     parser.add_argument("--reports", type=Path, default=ROOT / "build/otc_chip/reports")
+    parser.add_argument("--run", default=os.environ.get("RUN_NAME", ""), help="name of the run, for the reports")
     args = parser.parse_args()
 
     if shutil.which("openroad") is None:
@@ -159,10 +160,23 @@ def main():
     lanes = activity.get("workload.lanes")
     if lanes is None:
         fail("the workload run printed no FIGURE lanes")
-    head = (f"Activity from the workload and idle runs of the testbench on the netlist of {source}\n"
-            f"(LANES = {lanes:.0f}), "
-            f"parasitics {parasitics},\ntypical corner (1.20 V, 25 C), core clock {period_ns} ns.\n"
-            "SRAM figures rest on the scalar power tables of the kit's typical SRAM Liberty and are estimates.\n")
+    run = args.run or "without a name (RUN_NAME unset)"
+    head = (f"Run {run}. Activity from the bench runs test=workload (its touch frame) and test=idle on the\n"
+            f"netlist of {source} (LANES = {lanes:.0f}), parasitics {parasitics},\n"
+            f"typical corner (1.20 V, 25 C), core clock {period_ns} ns.\n"
+            "Estimates: the SRAM figures rest on the scalar power tables of the kit's typical SRAM Liberty,\n"
+            "and so does every total that includes them.\n")
+
+    def sram_share(figures):
+        return 100 * figures["sram_mw"] / figures["core_mw"]
+
+    def row(name, amount, weight, figures):
+        weight = f"{100 * weight:.1f}%" if weight is not None else "-"
+        return (f"{name:<16}{amount:>10}{weight:>9}{figures['std_mw']:>10.3f}{figures['sram_mw']:>9.3f}"
+                f"{figures['core_mw']:>9.3f}{sram_share(figures):>8.1f}%")
+
+    def table_head(amount):
+        return f"{'phase':<16}{amount:>10}{'weight':>9}{'cells mW':>10}{'SRAM mW':>9}{'core mW':>9}{'SRAM':>9}"
 
     lines = ["Workload power by frame phase", "=============================", "", head,
              f"{'phase':<16}{'windows':>8}{'cycles':>9}{'cells mW':>10}{'leakage':>9}{'SRAM mW':>9}{'core mW':>9}{'pads mW':>9}"]
@@ -172,39 +186,50 @@ def main():
                      f"{figures['std_leakage_mw']:>9.3f}{figures['sram_mw']:>9.3f}{figures['core_mw']:>9.3f}{figures['pad_mw']:>9.3f}")
     lines += ["", "Frame phases come from the touch frame (a pen and two fingers), idle from the longest quiet",
               "stretch of the idle run (no frame, no SPI transaction, clocks running). Cycles are those of the",
-              "measured windows; core is cells and SRAMs; pads are listed apart and left out of every target."]
-    (reports / "power_phases.txt").write_text("\n".join(lines) + "\n")
-
-    weight_lines = [f"  {PHASES[phase]:<16}{cycles:>9} cycles" for phase, cycles in weights.items()]
-    lines = ["Idle standard-cell power against full load", "==========================================", "", head,
-             "Full load is back-to-back frames with a pen and two fingers: one frame period, each phase",
-             "weighted by its cycles (eight slots of 34,816 cycles, the eight readouts in their gaps with",
-             "the rest of each 1,160-cycle gap counted as slot, filter, backprojection and peak finder as measured):", "",
-             *weight_lines, f"  {'frame':<16}{frame_cycles:>9} cycles, {frame_ms:.3f} ms", "",
-             f"{'':<28}{'cells mW':>10}{'SRAM mW':>10}{'core mW':>10}",
-             f"{'full load':<28}{full['std_mw']:>10.3f}{full['sram_mw']:>10.3f}{full['core_mw']:>10.3f}",
-             f"{'idle':<28}{phases[0]['std_mw']:>10.3f}{phases[0]['sram_mw']:>10.3f}{phases[0]['core_mw']:>10.3f}", "",
-             f"Idle standard-cell power is {100 * idle_ratio:.1f}% of the full-load standard-cell power "
-             f"(limit {100 * IDLE_LIMIT:.0f}%),",
-             f"and {100 * phases[0]['std_mw'] / full['core_mw']:.1f}% of the full-load core power.", "",
-             "Standard-cell power by unit, largest idle first (top holds the repair, hold and tie cells):", "",
-             f"{'unit':<16}{'idle mW':>10}{'full mW':>10}{'idle/full':>11}"]
+              "measured windows; core is cells and SRAMs; pads are listed apart and left out of every target.", "",
+              "Standard-cell power by unit, largest idle first (top holds the repair, hold and tie cells):", "",
+              f"{'unit':<16}{'idle mW':>10}{'full mW':>10}{'idle/full':>11}"]
     for unit, (idle, loaded) in sorted(units.items(), key=lambda item: -item[1][0])[:12]:
         lines.append(f"{unit:<16}{idle:>10.3f}{loaded:>10.3f}{100 * idle / loaded if loaded else 0.0:>10.1f}%")
+    (reports / "power_phases.txt").write_text("\n".join(lines) + "\n")
+
+    # one excerpt a workload
+    lines = ["Full-load power (estimate)", "==========================", "", head,
+             "Back-to-back frames with a pen and two fingers: one frame period, each phase weighted by its",
+             "cycles. The eight slots take 34,816 cycles each, and the rest of each 1,160-cycle gap after its",
+             "readout counts as slot; filter, backprojection and peak finder are as measured.", "",
+             table_head("cycles")]
+    lines += [row(PHASES[phase], cycles, cycles / frame_cycles, phases[phase]) for phase, cycles in weights.items()]
+    lines += [row("frame", frame_cycles, 1.0, full), "",
+              f"A frame takes {frame_ms:.3f} ms. SRAMs take {sram_share(full):.1f}% of the full-load core power."]
+    (reports / "power_full.txt").write_text("\n".join(lines) + "\n")
+
+    lines = ["Idle power (estimate)", "=====================", "", head,
+             f"Clocks running between frames: the longest quiet stretch of test=idle ({phases[0]['cycles']} cycles), "
+             "a single", "phase of weight 100%. Full load is the frame of the full-load excerpt.", "",
+             table_head("cycles"), row("idle", phases[0]["cycles"], 1.0, phases[0]),
+             row("full load", frame_cycles, None, full), "",
+             f"Idle standard-cell power is {100 * idle_ratio:.1f}% of the full-load standard-cell power "
+             f"(limit {100 * IDLE_LIMIT:.0f}%),",
+             f"and {100 * phases[0]['std_mw'] / full['core_mw']:.1f}% of the full-load core power. "
+             f"SRAMs take {sram_share(phases[0]):.1f}% of the idle core power."]
     (reports / "power_idle.txt").write_text("\n".join(lines) + "\n")
 
-    lines = ["Partial-load power against full load", "====================================", "", head,
-             f"Touch-only scanning at 60 frames/s: one frame as for full load ({frame_ms:.3f} ms), then idle",
-             f"for the rest of the {PARTIAL_FRAME_MS:.2f} ms period ({idle_ms:.3f} ms). The workload has no",
-             "touch-only frame, so its touch frame stands in, with the pen as part of it.", "",
-             f"{'':<28}{'cells mW':>10}{'SRAM mW':>10}{'core mW':>10}",
-             f"{'full load':<28}{full['std_mw']:>10.3f}{full['sram_mw']:>10.3f}{full['core_mw']:>10.3f}",
-             f"{'partial load':<28}{partial['std_mw']:>10.3f}{partial['sram_mw']:>10.3f}{partial['core_mw']:>10.3f}", "",
-             f"Partial-load power, SRAMs included, is {100 * partial_ratio:.1f}% of full load "
-             f"(limit {100 * PARTIAL_LIMIT:.0f}%)."]
+    lines = ["Partial-load power (estimate)", "=============================", "", head,
+             "Touch-only scanning at 60 frames/s: each phase of one frame, weighted by its time in the",
+             f"{PARTIAL_FRAME_MS:.2f} ms period, and idle for the rest of it. The workload has no touch-only frame,",
+             "so its touch frame stands in, with the pen as part of it.", "", table_head("ms")]
+    lines += [row(PHASES[phase], f"{cycles * period_ns * 1e-6:.3f}", cycles * period_ns * 1e-6 / PARTIAL_FRAME_MS,
+                  phases[phase]) for phase, cycles in weights.items()]
+    lines += [row("idle", f"{idle_ms:.3f}", idle_ms / PARTIAL_FRAME_MS, phases[0]),
+              row("period", f"{PARTIAL_FRAME_MS:.3f}", 1.0, partial), "",
+              f"Partial-load power, SRAMs included, is {100 * partial_ratio:.1f}% of full load {full['core_mw']:.3f} mW "
+              f"(limit {100 * PARTIAL_LIMIT:.0f}%).",
+              f"SRAMs take {sram_share(partial):.1f}% of the partial-load core power."]
     (reports / "power_partial.txt").write_text("\n".join(lines) + "\n")
 
-    summary = {"source": source, "parasitics": parasitics, "frame_cycles": frame_cycles, "frame_ms": frame_ms,
+    summary = {"run": args.run, "source": source, "parasitics": parasitics, "frame_cycles": frame_cycles, "frame_ms": frame_ms,
+               "weights": {PHASES[phase]: cycles for phase, cycles in weights.items()},
                "phases": {PHASES[phase]: figures for phase, figures in phases.items()},
                "full_load": full, "partial_load": partial, "idle_ratio": idle_ratio, "partial_ratio": partial_ratio}
     (reports / "power_phases.json").write_text(
