@@ -111,8 +111,10 @@ their ``+test=`` argument.
      - high
      - Open. Cancelling the known leakage before the magnitude needs a coefficient table per detector and
        tone pair and about 28 more products a path, which is an architecture change still to be
-       reviewed. The specification lists it under open points.
-     - none yet
+       reviewed. The specification lists it under open points. With one path four times as strong as
+       the other, a touch on the strong path moves the weak one by -78.8% to +41.7% of its own change
+       over every detector and tone pair.
+     - ``make coupling-unequal``, a measurement on the reference model with no limit
    * - S4
      - The host can read a contact list that mixes two frames when its read overlaps the next update.
      - medium
