@@ -1,77 +1,247 @@
-Integration notes
-=================
+Hematite-OTC integration notes
+==============================
 
-These notes are for the board and the host software around ``otc_chip``. The pins, registers and
-timing rules they rely on are in the interface specification.
-
-Supplies and clocks
--------------------
-
-The core runs from 1.2 V on five VDD and five VSS pads, one pair on each edge and a second pair on the
-east, and each edge has its own IOVDD and IOVSS pad. Every core supply pad must be bonded: the static
-drop was planned with the current shared among all ten.
-
-The three clocks are independent. ``clk`` must be 116 MHz at most, ``afe_clk`` 29 MHz (the AFE's own
-clock, so that conversions and emitter tones stay aligned) and ``spi_sck`` 20 MHz at most. The chip
-needs ``clk`` at four times ``afe_clk`` or a little faster: the lock-in spends eight core cycles on a
-burst that lasts 16, so it keeps up down to a core clock of twice the AFE clock, but the readout of a
-slot must still fit into the 10 us gap, which takes 779 core cycles.
-
-Outputs drive 10 pF through 30 mA pads. The AFE control and emitter outputs leave within about 12 ns
-of the ``afe_clk`` edge at the pad, and the AFE must return its samples with at least 2 ns of hold after
-the edge that samples them.
-
-Power-up and start
-------------------
-
-A host brings the chip up as follows.
-
-1. Hold ``rst_n`` low with the clocks running for at least 1 us, with ``test_mode`` and ``scan_en``
-   tied low, then release it. Leave at least 200 ns before the first SPI frame.
-2. Read ``ID`` (0x0000) and check 0x07C1 in bits 31:16. Bits 7:0 give the number of lanes.
-3. Optionally run memory BIST: write 1 to ``BIST``, poll ``BIST_STATUS`` until ``busy`` is 0 and check
-   ``pass``. A run takes about 5,700 core cycles.
-4. Load all 3,072 path records through the path window (0x1000 to 0x1BFF) in one burst write, with the
-   bins of the panel's geometry, ``enable`` set on one path a bin and ``valid`` at 0. The path memory is
-   not initialized at power-up, so every record must be written.
-5. Write the tone bins, tracking, image and peak settings if the defaults do not suit the panel. Set
-   ``TRACK.limit`` to the panel's noise floor (see the specification's open points).
-6. Enable the interrupts wanted in ``IRQ_ENABLE`` and set ``CTRL.run``. Frames then start at the rising
-   edges of ``vsync``.
-
-The first frame after loading sets the baselines and gives no contacts.
-
-Reading contacts
-----------------
-
-At ``frame_done`` the host reads ``CONTACT_SEQ``, ``CONTACT_COUNT`` and the contact words, then
-``CONTACT_SEQ`` again, and repeats the reads if the two sequence values differ or are odd. A burst read
-from 0x000F to 0x0029 takes about 45 us at 20 MHz, well inside a frame, but a host that reads late can
-still meet the next update. Each contact word gives the pixel position (0 to 63 in x and y, the image
-spans the glass), the peak value, the size in pixels and the class.
-
-Errors and recovery
--------------------
-
-A dropped frame sets ``frame_dropped``, and ``afe_error`` when the AFE broke the burst framing. The chip
-clears its sinogram and waits for the next ``vsync``, so no host action is needed beyond clearing the
-flags. After repeated AFE errors the host can reset the AFE domain alone with ``SOFT_RESET.afe``. A
-``SOFT_RESET.units`` empties the contact list and keeps every register.
-
-The memory windows are served only while the engine is stopped (``CTRL.run`` at 0 and the current frame
-finished). A window access at another time is refused and flagged in ``window_refused``.
-
-Test
-----
-
-The chip has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]``, shifted at 25 MHz on ``clk``
-with ``test_mode`` and ``scan_en`` high and ``rst_n`` high. The AFE and SPI domains are clocked from
-``clk`` in test mode, and every reset synchronizer is bypassed. Memory BIST runs in functional mode
-through the ``BIST`` register.
+``otc_chip`` is a complete IHP SG13G2 die, 2,603 um square, with its own ring of 64 pads: 46 signals,
+five VDD and five VSS pads for the core and one IOVDD and one IOVSS pad on each edge. It is built as one
+flat level, so the views below cover the whole chip. These notes are for the package, the board, the
+tester and the host software. The pins, registers and protocols are defined in the interface
+specification, and the function in the specification.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the last routed database into ``build/otc_chip/handoff/``: GDS, LEF,
-Liberty at the slow, typical and fast corners, the final netlist, SPEF at each corner and the SDC of
-both modes. The README says which run and commit they come from and what is still open.
+Every view is written from the final database ``build/otc_chip/6_final.odb``, the routed layout after
+the ECO rounds (functional, shift, then hold at every corner). ``make handoff`` rebuilds the database and
+the GDS first if they are out of date, so the views are always made from the database beside them.
+
+==============  =======================================  ================  ===============================
+view            file in ``build/otc_chip/handoff/``      target            notes
+==============  =======================================  ================  ===============================
+layout          ``otc_chip.gds``                         ``make gds``,     copy of ``6_final.gds``, with
+                                                         ``make handoff``  seal ring and fill
+abstract        ``otc_chip.lef``                         ``make handoff``  occupied layers blocked
+timing models   ``otc_chip_slow.lib``,                   ``make handoff``  func mode, one corner each
+                ``otc_chip_typ.lib``,
+                ``otc_chip_fast.lib``
+netlist         ``otc_chip.v``                           ``make handoff``  fill cells and bond pads left
+                                                                           out
+parasitics      ``otc_chip.slow.spef``,                  ``make handoff``  routed extraction, one file a
+                ``otc_chip.typ.spef``,                                     corner
+                ``otc_chip.fast.spef``
+constraints     ``otc_chip.func.sdc``,                   ``make handoff``  the flow's own constraints of
+                ``otc_chip.shift.sdc``                                     each mode
+==============  =======================================  ================  ===============================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The timing models
+are made in func mode from ``func_views.sdc``, which is written beside them and leaves out the board
+driver, because the model would otherwise count the driver into every arc. Shift is timed on the
+netlist with the SPEF and ``otc_chip.shift.sdc``. The three SPEF files come from one extraction with the
+kit's rules. The typical file is nominal, and the slow and fast files scale the capacitance unit by
+1.12 and 0.88 and leave the resistance nominal. Sign-off's own extraction is kept in
+``build/signoff/otc_chip/parasitics/``.
+
+A release hands over the views of the release run named in the README. That run's final database stays
+in ``build/otc_chip/`` beside them, its sign-off report in ``build/signoff/otc_chip/`` (``report.json``,
+with the verdict as the last line of ``build/signoff/otc_chip.log``), and its stage, power and drop
+reports with the per-rail drop maps in ``build/otc_chip/reports/``. ``make signoff`` builds all of them
+from an empty build folder. None of these files is kept in the repository.
+
+Pads
+----
+
+The pads are listed as the floorplan places them, the west and east edges from north to south and the
+north and south edges from west to east, with bus bits from the most significant down. Cell names drop
+the ``sg13g2_`` prefix. Every input is budgeted from an ``sg13g2_buf_4`` board driver and every output
+into 10 pF. The budgets are those of func mode, taken against the pad of the clock named.
+
+======  =================================  ======  ============  ============================================
+edge    pads in order                      dir     cell          budget
+======  =================================  ======  ============  ============================================
+west    IOVDD, VDD                         supply  see below
+west    ``afe_data[11:6]``                 in      IOPadIn       input delay 2.0 to 22.4 ns on ``afe_clk``
+west    ``afe_clk``                        in      IOPadIn       clock, 34.48 ns
+west    ``afe_valid``, ``afe_first``       in      IOPadIn       input delay 2.0 to 22.4 ns on ``afe_clk``
+west    ``afe_data[5:0]``                  in      IOPadIn       input delay 2.0 to 22.4 ns on ``afe_clk``
+west    VSS, IOVSS                         supply  see below
+north   IOVDD                              supply  see below
+north   ``afe_sync``, ``afe_conv``,        out     IOPadOut30mA  output delay 22.4 ns on ``afe_clk``, leaving
+        ``emit_slot[2:0]``,                                      within 12 ns of the ``afe_clk`` pad edge
+        ``emit_tone[7:0]``
+north   VDD, VSS, IOVSS                    supply  see below
+east    IOVDD, VDD, VSS                    supply  see below
+east    ``spi_sck``                        in      IOPadIn       clock, period 50 ns or more
+east    ``spi_cs_n``                       in      IOPadIn       asynchronous, 8.62 ns to its synchronizer,
+                                                                 25 ns before the first and after the last
+                                                                 SCK edge
+east    ``spi_mosi``                       in      IOPadIn       input delay 45% of ``spi_sck`` (22.5 ns)
+east    ``spi_miso``                       out     IOPadOut30mA  output delay 45% of ``spi_sck`` (22.5 ns)
+east    ``irq``                            out     IOPadOut30mA  output delay 0 ns on ``clk``, read as a level
+east    ``clk``                            in      IOPadIn       clock, 8.62 ns (40 ns in shift)
+east    ``rst_n``, ``vsync``               in      IOPadIn       asynchronous, 8.62 ns to their synchronizers
+east    VDD, VSS, IOVSS                    supply  see below
+south   IOVDD                              supply  see below
+south   ``test_mode``, ``scan_en``         in      IOPadIn       static, low in func
+south   ``scan_in[3:0]``                   in      IOPadIn       shift: input delay 16 ns (40% of 40 ns)
+south   ``scan_out[3:0]``                  out     IOPadOut30mA  shift: output delay 16 ns (40% of 40 ns)
+south   VDD, VSS, IOVSS                    supply  see below
+======  =================================  ======  ============  ============================================
+
+All minimum delays are 0 except on the AFE inputs, where the AFE must hold its data for 2 ns after the
+``afe_clk`` edge. ``make afe-timing`` holds the AFE outputs to their 12 ns and the AFE inputs to their
+hold on the final layout. In shift every synchronous signal pin is budgeted at 16 ns against ``clk``,
+and the asynchronous inputs keep their bound of one core period. ``scan_out`` is ANDed with
+``scan_en``, so it stays low in func.
+
+Supplies
+~~~~~~~~
+
+=======  ==============================  ====  =====================  ===================================
+net      voltage                         pads  cell                   instances
+=======  ==============================  ====  =====================  ===================================
+VDD      1.2 V (1.08 to 1.32 V)          5     ``sg13g2_IOPadVdd``    ``u_pad_vdd_west``, ``_north``,
+                                                                      ``_south``, ``_east_0``, ``_east_1``
+VSS      0 V                             5     ``sg13g2_IOPadVss``    ``u_pad_vss_west``, ``_north``,
+                                                                      ``_south``, ``_east_0``, ``_east_1``
+IOVDD    3.3 V (3.0 to 3.6 V)            4     ``sg13g2_IOPadIOVdd``  ``u_pad_iovdd_west``, ``_north``,
+                                                                      ``_east``, ``_south``
+IOVSS    0 V                             4     ``sg13g2_IOPadIOVss``  ``u_pad_iovss_west``, ``_north``,
+                                                                      ``_east``, ``_south``
+=======  ==============================  ====  =====================  ===================================
+
+The ranges are those of the pad ring's Liberty corners. Every core supply pad must be bonded, because
+the drop was solved with the current spread over all ten, and fed from one pad alone a rail drops up
+to about three times as much (see the table under IR drop and power).
+
+Clocks and modes
+----------------
+
+=============  ====  ========================  ==================  ==========================
+clock          pad   func                      shift               setup uncertainty
+=============  ====  ========================  ==================  ==========================
+``clk``        east  116 MHz (8.62 ns)         25 MHz (40 ns)      0.26 ns, 1.2 ns in shift
+``afe_clk``    west  29 MHz (34.48 ns)         from ``clk``        1.035 ns
+``spi_sck``    east  20 MHz at most (50 ns)    from ``clk``        1.5 ns
+=============  ====  ========================  ==================  ==========================
+
+The three clocks are mutually asynchronous and need no phase relation. ``afe_clk`` is the AFE's own
+clock, so that its conversions and the emitter tones stay aligned. Both SDC files add a hold
+uncertainty of 50 ps and a 5% derate on cells and wires.
+
+=======  =============  ===========  ===========  ===============================================
+mode     ``test_mode``  ``scan_en``  ``rst_n``    clocking
+=======  =============  ===========  ===========  ===============================================
+func     0              0            in use       three pad clocks, every clock gate on its enable
+shift    1              1            held high    ``clk`` through the clock muxes to every domain,
+                                                  reset synchronizers bypassed, clock gates open
+=======  =============  ===========  ===========  ===============================================
+
+Only these two modes are constrained. A capture cycle (``test_mode`` high, ``scan_en`` low) has no
+constraints of its own, so sign-off does not time it.
+
+Bring-up
+--------
+
+A host brings the chip up as follows.
+
+1. Ramp IOVDD and VDD with ``test_mode`` and ``scan_en`` tied low, ``rst_n`` low, ``spi_cs_n`` high and
+   ``spi_sck`` low.
+2. Start ``clk`` and ``afe_clk``. Reset is asserted asynchronously and released through a
+   synchronizer in each domain, so both clocks must run when ``rst_n`` rises. The testbench holds it
+   low for 417 ns, about twelve ``afe_clk`` periods.
+3. Release ``rst_n`` and wait at least 200 ns before the first SPI frame. The chip then clears its
+   sinogram, and ``STATUS`` bit 7 is set when the clear ends.
+4. Read ``ID`` (0x0000). It holds 0x07C1 in bits 31:16, version 1 in bits 15:8 and the lane count in
+   bits 7:0, which is 2 in this build.
+5. Run memory BIST as described under Memory BIST and check that ``pass`` is 1.
+6. Load all 3,072 path records through the path window, with ``valid`` at 0, because the path memory is
+   not initialized. Then write the tone, tracking, image and peak settings that the panel needs.
+7. Enable the interrupts in ``IRQ_ENABLE`` and set ``CTRL.run``. A frame starts at the next rising edge
+   of ``vsync``. The first frame sets the baselines and reports no contacts.
+
+Test
+----
+
+Scan
+~~~~
+
+Four chains run from ``scan_in[i]`` to ``scan_out[i]`` and are shifted at 25 MHz on ``clk`` in shift
+mode. They are balanced to within one flop, and the scan report (``build/otc_chip/reports/scan.txt``)
+gives their lengths. In run ``clean-signoff`` each chain holds 1,363 flops, two lockup latches sit
+where a chain passes from one clock domain to another, and a full load takes 54.5 us.
+
+``make scan-check`` simulates the shift on the final netlist with Verilator. It flushes every chain
+with a single marker, then 0011, all ones, all zeros and random bits, and compares what comes out. It
+fails on a broken or corrupted chain, on chains that differ by more than one flop or from the scan
+report, on a synchronizer stage that does not take both 0 and 1, and on any reset net seen low during
+the shift. It passed in run ``clean-signoff``.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs in func mode through SPI while the frame engine is idle. Writing 1 to ``BIST`` starts March
+C- over all ten SRAMs at once, then a read of every word through port B of the two-port macros. A run
+takes about 5,700 core cycles (49 us at 116 MHz). The host polls ``BIST_STATUS`` until ``busy`` (bit 0)
+is 0 or waits for ``IRQ_STATUS.bist_done``, then reads ``done`` (bit 1), ``pass`` (bit 2) and one
+failing bit per macro in bits 25:16.
+
+=====  ===========  ===================================
+bit    instance     macro
+=====  ===========  ===================================
+16     ``u_iq_i``   RM_IHPSG13_2P_512x32_c2_bm_bist
+17     ``u_iq_q``   RM_IHPSG13_2P_512x32_c2_bm_bist
+18-20  ``u_path0``  RM_IHPSG13_1P_512x64_c2_bm_bist
+       to
+       ``u_path2``
+21-24  ``u_sino0``  RM_IHPSG13_1P_512x32_c2_bm_bist
+       to
+       ``u_sino3``
+25     ``u_image``  RM_IHPSG13_1P_512x64_c2_bm_bist
+=====  ===========  ===================================
+
+A start while a frame runs is refused and sets ``bist_refused``. After a run the sinogram is cleared
+before the next frame. In run ``clean-signoff`` the BIST run of the testbench passed on the final
+netlist.
+
+``make bist-fault`` runs BIST on the RTL once without a fault and once for each stuck cell of
+``tests/cases/bist/faults.txt``, one in each macro. The stuck cell goes into a run-time copy of the kit's
+SRAM models. Each run must report exactly its own macro, so a cell of ``u_path1`` stuck at 0 must read
+``BIST_STATUS`` 0x00080002 (``done`` with bit 19 alone). ``make bist-fault-netlist`` does the same on
+``build/otc_chip/6_final.v``, and ``make bist-fault-test`` shows the check failing on
+``tests/cases/bist/faults_bad.txt``.
+
+IR drop and power
+-----------------
+
+The core has one supply, so VDD and VSS each carry the whole core current and the power rows read the
+same on both rails. Drop and power are solved at the typical corner on extracted wires, the drop at the
+power of the backprojection phase with each rail fed at its pads alone. Power figures that include the
+SRAMs rest on the kit's typical SRAM power tables and are estimates. The electromigration figures come
+from a rerun of ``make em-check`` on the IR data of the same run, at 1.25 times sign-off's
+backprojection power (22.329 mW).
+
+==================================  ===================  ===================  =========  =================
+figure                              VDD                  VSS                  limit      run
+==================================  ===================  ===================  =========  =================
+power in the drop solve             22.300 mW            22.300 mW                       ``clean-signoff``
+worst static drop at that power     1.53 mV (0.127%)     1.76 mV (0.147%)     19.2 mV    ``clean-signoff``
+average static drop at that power   0.98 mV              1.16 mV                         ``clean-signoff``
+worst static drop at 1.25 times     1.91 mV              2.20 mV              24 mV      ``clean-signoff``
+supply pads joined to the grid      5 of 5               5 of 5               every pad  ``clean-signoff``
+worst drop fed from one pad alone   5.10 mV (west)       5.62 mV (west)                  ``clean-signoff``
+instances off the grid              0                    0                    0          ``clean-signoff``
+solve power against the workload    +0.10%               +0.10%               5%         ``clean-signoff``
+EM, worst wire share at 1.25 times  12.8% (Metal1)       21.4% (Metal1)       100%       ``clean-signoff``
+EM, worst via share at 1.25 times   1.0% (Via1 to Via4)  1.4% (TopVia1)       100%       ``clean-signoff``
+full load, core (cells 9.571 mW)    14.254 mW            14.254 mW                       ``clean-signoff``
+idle, core (cells 1.448 mW)         1.452 mW             1.452 mW                        ``clean-signoff``
+idle cells against full-load cells  15.1%                15.1%                15%        ``clean-signoff``
+partial load, core                  3.813 mW (26.7%)     3.813 mW (26.7%)     35%        ``clean-signoff``
+slot phase, core                    12.093 mW            12.093 mW                       ``clean-signoff``
+readout phase, core                 24.640 mW            24.640 mW                       ``clean-signoff``
+filter phase, core                  24.375 mW            24.375 mW                       ``clean-signoff``
+backprojection phase, core          22.278 mW            22.278 mW                       ``clean-signoff``
+peak finder phase, core             15.257 mW            15.257 mW                       ``clean-signoff``
+==================================  ===================  ===================  =========  =================
+
+The idle figure is over its limit by 0.1 point in this run and is listed in ``signoff/pending``. The pads
+draw 0.016 to 0.156 mW by phase on their own and are left out of every figure above.

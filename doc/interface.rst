@@ -163,6 +163,10 @@ to                                ``i``, only while stopped
 ``STATUS.phase`` is 0 idle, 1 slot (lock-in), 2 readout (path processor), 3 filter, 4 backprojection,
 5 peak finder, 6 sinogram clear and 7 BIST. The clear that runs during the peak finder shows as 5.
 
+``STATUS.slot`` is the slot of the running frame. Between frames it keeps the slot that the last frame
+reached, which is 7 after a completed frame and the slot of the drop after a dropped one. It reads 0 after
+``rst_n`` or ``SOFT_RESET.units`` until the next frame starts.
+
 ``IRQ_STATUS`` bits are set by their events and cleared by writing 1. An event in the same cycle as a
 write of 1 to its bit leaves the bit set. ``BIST`` reads 0. A ``SOFT_RESET`` write with a bit at 1 holds
 that reset for 16 core cycles, and a write of 0 does nothing. ``BIST_STATUS.done`` is set when a run ends
@@ -232,6 +236,14 @@ reset                     effect
                           outputs are low while the domain is in reset.
 ``spi_cs_n`` high         The SPI frame logic is reset, which ends any frame.
 ========================  =============================================================================
+
+The host sees the length of a units reset in the time that the frame engine takes to accept a
+``vsync`` edge again. The write starts the reset 5 core cycles after the SCK edge that completes it,
+after the request's synchronizer and the decode. The reset lasts 16 cycles, the reset synchronizer
+releases it 2 cycles later, and the sinogram clear then takes 516 cycles. Counting rising ``clk`` edges
+from that SCK edge, a ``vsync`` edge that rises before ``clk`` edge 535 is ignored, and one that rises
+after edge 540 starts a frame when ``CTRL.run`` is 1 and the AFE is idle. The two limits leave room for
+a cycle in each of the synchronizers of the SPI request and of ``vsync``.
 
 No port accepts a transfer while the logic behind it is in reset. AFE samples are ignored while the AFE
 domain or the ``clk`` processing units are in reset, and SPI frames while the ``clk`` domain is.

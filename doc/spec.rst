@@ -298,6 +298,78 @@ gated edge comes two cycles after its enable rises, so ``u_seq`` raises an enabl
 before the unit's start pulse and lowers it no earlier than two cycles after its done pulse. Register
 gates below the root gates come from synthesis.
 
+Clock tree bounds
+~~~~~~~~~~~~~~~~~
+
+The insertion delay of a clock runs from its port, driven as the constraints drive it, to a register,
+latch or macro clock pin, gated branches included. It is the late arrival of the rising edge in
+``func``, with the 5% OCV derate and sign-off's extraction of the final layout. The skew of a clock is
+the insertion delay of its latest sink less that of its earliest. The budgets give these bounds:
+
+=============  =========================================  ===========================================
+clock          figure                                     bound
+=============  =========================================  ===========================================
+``clk``        latest sink after the earliest root gate   6.5 ns
+``afe_clk``    latest sink                                2.55 ns slow, 2.31 ns typical, 2.18 ns fast
+``spi_sck``    latest sink                                20 ns
+=============  =========================================  ===========================================
+
+The root gates bound ``clk``. A root gate takes the clock ahead of every tree buffer, while its enable
+comes from a register of ``u_seq`` through the enable flop beside the gate, and both registers are
+sinks of the tree. Both paths of an enable (``u_seq`` to flop, flop to gate) can therefore start on a
+later branch than they end, by as much as the spread from the earliest root gate to the latest sink.
+Each path is a clock to output, a short wire and a setup time, at most 1.8 ns at the slow corner on the
+final layout of run ``clean-signoff``, which leaves 8.62 - 0.26 - 1.8 = 6.5 ns for the spread. The same
+bound holds at the faster corners, where every delay shrinks.
+
+The AFE port bounds ``afe_clk``. An output must leave within 12 ns of the pad edge, and at the slow
+corner its register's clock to output takes 1.05 ns and the 30 mA pad 5.04 ns into 10 pF, which leaves
+5.9 ns for the tree. The inputs give the tighter bound, because we want them to meet hold against the
+tree with no delay cell on their path. The AFE holds its data for 2 ns after the pad edge, and the data
+takes ``d`` through the board driver and the input pad, so the capture flop's clock may come at most
+2.0 + ``d`` - ``h`` - 0.05 ns after the edge, where ``h`` is the flop's hold time and 50 ps is the hold
+uncertainty. Every ``afe_clk`` sink is held to it.
+
+=========  ========  =========  ========
+corner     ``d``     ``h``      bound
+=========  ========  =========  ========
+slow       0.33 ns   -0.28 ns   2.55 ns
+typical    0.21 ns   -0.16 ns   2.31 ns
+fast       0.13 ns   -0.10 ns   2.18 ns
+=========  ========  =========  ========
+
+The SPI port bounds ``spi_sck`` only loosely. ``spi_miso`` is launched on the rising edge and must
+arrive within 50 - 1.5 - 22.5 = 26 ns, and its path from the clock pin (clock to output, a buffer and
+the pad into 10 pF) takes 5.96 ns at the slow corner, so the tree may take 20 ns. ``spi_mosi`` has a
+minimum input delay of 0, which no tree meets on its own, so its hold rests on delay cells on the input
+path and is left to the sign-off hold check.
+
+No budget bounds the skew of ``afe_clk`` and ``spi_sck`` beyond their port registers, which sign-off
+holds within 0.5 ns of their mean. Inside a domain, skew matters only through setup and hold, which
+sign-off checks path by path.
+
+The final layout of run ``clean-signoff`` gives these figures (insertion delay as minimum, mean and
+maximum, all in ns):
+
+=============  =======  ===================  =====  ===============  =====
+clock          corner   insertion            skew   judged           bound
+=============  =======  ===================  =====  ===============  =====
+``clk``        slow     1.74 / 2.96 / 3.65   1.91   spread 2.93      6.5
+``clk``        typical  1.10 / 1.87 / 2.32   1.22   spread 1.87      6.5
+``clk``        fast     0.74 / 1.25 / 1.56   0.82   spread 1.27      6.5
+``afe_clk``    slow     1.60 / 1.93 / 2.14   0.54   latest 2.14      2.55
+``afe_clk``    typical  1.00 / 1.21 / 1.33   0.33   latest 1.33      2.31
+``afe_clk``    fast     0.66 / 0.79 / 0.87   0.21   latest 0.87      2.18
+``spi_sck``    slow     1.78 / 1.93 / 2.10   0.32   latest 2.10      20
+``spi_sck``    typical  1.13 / 1.22 / 1.33   0.20   latest 1.33      20
+``spi_sck``    fast     0.75 / 0.82 / 0.88   0.13   latest 0.88      20
+=============  =======  ===================  =====  ===============  =====
+
+The root gates take ``clk`` at 0.72 ns at the slow corner. On the same layout the AFE outputs leave
+8.01 ns after the pad edge at the slow corner (``emit_slot[1]``), and the inputs hold with 2.78 ns to
+spare at the fast corner (``afe_data[9]``), 1.25 ns of it from delay cells that the flow's hold repair
+placed on the input.
+
 Memories
 --------
 
@@ -351,6 +423,15 @@ backs of ``u_path2`` and the upper banks need 1,879 um. The core is 1,879.2 x 1,
 2,603 um square, and the utilization is 48.7% at the floorplan and 52.3% after placement, once repair
 and scan have grown the cells (run ``placement-two-lanes``).
 
+Utilization counts every standard cell (logic, flops, the clock trees, tie cells and antenna diodes)
+and the macros, and leaves out fill and decap cells. The clock trees, their hold buffers and the ECO
+add cells after placement, so the final layout of run ``clean-signoff`` reads 54.2%, 2.2 points over
+the 52% that the core was sized for. The final layout is bounded by the density to which global
+placement holds every bin, 60% of the rows with one site of padding on either side of each cell. The
+rows cover 2.05 mm2 of the 3.54 mm2 core, the rest being the macros (1.22 mm2) and the rows cut for
+their 20 um halos. The padding adds 21% to the cell area of that layout, so the cells may take at most
+0.60 x 2.05 / 1.21 = 1.02 mm2 and the utilization at most (1.22 + 1.02) / 3.54 = 63%.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -398,6 +479,11 @@ The power budgets rest on the clock gating and on SRAM enables. Idle standard-ce
 most 15% of full load, and partial-load power (touch-only scanning at 60 frames/s, the time-weighted sum
 of per-phase runs), SRAMs included, at most 35% of full load.
 
+In idle (``STATUS.phase`` 0) in functional mode, the gated clock of the I/Q memories (``clk_iq``, from
+``u_cg_iq``) has no edge, and that of the path memories (``clk_path``, from ``u_cg_path``) has edges only
+during a host window access and up to five cycles after it. The idle target counts on this, because a
+gate held open clocks its group's macros and read-data registers in every cycle.
+
 Below the nine unit gates, synthesis gives every group of four or more flops that share a load enable a
 register gate of its own. In idle only the flops of the ungated root then see the clock, so the RTL
 loads a register only when its value can change. The host-window staging registers of ``u_regs`` load
@@ -408,6 +494,48 @@ partial load from 28.3% to 23.9% (run ``register-gating``). On the routed layout
 wires, idle reads 15.1% and partial load 26.7% (run ``clean-signoff``), since the repeaters on the long
 branches of the ungated tree and its root wires toggle in idle too.
 
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Electromigration is a step of its own in the same sign-off as the static drop. It judges the average
+current density of wires and the current per cut of vias, and no ratio may exceed 100% (*What is the
+standalone RedHawk static IR/EM flow?*, Technical Explanation and Healthy, Suspicious & Hard-stop
+Results). Sign-off's IR run writes the current of every wire segment and via of each rail at the
+measured backprojection-phase power. Our check ``signoff/scripts/em_check.py`` (``make em-check``)
+scales these currents by 1.25 and holds them to the ``DCCURRENTDENSITY AVERAGE`` of each layer, read
+from the kit's technology LEF in place. A wire segment is as wide as the narrowest cross-section of the
+rail's metal under it. The solver merges nearby via nodes, so the current of a via array is summed over
+its rows and shared evenly over its cuts. Segments that leave the rails for the pins of cells, SRAMs and
+pads are held to the same limits. The LEF gives:
+
+====================  ==============================
+layers                limit
+====================  ==============================
+Metal1                1 mA per um of width
+Metal2 to Metal5      2 mA per um of width
+TopMetal1             15 mA per um of width
+TopMetal2             16 mA per um of width
+Via1 to Via4          0.4 mA per cut
+TopVia1               1.4 mA per cut
+TopVia2               10 mA per cut
+====================  ==============================
+
+On the layout of run ``clean-signoff`` the worst shares at 1.25 times the backprojection power are:
+
+====  =============================================  =============================================
+rail  worst wire                                     worst via
+====  =============================================  =============================================
+VDD   Metal1 rail at (1716.9, 1602.7) um, 0.056 mA   Via1 to Via4 stack under a TopMetal1 stripe,
+      in 0.44 um, 12.8%                              4.2 uA per cut, 1.0%
+VSS   Metal1 rail at (2240.1, 578.3) um, between     TopVia1 array over ``u_path1``, 19 uA per
+      the last stripe and the ring, 0.094 mA, 21.4%  cut, 1.4%
+====  =============================================  =============================================
+
+The narrower pin metal of the cells next to the rails reaches 13.5% (VDD) and 22.5% (VSS), and every
+TopMetal wire stays under 3%. The LEF gives no unit for the cut layers. We read their values per cut,
+and read per um2 of cut area instead they would put the worst via at 31%. With every limit cut to a
+tenth the check fails, at 128% and 214% on Metal1 (``make em-check-test``).
+
 Verification
 ------------
 
@@ -415,23 +543,12 @@ The reference model in ``model/`` follows this document bit for bit and writes t
 expected results into ``tests/cases/``. The testbench ``tb/otc_chip_tb.sv`` is written from this document
 and the interface specification.
 
-Four mutants of the sign-off command's draw survive the testbench, and none of them changes what this
-document or the interface specification defines:
-
-=========================================  =============================================================
-mutant                                     why no test sees it
-=========================================  =============================================================
-``u_cg_iq.enable_q`` stuck at 1            the I/Q memories are clocked every cycle, but ``MEN`` is low
-                                           outside their use and the read data hold, so only idle power
-                                           changes
-``want[6]`` of ``u_seq`` stuck at 1        the same for the path memories
-``soft_count[0]`` stuck at 0               the soft reset lasts 8 core cycles instead of 16, and every
-                                           effect of it is followed by a drain or a clear of 64 cycles
-                                           or more, which the host cannot see apart
-frame configuration loaded every idle      only ``STATUS.slot`` outside a frame changes, which the
-cycle (``state_next == S_START`` stuck     interface specification leaves undefined
-at 1)
-=========================================  =============================================================
+The testbench times ``vsync`` edges against a units reset (the interface specification's Resets
+section) and reads ``STATUS.slot`` after completed and dropped frames. Two mutants of the sign-off
+command's draw survive it, and both hold a memory group's clock gate open (``u_cg_iq.enable_q`` stuck at
+1, and ``want[6]`` of ``u_seq`` stuck at 1). They break only the idle clock rule of the Power section, on
+nets inside the chip, and the sign-off rules keep the testbench at the ports of ``otc_chip``, so no run
+of it can see them.
 
 Open points
 -----------
@@ -440,6 +557,21 @@ Tones of one slot couple through folded harmonics. The baselines absorb the stat
 equal strength a touch on one path moves another by at most the coupling. When two paths of a detector
 differ much in strength, the leakage of the stronger one is a large part of the weaker one's signal, and a
 touch on the stronger path can move the weaker one by a large share of its own change, with either sign.
+
+We measure this on the reference model with ``model/coupling_unequal.py`` (``make coupling-unequal``).
+Two paths of one detector are set to 1,000 and 250 counts (4 to 1) with the detector's other tones dark,
+and the stronger one is touched to 80% of its amplitude. The table below gives the weak path's change in
+L10 as a share of the touched path's change. A negative share means that the weak path seems to gain
+light, so the frame adds no attenuation for it but its baseline follows.
+
+==========================================================================  =================
+case                                                                        weak path's share
+==========================================================================  =================
+4 to 1, every detector and ordered tone pair                                -78.8% to +41.7%
+4 to 1, tone 7 on tone 3 at detector 32 (worst pair of the coupling table)  +33.1%
+1 to 1, every detector and ordered tone pair                                -12.1% to +8.9%
+==========================================================================  =================
+
 Cancelling the known leakage before the magnitude needs a coefficient table per detector and tone pair
 and about 28 more products a path, which is an architecture change that the design review has not yet
 seen. The reference model carries the same coupling, so the benches do not show the effect.

@@ -41,10 +41,10 @@ module otc_chip_tb;
   localparam logic [31:0] BIST_REFUSED = 32'h20;
   localparam logic [31:0] VSYNC_OVERRUN = 32'h40;
 
-  // STATUS values; the slot field is not defined outside a frame
+  // STATUS values at slot 0, and the slot field
   localparam logic [31:0] STATUS_READY = 32'h080;
   localparam logic [31:0] STATUS_BIST = 32'h20E;
-  localparam logic [31:0] STATUS_NO_SLOT = 32'hFFFF_FF8F;
+  localparam logic [31:0] STATUS_SLOT = 32'h070;
 
   // defaults
   localparam logic [31:0] TONE_BINS0_DEFAULT = 32'h0804_0201;
@@ -232,7 +232,7 @@ module otc_chip_tb;
   task automatic expect_status(input logic [31:0] expected, input string what);
     logic [31:0] value;
     host.read(STATUS, value);
-    check_value(value & STATUS_NO_SLOT, expected, what);
+    check_value(value, expected, what);
   endtask
 
   task automatic clear_irq(input logic [31:0] bits);
@@ -271,7 +271,7 @@ module otc_chip_tb;
     deadline = $realtime + timeout_ns;
     forever begin
       reg_read(STATUS, value);
-      if ((value & STATUS_NO_SLOT) == STATUS_READY)
+      if ((value & ~STATUS_SLOT) == STATUS_READY)
         break;
       if ($realtime > deadline)
         fail($sformatf("%s: STATUS stays %08h, expected %08h", what, value, STATUS_READY));
@@ -318,6 +318,22 @@ module otc_chip_tb;
     #200.0;
     vsync = 1'b0;
     #100.0;
+  endtask
+
+  // A units reset, then a vsync edge in the middle of the given clk cycle, counted from the write's last SCK edge
+  task automatic vsync_after_units_reset(input int cycles);
+    int write_cycle;
+    fork
+      reg_write(SOFT_RESET, 1);
+      begin
+        wait (host.edge_count == 0);
+        wait (host.edge_count == 56);
+        write_cycle = clk_cycles;
+      end
+    join
+    wait (clk_cycles == write_cycle + cycles);
+    @(negedge clk);
+    pulse_vsync();
   endtask
 
   task automatic start_frame(input int set, input string what);
@@ -750,7 +766,7 @@ module otc_chip_tb;
                                                READOUT_LENGTH));
 
     // results
-    expect_status(STATUS_READY, "STATUS after the touch frame");
+    expect_status(STATUS_READY | STATUS_SLOT, "STATUS after the touch frame, slot 7 kept");
     expect_reg(FRAME_COUNT, 2, "FRAME_COUNT");
     check_contacts(contacts_touch, "touch frame");
     expect_reg(CONTACT_SEQ, list_sequence + 2, "CONTACT_SEQ after the touch frame");
@@ -802,6 +818,7 @@ module otc_chip_tb;
     expect_reg(IRQ_STATUS, FRAME_DROPPED, "IRQ_STATUS after the units reset");
     clear_irq(FRAME_DROPPED);
     wait_ready(50.0e3, "engine ready after the units reset");
+    expect_status(STATUS_READY, "STATUS after the units reset, slot 0");
     check(afe.frames_started == started, "a vsync during the clear started a frame");
     expect_reg(IRQ_ENABLE, FRAME_DONE | FRAME_DROPPED, "IRQ_ENABLE kept over the units reset");
     expect_reg(CONTACT_COUNT, 0, "CONTACT_COUNT after the units reset");
@@ -845,6 +862,25 @@ module otc_chip_tb;
     for (int i = 0; i < 10; i++)
       check(host.buffer[i][31] == 1'b0, $sformatf("CONTACT%0d valid after an idle units reset", i));
     wait_ready(50.0e3, "engine ready after an idle units reset");
+
+    // the reset and the clear after it, timed by vsync edges just before and just after the engine is ready
+    reg_write(CTRL, 1);
+    started = afe.frames_started;
+    vsync_after_units_reset(534);
+    expect_no_frame(20.0e3, "vsync before clk edge 535 after a units reset");
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after a vsync ignored in the clear");
+    afe.next_set = BASELINE;
+    vsync_after_units_reset(540);
+    deadline = $realtime + 20.0e3;
+    while (afe.frames_started == started) begin
+      if ($realtime > deadline)
+        fail("no frame from a vsync after clk edge 540 after a units reset");
+      #50.0;
+    end
+    wait_position(0, 300, "frame started 540 cycles after a units reset");
+    afe.abort();
+    reg_write(SOFT_RESET, 1);
+    expect_drop(FRAME_DROPPED, 50.0e3, "units reset in the frame started 540 cycles after one");
   endtask
 
   // SOFT_RESET.afe in mid-slot, a coupling frame from the baseline records, then tone bins.
@@ -864,6 +900,7 @@ module otc_chip_tb;
     afe.stray(96);
     expect_reg(SOFT_RESET, 0, "SOFT_RESET after the AFE domain reset");
     expect_drop(FRAME_DROPPED, 50.0e3, "AFE domain reset in slot 1");
+    expect_status(STATUS_READY | (1 << 4), "STATUS after a drop in slot 1");
 
     // one path attenuated by 20%
     start_frame(COUPLING, "coupling frame");
