@@ -150,14 +150,70 @@ foreach iterm [$pad_net getITerms] {
 }
 # Leaves span at most 100 um: on the first routed layout, sg13g2_buf_2 leaves of up to 8 sinks over
 # wider boxes gave 323 ps of clock slew at the typical corner against 150.
-set leaves [drive_clusters [split_sinks $ungated [expr {100 * $dbu}]] sg13g2_buf_4 clkbuf_ungated_leaf]
+# Sinks within 500 um of the root, the east control region among them, get a tree of their own
+# with its trunk there. A tree over all sinks put its trunk at their centre, 850 um west of the
+# pad, and ran branches back east; the repeaters on those wires were a third of the idle power.
+set root_x [expr {[$core xMax] - round(12.0 * $dbu)}]
+set near {}
+set far {}
+foreach sink $ungated {
+  if {abs([lindex $sink 1] - $root_x) + abs([lindex $sink 2] - $pad_y) <= 500 * $dbu} {
+    lappend near $sink
+  } else {
+    lappend far $sink
+  }
+}
+set leaves [drive_clusters [split_sinks $near [expr {100 * $dbu}]] sg13g2_buf_4 clkbuf_ungated_leaf]
 set branches [drive_clusters [split_sinks $leaves] sg13g2_buf_8 clkbuf_ungated_branch]
 set trunk [drive_clusters [list $branches] sg13g2_buf_16 clkbuf_ungated_trunk]
 set gate_drivers [drive_clusters [split_sinks $root_gates] sg13g2_buf_4 clkbuf_root_gates]
 foreach input [concat $trunk $gate_drivers] {
   [lindex $input 0] connect $pad_net
 }
-puts "ungated tree: [llength $ungated] sinks, [llength $leaves] leaves, [llength $branches] branches, [llength $gate_drivers] gate drivers"
+
+# The far sinks (the sample FIFO's read side by the west pads) get leaves and branches where they
+# are, and a trunk of their own where there are several branches, fed from the root by a chain of
+# sg13g2_buf_8 every 280 um at most, below the 300 um at which repair_clock_nets would put
+# sg13g2_buf_16 there, which take more power in idle.
+set far_leaves {}
+set far_branches {}
+if {$far ne {}} {
+  set far_leaves [drive_clusters [split_sinks $far [expr {100 * $dbu}]] sg13g2_buf_4 clkbuf_ungated_far_leaf]
+  set far_branches [drive_clusters [split_sinks $far_leaves [expr {300 * $dbu}]] sg13g2_buf_8 clkbuf_ungated_far_branch]
+  if {[llength $far_branches] > 1} {
+    set far_branches [drive_clusters [list $far_branches] sg13g2_buf_16 clkbuf_ungated_far_trunk]
+  }
+}
+set repeaters 0
+foreach input $far_branches {
+  lassign $input iterm x y
+  set length [expr {abs($x - $root_x) + abs($y - $pad_y)}]
+  set count [expr {int(ceil($length / (280.0 * $dbu))) - 1}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set along [expr {$fraction * $length}]
+    set run_x [expr {abs($x - $root_x)}]
+    if {$along <= $run_x} {
+      set at_x [expr {round($root_x + ($x > $root_x ? 1 : -1) * $along)}]
+      set at_y $pad_y
+    } else {
+      set at_x $x
+      set at_y [expr {round($pad_y + ($y > $pad_y ? 1 : -1) * ($along - $run_x))}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clkbuf_ungated_repeater_$repeaters]
+    set net [odb::dbNet_create $block clknet_ungated_repeater_$repeaters]
+    $net setSigType CLOCK
+    $buffer setLocation $at_x $at_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    set iterm [$buffer findITerm A]
+    incr repeaters
+  }
+  $iterm connect $pad_net
+}
+puts "ungated tree: [llength $near] near and [llength $far] far sinks, [llength $leaves] + [llength $far_leaves] leaves,\
+  [llength $branches] + [llength $far_branches] branches, $repeaters repeaters, [llength $gate_drivers] gate drivers"
 
 # gated trees
 # The Liberty fanout limit of 8 binds the tree too: leaf clusters of 8 at most, and a buffer every
@@ -199,7 +255,73 @@ foreach name $gates {
 # long clock wires
 # The ungated branches reach the FIFO read side 1.5 mm west of the column, and some register gates of a
 # unit hang straight on a branch buffer of the builder's tree. Their wires get repeaters.
+# sg13g2_buf_8 serves as a repeater every 300 um; the repair would take sg13g2_buf_16, which on
+# the ungated branches toggles in idle at about 1.5 times the power.
+set_dont_use [get_lib_cells sg13g2_buf_16]
 repair_clock_nets -max_wire_length 300
+unset_dont_use [get_lib_cells sg13g2_buf_16]
+
+# leaf buffers across a macro
+# On run clean-signoff the worst clock pins at the typical corner (up to 204.5 ps against 150) were
+# on leaves whose buffer the legalizer had put on the far side of a path memory from its flops, so
+# the router took the leaf wire round the macro. A leaf buffer more than 40 um from the centre of
+# its flops goes to that centre, or, where that lies on a macro, just outside it on the flops' side.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+proc macro_at {x y} {
+  foreach box $::macros {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return $box
+    }
+  }
+  return {}
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [$inst getPlacementStatus] eq "LOCKED"} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || $xs eq {}} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$inst getLocation] at_x at_y
+  if {abs($x - $at_x) + abs($y - $at_y) <= 40 * $dbu} {
+    continue
+  }
+  set box [macro_at $x $y]
+  if {$box ne {}} {
+    set above [llength [lmap value $ys {expr {$value > ([$box yMin] + [$box yMax]) / 2 ? 1 : [continue]}}]]
+    set y [expr {2 * $above >= [llength $ys] ? [$box yMax] + round(2 * $dbu) : [$box yMin] - round(6 * $dbu)}]
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "leaf buffers moved to their flops: $moved"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
