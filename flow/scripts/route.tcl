@@ -16,7 +16,10 @@ if {$step eq "global"} {
   corner_figures global
 
   # repair on global-route parasitics
-  repair_design -slew_margin 20 -cap_margin 15
+  # Nets that cross a path memory read 1.76 times their global-route slew once extracted (on
+  # run clean-signoff, 1.94 ns here and 3.41 ns at sign-off, against 2.51), since the detailed
+  # router takes them round the macro. The margins keep such nets under the limit.
+  repair_design -slew_margin 45 -cap_margin 40
   repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.03 -repair_tns 100 -max_buffer_percent 10 -verbose
   global_route -start_incremental
   detailed_placement
