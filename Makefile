@@ -140,7 +140,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 route: $(BUILD)/5_2_route.odb
 
 # final database, netlist and DEF, after the ECO rounds
-$(STAMPS)/6_final: $(BUILD)/6_2_eco.odb $(SCRIPTS)/finish.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
+$(STAMPS)/6_final: $(BUILD)/6_3_eco.odb $(SCRIPTS)/finish.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/6_final
@@ -201,14 +201,15 @@ $(BUILD)/6_final.png: $(REPORTS)/6_final.design.txt
 
 stage-reports: $(STAGE_REPORTS) $(BUILD)/6_final.png
 
-# hand-off views: abstract, timing models a corner each, netlist, parasitics, constraints
+# hand-off views: GDS, abstract, timing models and parasitics a corner each, netlist, constraints by mode
 HANDOFF := $(BUILD)/handoff
 
 $(STAMPS)/handoff: $(BUILD)/6_final.odb $(SCRIPTS)/handoff.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
 	$(stamp)
 
-$(HANDOFF)/otc_chip.lef: $(STAMPS)/handoff
+$(HANDOFF)/otc_chip.lef: $(STAMPS)/handoff $(BUILD)/6_final.gds
 	mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/otc_chip.gds
 	HANDOFF_STEP=views $(OPENROAD) $(SCRIPTS)/handoff.tcl > $(BUILD)/handoff.log 2>&1
 	for corner in slow typ fast; do \
 	  HANDOFF_STEP=timing HANDOFF_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/handoff.tcl > $(BUILD)/handoff_$$corner.log 2>&1; \
@@ -216,7 +217,8 @@ $(HANDOFF)/otc_chip.lef: $(STAMPS)/handoff
 
 handoff: $(HANDOFF)/otc_chip.lef
 
-# ECO on the routed database: repair on extracted parasitics and an incremental route, a round per mode
+# ECO on the routed database: repair on extracted parasitics and an incremental route, a round per
+# mode for slew and setup, then one for hold in both modes at every corner
 $(STAMPS)/6_1_eco: $(BUILD)/5_2_route.odb $(SCRIPTS)/eco.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
 	$(stamp)
 
@@ -231,10 +233,25 @@ $(BUILD)/6_2_eco.odb: $(STAMPS)/6_2_eco
 	ECO_STEP=shift ECO_EXTRACT=1 $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/6_2_extract.log 2>&1
 	ECO_STEP=shift $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/6_2_eco.log 2>&1
 
-eco: $(BUILD)/6_2_eco.odb
+$(STAMPS)/6_3_eco: $(BUILD)/6_2_eco.odb $(SCRIPTS)/eco.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
+	$(stamp)
+
+$(BUILD)/6_3_eco.odb: $(STAMPS)/6_3_eco
+	ECO_STEP=hold ECO_EXTRACT=1 $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/6_3_extract.log 2>&1
+	ECO_STEP=hold $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/6_3_eco.log 2>&1
+	ECO_STEP=hold ECO_ROUTE=1 $(OPENROAD) $(SCRIPTS)/eco.tcl >> $(BUILD)/6_3_eco.log 2>&1
+	ECO_STEP=hold ECO_EXTRACT=1 ECO_STAGE=6_3_eco $(OPENROAD) $(SCRIPTS)/eco.tcl >> $(BUILD)/6_3_extract.log 2>&1
+	ECO_STEP=hold ECO_CHECK=1 $(OPENROAD) $(SCRIPTS)/eco.tcl >> $(BUILD)/6_3_eco.log 2>&1
+
+eco: $(BUILD)/6_3_eco.odb
 
 # sign-off: the whole flow from a clean build, the sign-off run and the project's own checks
-OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check
+# Each own check of the layout runs with the test that shows it failing on a bad input.
+OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check em-check em-check-test \
+  layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test \
+  afe-timing afe-timing-test bist-fault-netlist bist-fault-test
+
+include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk
 
 xcheck: $(BUILD)/6_final.v
 	tests/run_xcheck.sh $(BUILD)/6_final.v
@@ -252,9 +269,12 @@ model-check:
 POWER := build/power/final
 TYPICAL_SPEF := build/signoff/otc_chip/parasitics/typ_1p20V_25C.spef
 
+# The reports name the run: a run record's name where given, else the commit.
+RUN_NAME ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null)
+
 power-check: $(BUILD)/6_final.odb
 	python3 signoff/scripts/power_activity.py --odb $(BUILD)/6_final.odb --out $(POWER)/activity
-	python3 signoff/scripts/power_phases.py --odb $(BUILD)/6_final.odb --activity $(POWER)/activity \
+	RUN_NAME="$(RUN_NAME)" python3 signoff/scripts/power_phases.py --odb $(BUILD)/6_final.odb --activity $(POWER)/activity \
 	  --spef $(TYPICAL_SPEF) --out $(POWER)/phases --reports $(REPORTS)
 
 ir-check: $(BUILD)/6_final.odb
@@ -305,6 +325,9 @@ ci:
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) floorplan-check || failed="$$failed floorplan-check"; \
 	$(MAKE) floorplan-check-test || failed="$$failed floorplan-check-test"; \
+	$(MAKE) bist-fault || failed="$$failed bist-fault"; \
+	$(MAKE) bist-fault-test || failed="$$failed bist-fault-test"; \
+	$(MAKE) coupling-unequal || failed="$$failed coupling-unequal"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
 

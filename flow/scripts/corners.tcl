@@ -67,3 +67,41 @@ proc corner_figures {label} {
       [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
   }
 }
+
+# Both modes at the three corners in one session, on extracted parasitics, for hold repair
+# One scene per mode and corner, as sign-off times them.
+proc read_stage_scenes {name spef} {
+  read_db $::build/$name.odb
+  set libs [dict create]
+  foreach corner {slow typ fast} {
+    dict set libs $corner [list [cell_lib $corner] [pad_lib $corner] {*}[lsort -unique [macro_libs $corner]]]
+    foreach lib [dict get $libs $corner] {
+      read_liberty $lib
+    }
+    read_spef -name $corner $spef.$corner.spef
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    read_sdc -mode $mode flow/constraints/$mode.sdc
+  }
+  foreach mode {func shift} {
+    foreach corner {slow typ fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $libs $corner] -spef $corner
+    }
+  }
+}
+
+# Worst setup and hold slack of each scene, in ns, as a list of scene, setup, hold
+proc scene_figures {label} {
+  set figures {}
+  foreach mode {func shift} {
+    foreach corner {slow typ fast} {
+      set scene ${mode}_$corner
+      set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+      set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+      puts [format "%s %s setup %.3f hold %.3f" $label $scene $setup $hold]
+      lappend figures $scene $setup $hold
+    }
+  }
+  return $figures
+}

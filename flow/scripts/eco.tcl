@@ -4,31 +4,145 @@ source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# One mode a round: the reset's bound and the shift paths are timed only in shift.sdc, so the shift
-# round follows the functional one and sees what it added.
+# Rounds: electrical and setup repair in func, then in shift, since the reset's bound and the shift
+# paths are timed only in shift.sdc; then hold in both modes at the three corners at once, on a
+# fresh extraction of what the first two rounds split and rerouted.
 set mode $::env(ECO_STEP)
-set input [dict get {func 5_2_route shift 6_1_eco} $mode]
-set output [dict get {func 6_1_eco shift 6_2_eco} $mode]
-read_stage_corners $input
-read_sdc flow/constraints/$mode.sdc
+set input [dict get {func 5_2_route shift 6_1_eco hold 6_2_eco} $mode]
+set output [dict get {func 6_1_eco shift 6_2_eco hold 6_3_eco} $mode]
+set corners [expr {$mode eq "hold" ? {slow typ fast} : {slow fast}}]
 
 # parasitics
 # The routed wires are extracted with the kit's rules in a session of their own, so that repair
 # sees the slews and slacks that sign-off reports.
-set spef $build/reports/$input.extracted
 if {[info exists ::env(ECO_EXTRACT)]} {
-  write_routed_spef $spef {slow fast}
+  set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : $input}]
+  read_stage_corners $stage
+  write_routed_spef $build/reports/$stage.extracted $corners
   exit
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef.$corner.spef
+
+# The hold round's result is judged on its own extraction, against the figures of its input.
+if {[info exists ::env(ECO_CHECK)]} {
+  read_stage_scenes $output $build/reports/$output.extracted
+  set after [scene_figures eco]
+  set file [open $build/reports/$output.input_figures.txt]
+  set before [read $file]
+  close $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$output.electrical_after.txt
+  foreach {scene setup_before hold_before} $before {scene_after setup_after hold_after} $after {
+    if {$setup_after < min($setup_before, 0.0) - 1e-3 || $hold_after < min($hold_before, 0.0) - 1e-3} {
+      puts "eco: $mode round dropped at $scene"
+      file copy -force $build/$input.odb $build/$output.odb
+      break
+    }
+  }
+  exit
+}
+
+# hold repair on the extraction
+# The resizer reads global-route parasitics for every net once incremental routing is on, which
+# showed 28 hold misses as met after 4 buffers. So hold is repaired with the sign-off view alone,
+# in a session that only writes the buffers it added, and the routing session inserts them again.
+set spef $build/reports/$input.extracted
+set hold_buffers $build/reports/$output.hold_buffers.tcl
+if {$mode eq "hold" && ![info exists ::env(ECO_ROUTE)]} {
+  read_stage_scenes $input $spef
+  set_repair_dont_use
+  set file [open $build/reports/$output.input_figures.txt w]
+  puts $file [scene_figures routed]
+  close $file
+  set block [ord::get_db_block]
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
+  scene_figures repaired
+
+  # Buffers in an order in which each one's loads already exist: loads first, then their drivers
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  set lines {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $existing $name] && [dict get $existing $name] ne [[$inst getMaster] getName]} {
+      lappend lines [list resize_hold_cell $name [[$inst getMaster] getName]]
+    }
+  }
+  set placed [dict create]
+  while {[llength $added] > 0} {
+    set waiting {}
+    foreach inst $added {
+      set loads {}
+      set ready 1
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [[$iterm getInst] getName]
+        if {[dict exists $existing $load]} {
+          lappend loads [list pin [get_full_name [sta::find_pin $load/[[$iterm getMTerm] getName]]]]
+        } elseif {[dict exists $placed $load]} {
+          lappend loads [list buffer $load]
+        } else {
+          set ready 0
+        }
+      }
+      if {$ready} {
+        lassign [$inst getLocation] x y
+        lappend lines [list insert_hold_buffer [$inst getName] [[$inst getMaster] getName] \
+          [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}] $loads]
+        dict set placed [$inst getName] 1
+      } else {
+        lappend waiting $inst
+      }
+    }
+    if {[llength $waiting] == [llength $added]} {
+      error "hold buffers form a loop"
+    }
+    set added $waiting
+  }
+  set file [open $hold_buffers w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts "eco: [llength $lines] hold buffers written to $hold_buffers"
+  exit
+}
+
+# Each buffer goes in front of its loads; a load that is an earlier buffer is found by its name.
+proc insert_hold_buffer {name master x y loads} {
+  set pins {}
+  foreach load $loads {
+    lassign $load kind object
+    lappend pins [sta::find_pin [expr {$kind eq "pin" ? $object : "[dict get $::hold_names $object]/A"}]]
+  }
+  insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name eco_hold -net_name eco_hold_net
+  dict set ::hold_names $name [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
+}
+
+proc resize_hold_cell {name master} {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+if {$mode eq "hold"} {
+  read_stage_corners $input
+  read_sdc flow/constraints/func.sdc
+} else {
+  read_stage_corners $input
+  read_sdc flow/constraints/$mode.sdc
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef.$corner.spef
+  }
 }
 set_wire_estimates
 set_routing_resources
-
 set_repair_dont_use
 
-corner_figures routed
 proc worst_slacks {} {
   set slacks {}
   foreach corner {slow fast} {
@@ -36,8 +150,11 @@ proc worst_slacks {} {
   }
   return $slacks
 }
-set input_slacks [worst_slacks]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$output.$mode.electrical.txt
+if {$mode ne "hold"} {
+  corner_figures routed
+  set input_slacks [worst_slacks]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$output.$mode.electrical.txt
+}
 
 set block [ord::get_db_block]
 remove_fillers
@@ -106,12 +223,13 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 15
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_buffer_percent 5 -verbose
-# The nets that repair split keep the parasitics of the whole net from the SPEF, which hid a hold miss
-# of -0.29 ns behind a flop whose long net had just been buffered. Hold is repaired on estimates.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -verbose
+if {$mode eq "hold"} {
+  set hold_names [dict create]
+  source $hold_buffers
+} else {
+  repair_design -slew_margin 20 -cap_margin 15
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_buffer_percent 5 -verbose
+}
 
 legalize_new_cells $masters
 destroy_changed_wires $before
@@ -139,13 +257,15 @@ write_stage $output
 
 # figures of the result, extracted after the database is written
 # A round that leaves a met slack missed, or a missed one worse, is dropped, and its input goes on.
-extract_routed {slow fast}
-corner_figures eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$output.$mode.electrical_after.txt
-foreach before $input_slacks after [worst_slacks] {
-  if {$after < min($before, 0.0) - 1e-12} {
-    puts "eco: $mode round dropped"
-    file copy -force $build/$input.odb $build/$output.odb
-    break
+if {$mode ne "hold"} {
+  extract_routed {slow fast}
+  corner_figures eco
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$output.$mode.electrical_after.txt
+  foreach before $input_slacks after [worst_slacks] {
+    if {$after < min($before, 0.0) - 1e-12} {
+      puts "eco: $mode round dropped"
+      file copy -force $build/$input.odb $build/$output.odb
+      break
+    }
   }
 }

@@ -1,7 +1,7 @@
 # Final views of the routed design: database, netlist, DEF and constraints, before streaming
 source [file dirname [info script]]/corners.tcl
 
-read_stage 6_2_eco
+read_stage 6_3_eco
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 
