@@ -5,7 +5,7 @@ Sign-off run from a clean checkout
 floorplan, scan, grid, placement, the clock trees, routing, the two ECO rounds, the final database and
 GDS, the hand-off views and the stage reports, then ``signoff run signoff/otc_chip.toml --record`` on
 both modes at every corner, then the project's own checks. The flow took 87 minutes on 8 threads, the
-sign-off run RUN_MINUTES minutes.
+sign-off run 92 minutes on 8 jobs (17:13 to 18:45 by the times of its files).
 
 Flow
 ----

@@ -13,10 +13,7 @@ if {$step eq "views"} {
   foreach mode {func shift} {
     file copy -force flow/constraints/$mode.sdc $handoff/otc_chip.$mode.sdc
   }
-  read_sdc flow/constraints/func.sdc
-  set corner typ
-  extract_routed
-  write_spef $handoff/otc_chip.spef
+  write_routed_spef $handoff/otc_chip {slow typ fast}
   exit
 }
 
