@@ -127,38 +127,38 @@ Registers
 Registers are 32 bits at word addresses. Unlisted addresses read 0 and ignore writes. Fields not listed
 read 0.
 
-=======  =================  ====  ========================================================================
-address  name               type  fields (default)
-=======  =================  ====  ========================================================================
-0x0000   ``ID``             RO    [31:16] 0x07C1, [15:8] version 1, [7:0] LANES
-0x0001   ``CTRL``           RW    [0] run (0)
-0x0002   ``STATUS``         RO    [0] frame active, [3:1] phase, [6:4] slot, [7] sinogram cleared,
-                                  [8] AFE busy, [9] BIST busy
-0x0003   ``IRQ_STATUS``     W1C   [0] frame_done, [1] frame_dropped, [2] afe_error, [3] window_refused,
-                                  [4] bist_done, [5] bist_refused, [6] vsync_overrun
-0x0004   ``IRQ_ENABLE``     RW    same bits as ``IRQ_STATUS`` (0)
-0x0005   ``SOFT_RESET``     W     [0] units, [1] AFE domain; reads the reset in progress
-0x0006   ``TONE_BINS0``     RW    [4:0] k0 (1), [12:8] k1 (2), [20:16] k2 (4), [28:24] k3 (8)
-0x0007   ``TONE_BINS1``     RW    [4:0] k4 (9), [12:8] k5 (13), [20:16] k6 (15), [28:24] k7 (16)
-0x0008   ``TRACK``          RW    [10:0] limit (128), [19:16] shift (3)
-0x0009   ``IMAGE``          RW    [3:0] shift (4)
-0x000A   ``PEAK``           RW    [7:0] threshold (32), [12:8] pen_size (6)
-0x000B   ``BIST``           W     [0] start
-0x000C   ``BIST_STATUS``    RO    [0] busy, [1] done, [2] pass, [25:16] failing macros
-0x000D   ``FRAME_COUNT``    RO    [15:0] completed frames
-0x000E   ``READOUT_CYCLES`` RO    [15:0] longest slot readout of the last completed frame
-0x000F   ``CONTACT_SEQ``    RO    [15:0] contact list sequence
-0x0010   ``CONTACT_COUNT``  RO    [3:0] contacts in the list
-0x0020   ``CONTACT0`` to    RO    [5:0] x, [11:6] y, [19:12] peak value, [24:20] size, [25] finger,
-to       ``CONTACT9``             [31] valid
+=======  ===================  ====  ========================================================================
+address  name                 type  fields (default)
+=======  ===================  ====  ========================================================================
+0x0000   ``ID``               RO    [31:16] 0x07C1, [15:8] version 1, [7:0] LANES
+0x0001   ``CTRL``             RW    [0] run (0)
+0x0002   ``STATUS``           RO    [0] frame active, [3:1] phase, [6:4] slot, [7] sinogram cleared,
+                                    [8] AFE busy, [9] BIST busy
+0x0003   ``IRQ_STATUS``       W1C   [0] frame_done, [1] frame_dropped, [2] afe_error, [3] window_refused,
+                                    [4] bist_done, [5] bist_refused, [6] vsync_overrun
+0x0004   ``IRQ_ENABLE``       RW    same bits as ``IRQ_STATUS`` (0)
+0x0005   ``SOFT_RESET``       W     [0] units, [1] AFE domain; reads the reset in progress
+0x0006   ``TONE_BINS0``       RW    [4:0] k0 (1), [12:8] k1 (2), [20:16] k2 (4), [28:24] k3 (8)
+0x0007   ``TONE_BINS1``       RW    [4:0] k4 (9), [12:8] k5 (13), [20:16] k6 (15), [28:24] k7 (16)
+0x0008   ``TRACK``            RW    [10:0] limit (128), [19:16] shift (3)
+0x0009   ``IMAGE``            RW    [3:0] shift (4)
+0x000A   ``PEAK``             RW    [7:0] threshold (32), [12:8] pen_size (6)
+0x000B   ``BIST``             W     [0] start
+0x000C   ``BIST_STATUS``      RO    [0] busy, [1] done, [2] pass, [25:16] failing macros
+0x000D   ``FRAME_COUNT``      RO    [15:0] completed frames
+0x000E   ``READOUT_CYCLES``   RO    [15:0] longest slot readout of the last completed frame
+0x000F   ``CONTACT_SEQ``      RO    [15:0] contact list sequence
+0x0010   ``CONTACT_COUNT``    RO    [3:0] contacts in the list
+0x0020   ``CONTACT0`` to      RO    [5:0] x, [11:6] y, [19:12] peak value, [24:20] size, [25] finger,
+to       ``CONTACT9``               [31] valid
 0x0029
-0x1000   path window        RW    record ``p`` at 0x1000 + ``p`` (0 to 3,071), only while stopped
+0x1000   path window          RW    record ``p`` at 0x1000 + ``p`` (0 to 3,071), only while stopped
 to
 0x1BFF
-0x2000   image window       RO    pixels ``4i`` to ``4i + 3`` (raster order, byte 0 first) at 0x2000 +
-to                                ``i``, only while stopped
+0x2000   image window         RO    pixels ``4i`` to ``4i + 3`` (raster order, byte 0 first) at 0x2000 +
+to                                  ``i``, only while stopped
 0x23FF
-=======  =================  ====  ========================================================================
+=======  ===================  ====  ========================================================================
 
 ``STATUS.phase`` is 0 idle, 1 slot (lock-in), 2 readout (path processor), 3 filter, 4 backprojection,
 5 peak finder, 6 sinogram clear and 7 BIST. The clear that runs during the peak finder shows as 5.

@@ -250,13 +250,13 @@ current drawn there during backprojection.
 Clocks, resets and modes
 ------------------------
 
-==========  ======  ==================================  ===============================
-clock       pad     period                              domain
-==========  ======  ==================================  ===============================
-``clk``     east    8.62 ns (116 MHz), 40 ns in shift   everything not listed below
-``afe_clk`` west    34.48 ns (29 MHz)                   ``u_afe`` and the FIFO write side
-``spi_sck`` east    50 ns (20 MHz)                      ``u_spi``
-==========  ======  ==================================  ===============================
+===========  ======  ==================================  =================================
+clock        pad     period                              domain
+===========  ======  ==================================  =================================
+``clk``      east    8.62 ns (116 MHz), 40 ns in shift   everything not listed below
+``afe_clk``  west    34.48 ns (29 MHz)                   ``u_afe`` and the FIFO write side
+``spi_sck``  east    50 ns (20 MHz)                      ``u_spi``
+===========  ======  ==================================  =================================
 
 The three clocks are asynchronous. The crossings are:
 
