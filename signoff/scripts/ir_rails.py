@@ -4,6 +4,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import shutil
@@ -17,7 +18,7 @@ import matplotlib
 matplotlib.use("Agg")
 import matplotlib.pyplot as plt  # noqa: E402
 import numpy  # noqa: E402
-from matplotlib.colors import ListedColormap  # noqa: E402
+from matplotlib.colors import BoundaryNorm, ListedColormap  # noqa: E402
 from matplotlib.patches import Rectangle  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -77,8 +78,16 @@ def solve_report(log):
     return figures
 
 
+def scale_top(drop_mv):
+    """The drop rounded up to a step of 1, 1.5, 2, 2.5, 3, 4, 5, 6 or 8 times a power of ten."""
+    if drop_mv <= 0:
+        return 1.0
+    decade = 10 ** math.floor(math.log10(drop_mv))
+    return next(step * decade for step in (1, 1.5, 2, 2.5, 3, 4, 5, 6, 8, 10) if step * decade >= drop_mv)
+
+
 def draw_map(net, voltages, outlines, feeds, worst_mv, power_mw, png):
-    """Worst drop in each 10 um bin, on a legend fixed from zero to the limit at the power measured."""
+    """Worst drop in each 10 um bin, on a scale from zero to the rail's own worst drop, with the limit marked."""
     die = next(row for row in outlines if row[0] == "die")[2:]
     columns = int((die[2] - die[0]) / MAP_BIN_UM) + 1
     rows = int((die[3] - die[1]) / MAP_BIN_UM) + 1
@@ -87,21 +96,27 @@ def draw_map(net, voltages, outlines, feeds, worst_mv, power_mw, png):
         column = int((x - die[0]) / MAP_BIN_UM)
         row = int((y - die[1]) / MAP_BIN_UM)
         grid[row, column] = drop if numpy.isnan(grid[row, column]) else max(grid[row, column], drop)
+    worst = max(voltages, key=lambda point: point[2])
 
-    # Ten bands up to the limit; anything above it shows in magenta, bins with no cell pin stay white.
-    colours = plt.get_cmap("viridis", 10)(range(10))
+    # Ten bands up to the rounded worst drop. Where the limit falls inside the scale, it becomes a
+    # band edge and every band above it shows in magenta. Bins with no cell pin stay white.
+    top = scale_top(max(worst_mv, worst[2]))
+    edges = numpy.linspace(0.0, top, 11)
+    if LIMIT_MV < top:
+        edges = numpy.union1d(edges, [LIMIT_MV])
+    viridis = plt.get_cmap("viridis")
+    colours = ["#ff00ff" if low >= LIMIT_MV else viridis(low / top / 0.9) for low in edges[:-1]]
     palette = ListedColormap(colours)
-    palette.set_over("#ff00ff")
     palette.set_bad("#ffffff")
+    norm = BoundaryNorm(edges, len(colours), clip=True)
     figure, axes = plt.subplots(figsize=(5.6, 4.8), dpi=100)
-    image = axes.imshow(grid, origin="lower", cmap=palette, vmin=0.0, vmax=LIMIT_MV, interpolation="nearest",
+    image = axes.imshow(grid, origin="lower", cmap=palette, norm=norm, interpolation="nearest",
                         extent=(die[0], die[0] + columns * MAP_BIN_UM, die[1], die[1] + rows * MAP_BIN_UM))
     for kind, name, x1, y1, x2, y2 in outlines:
         if kind in ("core", "block"):
             axes.add_patch(Rectangle((x1, y1), x2 - x1, y2 - y1, fill=False, linewidth=0.6,
                                      edgecolor="#404040", linestyle="--" if kind == "core" else "-"))
     axes.plot([x for x, _ in feeds], [y for _, y in feeds], "r^", markersize=5, label=f"{net} feed points")
-    worst = max(voltages, key=lambda point: point[2])
     axes.plot([worst[0]], [worst[1]], "kx", markersize=7, label="worst pin")
     axes.set_xlim(die[0], die[2])
     axes.set_ylim(die[1], die[3])
@@ -111,7 +126,17 @@ def draw_map(net, voltages, outlines, feeds, worst_mv, power_mw, png):
     axes.legend(loc="upper right", fontsize=6)
     axes.set_title(f"{net} static drop at backprojection power {power_mw:.1f} mW\nworst {worst_mv:.2f} mV "
                    f"({worst_mv / (SUPPLY_V * 10):.2f}%), limit {LIMIT_MV:.1f} mV", fontsize=8)
-    bar = figure.colorbar(image, ax=axes, extend="max", ticks=numpy.linspace(0, LIMIT_MV, 5))
+
+    # colour bar and the limit
+    ticks = numpy.linspace(0.0, top, 6)
+    bar = figure.colorbar(image, ax=axes, spacing="proportional")
+    if LIMIT_MV < top:
+        ticks = [tick for tick in ticks if abs(tick - LIMIT_MV) > 0.06 * top] + [LIMIT_MV]
+        bar.ax.axhline(LIMIT_MV, color="#000000", linewidth=1.5)
+    else:
+        bar.ax.set_title(f"limit {LIMIT_MV:.1f} mV,\n{LIMIT_MV / top:.1f} times\nthe top", fontsize=7, color="#c00000")
+    bar.set_ticks(ticks)
+    bar.set_ticklabels([f"limit {tick:.1f}" if tick == LIMIT_MV else f"{tick:g}" for tick in ticks])
     bar.ax.tick_params(labelsize=7)
     bar.set_label(f"drop at measured power (mV); {LIMIT_MV:.1f} mV is {BUDGET_PCT * SUPPLY_V * 10:.0f} mV "
                   f"at {BUDGET_SCALE}x", fontsize=7)
@@ -233,8 +258,9 @@ def main():
     lines += ["", f"The limit is {BUDGET_PCT}% ({BUDGET_PCT * SUPPLY_V * 10:.0f} mV) at {BUDGET_SCALE} times the "
               f"backprojection power, {LIMIT_PCT}% ({LIMIT_MV:.1f} mV) at the power",
               "measured. Static drop is linear in current, so the x1.25 column scales the solved drop.",
-              "The maps bin the worst drop at the instance pins into 10 um squares, on a legend fixed from",
-              "zero to the limit; magenta marks a bin over the limit and white one with no pin.",
+              "The maps bin the worst drop at the instance pins into 10 um squares. Each rail's map runs from",
+              "zero to its worst drop, rounded up, and marks the limit on the colour bar, or gives it above the",
+              "bar where it lies off the scale. Magenta marks a bin over the limit and white one with no pin.",
               "Unconnected counts the instances and shapes that the solver found off the grid."]
     (reports / "ir_drop.txt").write_text("\n".join(lines) + "\n")
 
