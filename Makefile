@@ -249,9 +249,9 @@ eco: $(BUILD)/6_3_eco.odb
 # Each own check of the layout runs with the test that shows it failing on a bad input.
 OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check em-check em-check-test \
   layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test \
-  afe-timing afe-timing-test bist-fault-netlist bist-fault-test
+  afe-timing afe-timing-test bist-fault-netlist bist-fault-test idle-clock idle-clock-test
 
-include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk
+include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk tests/idle_clock/idle_clock.mk
 
 xcheck: $(BUILD)/6_final.v
 	tests/run_xcheck.sh $(BUILD)/6_final.v
@@ -328,6 +328,8 @@ ci:
 	$(MAKE) bist-fault || failed="$$failed bist-fault"; \
 	$(MAKE) bist-fault-test || failed="$$failed bist-fault-test"; \
 	$(MAKE) coupling-unequal || failed="$$failed coupling-unequal"; \
+	$(MAKE) idle-clock || failed="$$failed idle-clock"; \
+	$(MAKE) idle-clock-test || failed="$$failed idle-clock-test"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
 

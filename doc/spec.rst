@@ -548,7 +548,10 @@ section) and reads ``STATUS.slot`` after completed and dropped frames. Two mutan
 command's draw survive it, and both hold a memory group's clock gate open (``u_cg_iq.enable_q`` stuck at
 1, and ``want[6]`` of ``u_seq`` stuck at 1). They break only the idle clock rule of the Power section, on
 nets inside the chip, and the sign-off rules keep the testbench at the ports of ``otc_chip``, so no run
-of it can see them.
+of it can see them. Our own check ``make idle-clock`` covers this rule with a testbench that reads the
+phase in ``u_seq`` and counts the edges out of ``u_cg_iq`` and ``u_cg_path`` inside the chip, and
+``make idle-clock-test`` shows it failing on each of the two mutants. In sign-off's draw both still count
+as survivors.
 
 Open points
 -----------

@@ -13,3 +13,5 @@ first-eco,2026-12-21,835dbf2,7_eco,-0.487,-1.340,0.050,0,0,,"func slow -1.672 to
 wire-estimates,2026-12-21,5e5249d,5_2_route,0.001,0.000,-0.010,0,0,,"old RTL and grid, wire capacitance scaled to the extraction: sign-off timing setup +0.001 ns, hold -0.010 ns (3), 14 slew and 18 cap pins, 93 clock pins over 150 ps; an ECO round dropped (setup -0.083 ns after it)"
 register-gating,2026-12-21,172898c,4_2_shift,0.033,0.000,0.050,,,,"idle cells 10.9% of full load (was 19.5%), partial 23.9% (was 28.3%); placement parasitics; irq output -0.078 ns at the tree stage"
 clean-signoff,2026-12-21,5e5249d,6_final,0.131,0.000,-0.062,0,1112,697709,"make signoff on a clean checkout: SIGNOFF FAIL, 22 passed; hold -0.062 ns fast on 6 scan hops; 32 slew and 8 cap pins; port skew 1.033 ns; 7 clock pins over 150 ps; drc only 1,112 fill-space markers (fixed after in 05ba2c8); lvs clean; own checks in the run record"
+hold-eco,2026-12-21,03a93ed,6_3_eco,0.131,0.000,0.019,,0,,"hold round on the extraction, on run clean-signoff's 6_2_eco: 26 buffers; hold fast -0.062 -> +0.019, typical -0.042 -> +0.046, slow -0.011 -> +0.103 in both modes; setup unchanged"
+ungated-tree,2026-12-21,51df145,5_1_grt,0.259,0.000,0.008,0,,,"trial layout at global route: ungated tree at the root plus a far trunk on a chain, leaf buffers beside their flops, repair margins 45/40; the east control region failed (RSZ-2008 in timing-driven placement, -5.419 ns without it)"
