@@ -58,6 +58,57 @@ if {$mode eq "hold" && ![info exists ::env(ECO_ROUTE)]} {
     dict set existing [$inst getName] [[$inst getMaster] getName]
   }
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
+
+  # The repair can leave an endpoint that it gave up on (RSZ-0064: on the first layout with this
+  # round, scan_in[0] into u_fifo.words[147]_reg/SCD at -0.161 ns in shift, behind the AFE domain's
+  # clock mux, where the same path has 0.534 ns of setup in func). Such an endpoint gets delay cells
+  # in front of its pin, one at a time, each the longest that the pin's setup slack leaves room for
+  # at the slow corner (about 0.7, 0.4 and 0.3 ns).
+  set delay_cells 0
+  set scenes {func_slow func_typ func_fast shift_slow shift_typ shift_fast}
+  while {$delay_cells < 24} {
+    set worst {}
+    foreach scene $scenes {
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1 -sort_by_slack -slack_max 0.0] {
+        if {$worst eq {} || [$path_end slack] < [lindex $worst 1]} {
+          set worst [list [$path_end pin] [$path_end slack] $scene]
+        }
+      }
+    }
+    if {$worst eq {}} {
+      break
+    }
+    lassign $worst pin slack scene
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    set ladder {sg13g2_dlygate4sd3_1 0.85 sg13g2_dlygate4sd2_1 0.55 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_2 0.25}
+    set cells [dict keys $ladder]
+    set cell {}
+    dict for {candidate needed} $ladder {
+      if {$setup eq "" || $setup >= $needed} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq {}} {
+      puts [format "eco: %s keeps %.3f ns of hold (%s), with %.3f ns of setup for a delay cell" $name [expr {$slack * 1e9}] $scene $setup]
+      break
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]] -buffer_name eco_delay -net_name eco_delay_net
+    # A cell that costs setup in some scene steps down the ladder.
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set step [lsearch $cells $cell]
+    while {[tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack_scene $scene max}]] < 0.0 && $step < [llength $cells] - 1} {
+      incr step
+      set cell [lindex $cells $step]
+      replace_cell $buffer $cell
+    }
+    incr delay_cells
+    puts [format "eco: delay cell %d, %s, at %s (%s, %.3f ns)" $delay_cells $cell $name $scene [expr {$slack * 1e9}]]
+  }
   scene_figures repaired
 
   # Buffers in an order in which each one's loads already exist: loads first, then their drivers
