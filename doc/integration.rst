@@ -166,14 +166,14 @@ Scan
 
 Four chains run from ``scan_in[i]`` to ``scan_out[i]`` and are shifted at 25 MHz on ``clk`` in shift
 mode. They are balanced to within one flop, and the scan report (``build/otc_chip/reports/scan.txt``)
-gives their lengths. In run ``clean-signoff`` each chain holds 1,363 flops, two lockup latches sit
+gives their lengths. In run ``closure-signoff`` each chain holds 1,363 flops, two lockup latches sit
 where a chain passes from one clock domain to another, and a full load takes 54.5 us.
 
 ``make scan-check`` simulates the shift on the final netlist with Verilator. It flushes every chain
 with a single marker, then 0011, all ones, all zeros and random bits, and compares what comes out. It
 fails on a broken or corrupted chain, on chains that differ by more than one flop or from the scan
 report, on a synchronizer stage that does not take both 0 and 1, and on any reset net seen low during
-the shift. It passed in run ``clean-signoff``.
+the shift. It passed in run ``closure-signoff``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -199,7 +199,7 @@ bit    instance     macro
 =====  ===========  ===================================
 
 A start while a frame runs is refused and sets ``bist_refused``. After a run the sinogram is cleared
-before the next frame. In run ``clean-signoff`` the BIST run of the testbench passed on the final
+before the next frame. In run ``closure-signoff`` the BIST run of the testbench passed on the final
 netlist.
 
 ``make bist-fault`` runs BIST on the RTL once without a fault and once for each stuck cell of
@@ -207,7 +207,8 @@ netlist.
 SRAM models. Each run must report exactly its own macro, so a cell of ``u_path1`` stuck at 0 must read
 ``BIST_STATUS`` 0x00080002 (``done`` with bit 19 alone). ``make bist-fault-netlist`` does the same on
 ``build/otc_chip/6_final.v``, and ``make bist-fault-test`` shows the check failing on
-``tests/cases/bist/faults_bad.txt``.
+``tests/cases/bist/faults_bad.txt``. In run ``closure-signoff`` the netlist runs passed, 11 of 11, and
+the bad cases failed as they must.
 
 IR drop and power
 -----------------
@@ -215,33 +216,31 @@ IR drop and power
 The core has one supply, so VDD and VSS each carry the whole core current and the power rows read the
 same on both rails. Drop and power are solved at the typical corner on extracted wires, the drop at the
 power of the backprojection phase with each rail fed at its pads alone. Power figures that include the
-SRAMs rest on the kit's typical SRAM power tables and are estimates. The electromigration figures come
-from a rerun of ``make em-check`` on the IR data of the same run, at 1.25 times sign-off's
-backprojection power (22.329 mW).
+SRAMs rest on the kit's typical SRAM power tables and are estimates. The electromigration figures are
+at 1.25 times the backprojection power of sign-off's IR run.
 
-==================================  ===================  ===================  =========  =================
+==================================  ===================  ===================  =========  ===================
 figure                              VDD                  VSS                  limit      run
-==================================  ===================  ===================  =========  =================
-power in the drop solve             22.300 mW            22.300 mW                       ``clean-signoff``
-worst static drop at that power     1.53 mV (0.127%)     1.76 mV (0.147%)     19.2 mV    ``clean-signoff``
-average static drop at that power   0.98 mV              1.16 mV                         ``clean-signoff``
-worst static drop at 1.25 times     1.91 mV              2.20 mV              24 mV      ``clean-signoff``
-supply pads joined to the grid      5 of 5               5 of 5               every pad  ``clean-signoff``
-worst drop fed from one pad alone   5.10 mV (west)       5.62 mV (west)                  ``clean-signoff``
-instances off the grid              0                    0                    0          ``clean-signoff``
-solve power against the workload    +0.10%               +0.10%               5%         ``clean-signoff``
-EM, worst wire share at 1.25 times  12.8% (Metal1)       21.4% (Metal1)       100%       ``clean-signoff``
-EM, worst via share at 1.25 times   1.0% (Via1 to Via4)  1.4% (TopVia1)       100%       ``clean-signoff``
-full load, core (cells 9.571 mW)    14.254 mW            14.254 mW                       ``clean-signoff``
-idle, core (cells 1.448 mW)         1.452 mW             1.452 mW                        ``clean-signoff``
-idle cells against full-load cells  15.1%                15.1%                15%        ``clean-signoff``
-partial load, core                  3.813 mW (26.7%)     3.813 mW (26.7%)     35%        ``clean-signoff``
-slot phase, core                    12.093 mW            12.093 mW                       ``clean-signoff``
-readout phase, core                 24.640 mW            24.640 mW                       ``clean-signoff``
-filter phase, core                  24.375 mW            24.375 mW                       ``clean-signoff``
-backprojection phase, core          22.278 mW            22.278 mW                       ``clean-signoff``
-peak finder phase, core             15.257 mW            15.257 mW                       ``clean-signoff``
-==================================  ===================  ===================  =========  =================
+==================================  ===================  ===================  =========  ===================
+power in the drop solve             22.500 mW            22.500 mW                       ``closure-signoff``
+worst static drop at that power     1.53 mV (0.127%)     1.94 mV (0.162%)     19.2 mV    ``closure-signoff``
+average static drop at that power   0.99 mV              1.17 mV                         ``closure-signoff``
+worst static drop at 1.25 times     1.91 mV              2.43 mV              24 mV      ``closure-signoff``
+supply pads joined to the grid      5 of 5               5 of 5               every pad  ``closure-signoff``
+worst drop fed from one pad alone   5.15 mV (west)       5.87 mV (west)                  ``closure-signoff``
+instances off the grid              0                    0                    0          ``closure-signoff``
+solve power against the workload    -0.12%               -0.12%               5%         ``closure-signoff``
+EM, worst wire share at 1.25 times  11.4% (Metal1)       21.6% (Metal1)       100%       ``closure-signoff``
+EM, worst via share at 1.25 times   1.3% (Via4)          1.4% (TopVia1)       100%       ``closure-signoff``
+full load, core (cells 9.333 mW)    14.017 mW            14.017 mW                       ``closure-signoff``
+idle, core (cells 1.327 mW)         1.331 mW             1.331 mW                        ``closure-signoff``
+idle cells against full-load cells  14.2%                14.2%                15%        ``closure-signoff``
+partial load, core                  3.670 mW (26.2%)     3.670 mW (26.2%)     35%        ``closure-signoff``
+slot phase, core                    11.742 mW            11.742 mW                       ``closure-signoff``
+readout phase, core                 24.250 mW            24.250 mW                       ``closure-signoff``
+filter phase, core                  24.532 mW            24.532 mW                       ``closure-signoff``
+backprojection phase, core          22.527 mW            22.527 mW                       ``closure-signoff``
+peak finder phase, core             15.277 mW            15.277 mW                       ``closure-signoff``
+==================================  ===================  ===================  =========  ===================
 
-The idle figure is over its limit by 0.1 point in this run and is listed in ``signoff/pending``. The pads
-draw 0.016 to 0.156 mW by phase on their own and are left out of every figure above.
+The pads draw 0.016 to 0.156 mW by phase on their own and are left out of every figure above.

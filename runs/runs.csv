@@ -15,3 +15,4 @@ register-gating,2026-12-21,172898c,4_2_shift,0.033,0.000,0.050,,,,"idle cells 10
 clean-signoff,2026-12-21,5e5249d,6_final,0.131,0.000,-0.062,0,1112,697709,"make signoff on a clean checkout: SIGNOFF FAIL, 22 passed; hold -0.062 ns fast on 6 scan hops; 32 slew and 8 cap pins; port skew 1.033 ns; 7 clock pins over 150 ps; drc only 1,112 fill-space markers (fixed after in 05ba2c8); lvs clean; own checks in the run record"
 hold-eco,2026-12-21,03a93ed,6_3_eco,0.131,0.000,0.019,,0,,"hold round on the extraction, on run clean-signoff's 6_2_eco: 26 buffers; hold fast -0.062 -> +0.019, typical -0.042 -> +0.046, slow -0.011 -> +0.103 in both modes; setup unchanged"
 ungated-tree,2026-12-21,51df145,5_1_grt,0.259,0.000,0.008,0,,,"trial layout at global route: ungated tree at the root plus a far trunk on a chain, leaf buffers beside their flops, repair margins 45/40; the east control region failed (RSZ-2008 in timing-driven placement, -5.419 ns without it)"
+closure-signoff,2026-12-21,cf9042f,6_final,0.580,0.000,-0.203,0,0,715654,"make signoff on a clean checkout: SIGNOFF FAIL, 25 passed; shift hold -0.203 ns on scan_in[0] into u_fifo.words[147]_reg/SCD (fix fd328e6); port skew of clk 1.231 ns (fix 40436d5); drc, lvs and electrical pass; idle 14.2%, partial 26.2%; own checks pass"
