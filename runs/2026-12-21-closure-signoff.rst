@@ -120,3 +120,12 @@ the idle activity and the typical extraction, the repeaters of repair_clock_nets
 1.2 mm from the clk pad. The 13.5% that a
 figure holding across runs needs is not reached. The next step is fewer, larger leaves on the far
 trunk, where each leaf now drives four flops on average.
+
+Pictures
+--------
+
+``2026-12-21-closure-signoff.png`` is this run's final layout, and ``-ir-vdd.png`` and ``-ir-vss.png``
+its drop maps. All three were drawn after the run from its own files with the scripts of commit
+f4406cf, which added the picture's legend and put each map on its rail's own scale with the limit
+marked; the drop solve of that redraw gave the same figures as the run's own check (VDD 1.53 mV, VSS
+1.94 mV, 10 of 10 pads, power match 0.34%).
