@@ -129,3 +129,16 @@ its drop maps. All three were drawn after the run from its own files with the sc
 f4406cf, which added the picture's legend and put each map on its rail's own scale with the limit
 marked; the drop solve of that redraw gave the same figures as the run's own check (VDD 1.53 mV, VSS
 1.94 mV, 10 of 10 pads, power match 0.34%).
+
+After the run
+-------------
+
+The flow of commit 668ce97, which holds both fixes, ran through ``make finish`` on a clean clone (6
+threads, no sign-off run). Its hold round put one ``sg13g2_dlygate4sd2_1`` in front of
+``u_fifo.words[147]_reg/SCD`` and 19 other buffers; on the round's own extraction every scene met hold
+(func +0.119 / +0.067 / +0.013 ns, shift +0.060 / +0.056 / +0.013 ns at slow / typical / fast) with
+func setup +0.234 ns. The chains started on the ``u_cg_image``, ``u_cg_iq`` and ``u_cg_lockin`` enable
+flops, whose clocks came at 1.037 ns at the slow corner (OpenSTA on that extraction, func), against
+1.845 ns at ``u_regs.irq_reg``. The port skew of ``clk`` would then read about 0.61 ns against 0.5: the
+fix halves it but does not close it, since ``irq_reg`` hangs one level deeper in the root's part of the
+tree than the enable flops. Bringing ``irq_reg`` onto the same leaf level is the next step.
