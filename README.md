@@ -68,7 +68,8 @@ Power figures rest on the kit's typical SRAM power tables and are estimates.
   met hold in every scene after routing and extraction, with func setup at +0.033 ns.
 - Port skew of `clk`: `u_regs.irq_reg` sits by its pad on the root's part of the ungated tree and the
   chain heads on the far trunk, 1.85 ns later. The chains now start on the root gates' enable flops
-  (commit 40436d5). In shift, the AFE and SPI registers behind the clock muxes set the mean, and
+  (commit 40436d5); a flow of that commit without a sign-off run put them at 1.037 ns against
+  1.845 ns at `irq_reg`, about 0.61 ns of skew, so `irq_reg` must also come onto their leaf level. In shift, the AFE and SPI registers behind the clock muxes set the mean, and
   `irq_reg` is 1.25 ns ahead of it against 1.2.
 - Idle power: 14.2% of full load meets the specification's 15%, but not the 13.5% that would hold
   across runs. Of the 1.327 mW, the ungated tree takes 0.62 mW, most of it in the far trunk that reaches
