@@ -46,6 +46,20 @@ proc port_pad {port} {
   error "port $port reaches no pad"
 }
 
+proc through_buffers {iterm direction} {
+  set inst [$iterm getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return [list $iterm]
+  }
+  set next [$inst findITerm [expr {$direction eq "forward" ? "X" : "A"}]]
+  set found {}
+  foreach other [[$next getNet] getITerms] {
+    if {$direction eq "forward" ? [$other isInputSignal] : [$other isOutputSignal]} {
+      lappend found {*}[through_buffers $other $direction]
+    }
+  }
+  return $found
+}
 # root clock gates
 # The nine unit and memory gates go in a column at the core's east edge, level with the clk pad,
 # each with its enable flop on its west side in the same row. Their enables are registered a
@@ -82,6 +96,47 @@ foreach name $gates {
   incr row 2
 }
 
+# the interrupt register
+# irq must leave its register within the cycle, and its pad takes 5.3 ns into 10 pF at the slow
+# corner (0.198 ns more for the buffer across 1.2 mm from u_regs on a flow of 668ce97), while sign-off
+# wants irq_reg's clock within 0.5 ns of the mean of clk (2.942 ns there). The register and any
+# buffer between it and its pad go beside the pad, by the root column, where the tree stage
+# then sets its clock pin between the two bounds (port registers, below).
+set irq_pad [$block findInst u_pad_irq]
+set pad_box [$irq_pad getBBox]
+set irq_y [expr {[$core yMin] + (([$pad_box yMin] + [$pad_box yMax]) / 2 - [$core yMin]) / $row_height * $row_height}]
+set iterm {}
+foreach candidate [[[$irq_pad findITerm c2p] getNet] getITerms] {
+  if {[$candidate isOutputSignal]} {
+    set iterm $candidate
+  }
+}
+set irq_insts {}
+while {$iterm ne {}} {
+  set inst [$iterm getInst]
+  lappend irq_insts $inst
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    break
+  }
+  set next {}
+  foreach candidate [[[$inst findITerm A] getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set next $candidate
+    }
+  }
+  set iterm $next
+}
+if {[[[lindex $irq_insts end] getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
+  error "the irq pad is not driven by a scan flop through buffers: [lmap inst $irq_insts {$inst getName}]"
+}
+set x [expr {$gate_x + round(10.0 * $dbu)}]
+foreach inst $irq_insts {
+  set x [expr {$x - [[$inst getMaster] getWidth] - round(0.96 * $dbu)}]
+  $inst setLocation $x $irq_y
+  $inst setPlacementStatus PLACED
+}
+puts "irq register [[lindex $irq_insts end] getName] beside its pad, with [expr {[llength $irq_insts] - 1}] buffers"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach name $gates {
@@ -107,6 +162,47 @@ proc split_sinks {sinks {span Inf}} {
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set first [expr {[llength $sinks] <= 8 ? [llength $sinks] / 2 : 8 * ((([llength $sinks] + 7) / 8) / 2)}]
   return [concat [split_sinks [lrange $sorted 0 $first-1] $span] [split_sinks [lrange $sorted $first end] $span]]
+}
+
+# Clusters grown by merging, for the far part of the ungated tree: each step joins the two clusters
+# whose joint box is smallest, while a cluster keeps at most size sinks and its box at most span on
+# either side. Halving by count, as split_sinks does, left 11 of the 23 far leaves of a flow of
+# 668ce97 with one or two flops, and 7 branches for them; each leaf and branch toggles in idle.
+proc group_sinks {sinks size span} {
+  set clusters [lmap sink $sinks {list [list $sink] [lindex $sink 1] [lindex $sink 1] [lindex $sink 2] [lindex $sink 2]}]
+  while {1} {
+    set best {}
+    set best_cost Inf
+    set count [llength $clusters]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $clusters $i] members_i x0_i x1_i y0_i y1_i
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $clusters $j] members_j x0_j x1_j y0_j y1_j
+        if {[llength $members_i] + [llength $members_j] > $size} {
+          continue
+        }
+        set width [expr {max($x1_i, $x1_j) - min($x0_i, $x0_j)}]
+        set height [expr {max($y1_i, $y1_j) - min($y0_i, $y0_j)}]
+        if {max($width, $height) > $span} {
+          continue
+        }
+        if {$width + $height < $best_cost} {
+          set best_cost [expr {$width + $height}]
+          set best [list $i $j]
+        }
+      }
+    }
+    if {$best eq {}} {
+      break
+    }
+    lassign $best i j
+    lassign [lindex $clusters $i] members_i x0_i x1_i y0_i y1_i
+    lassign [lindex $clusters $j] members_j x0_j x1_j y0_j y1_j
+    set merged [list [concat $members_i $members_j] [expr {min($x0_i, $x0_j)}] [expr {max($x1_i, $x1_j)}] \
+      [expr {min($y0_i, $y0_j)}] [expr {max($y1_i, $y1_j)}]]
+    set clusters [lreplace [lreplace $clusters $j $j] $i $i $merged]
+  }
+  return [lmap cluster $clusters {lindex $cluster 0}]
 }
 
 proc drive_clusters {clusters master prefix} {
@@ -177,9 +273,21 @@ foreach input [concat $trunk $gate_drivers] {
 # sg13g2_buf_16 there, which take more power in idle.
 set far_leaves {}
 set far_branches {}
+set far_branch_count 0
 if {$far ne {}} {
-  set far_leaves [drive_clusters [split_sinks $far [expr {100 * $dbu}]] sg13g2_buf_4 clkbuf_ungated_far_leaf]
-  set far_branches [drive_clusters [split_sinks $far_leaves [expr {300 * $dbu}]] sg13g2_buf_8 clkbuf_ungated_far_branch]
+  set far_leaves [drive_clusters [group_sinks $far 8 [expr {100 * $dbu}]] sg13g2_buf_4 clkbuf_ungated_far_leaf]
+  # A branch with a single leaf gets no buffer of its own: the leaf hangs on the trunk.
+  set groups [group_sinks $far_leaves 8 [expr {300 * $dbu}]]
+  set far_branches [drive_clusters [lmap group $groups {expr {[llength $group] > 1 ? $group : [continue]}}] sg13g2_buf_8 clkbuf_ungated_far_branch]
+  foreach group $groups {
+    if {[llength $group] == 1} {
+      lappend far_branches [lindex $group 0]
+    }
+  }
+  set far_branch_count [expr {[llength $far_branches] - [llength [lmap group $groups {expr {[llength $group] == 1 ? 1 : [continue]}}]]}]
+  if {[llength $far_branches] > 8} {
+    error "the far trunk would drive [llength $far_branches] branches and leaves, over the fanout limit of 8"
+  }
   if {[llength $far_branches] > 1} {
     set far_branches [drive_clusters [list $far_branches] sg13g2_buf_16 clkbuf_ungated_far_trunk]
   }
@@ -213,7 +321,7 @@ foreach input $far_branches {
   $iterm connect $pad_net
 }
 puts "ungated tree: [llength $near] near and [llength $far] far sinks, [llength $leaves] + [llength $far_leaves] leaves,\
-  [llength $branches] + [llength $far_branches] branches, $repeaters repeaters, [llength $gate_drivers] gate drivers"
+  [llength $branches] + $far_branch_count branches, $repeaters repeaters, [llength $gate_drivers] gate drivers"
 
 # gated trees
 # The Liberty fanout limit of 8 binds the tree too: leaf clusters of 8 at most, and a buffer every
@@ -325,6 +433,109 @@ puts "leaf buffers moved to their flops: $moved"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# port registers
+# Sign-off holds every register on a port path of clk within 0.5 ns of the mean clock arrival over
+# all of clk's registers, at each corner. The gated trees pass a root gate, its root buffer and the
+# register gates, so that mean lies 1.2 ns after the ungated tree at the slow corner (u_regs.irq_reg
+# at 1.731 ns against 2.942 on a flow of 668ce97). The port registers of clk are irq_reg, which
+# drives the irq pad, and the heads of the chains that start in the clk domain, which take scan_in;
+# all of them are ungated. Each one's clock pin gets a buffer for its slew and, ahead of it, delay
+# cells, each the largest that keeps the pin at most 0.1 ns past the mean, until the pin is within
+# 0.15 ns of the mean at the slow corner. Buffers and delay cells slow down with the corner as the
+# tree does. The placement's estimates put the ungated tree 0.2 ns nearer the mean than the routed
+# layout did on that flow (1.03 against 1.21 ns), so the pins aim at the mean itself.
+set port_pins {}
+foreach iterm [[[[$block findInst u_pad_irq] findITerm c2p] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    foreach driver [through_buffers $iterm backward] {
+      lappend port_pins [get_pins [[$driver getInst] getName]/CLK]
+    }
+  }
+}
+foreach pad [$block getInsts] {
+  if {![string match u_pad_scan_in_* [$pad getName]]} {
+    continue
+  }
+  foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $pad} {
+      continue
+    }
+    foreach load [through_buffers $iterm forward] {
+      if {[[$load getMTerm] getName] eq "SCD"} {
+        set pin [get_pins [[$load getInst] getName]/CLK]
+        if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
+          lappend port_pins $pin
+        }
+      }
+    }
+  }
+}
+set port_pins [lmap name [lsort -unique [lmap pin $port_pins {get_full_name $pin}]] {get_pins $name}]
+if {[llength $port_pins] < 2} {
+  error "found [llength $port_pins] port registers of clk: irq_reg and at least one chain head expected"
+}
+# The mean over the clock pins of the registers that clk alone reaches, as sign-off takes it
+set clk_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "clk"} {
+    lappend clk_pins $pin
+  }
+}
+proc clk_mean {} {
+  set arrivals [lmap pin $::clk_pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set irq_name [[lindex $irq_insts end] getName]/CLK
+set port_delays 0
+foreach pin $port_pins {
+  set name [get_full_name $pin]
+  # Placement's estimates read the mean 0.265 ns and the root's part of the tree 0.14 ns later than
+  # the routed layout did on the flow of 668ce97, so irq_reg aims 0.42 ns ahead of the estimated
+  # mean, about 0.3 ns ahead of it once routed. Beside its pad, irq left 0.33 ns of setup at the
+  # placement's estimates on a trial of this stage at 0.5 ns ahead of the mean.
+  if {$name eq $irq_name} {
+    set offset -0.42
+    set tolerance 0.06
+  } else {
+    set offset 0.0
+    set tolerance 0.12
+  }
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$flop getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set arrival [get_property $pin arrival_max_rise]
+  set before $arrival
+  if {$arrival < [clk_mean] + $offset - $tolerance} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] -location $location -buffer_name clkbuf_port -net_name clknet_port
+    set stage [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] -filter "direction == input"]
+    incr port_delays
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+  }
+  while {$arrival < [set mean [clk_mean]] + $offset - $tolerance} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $stage] -location $location -buffer_name clkdly_port -net_name clknet_port_delay
+    set cell_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $stage] -filter "direction == output"]]
+    foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+      if {$cell ne "sg13g2_dlygate4sd3_1"} {
+        replace_cell $cell_inst $cell
+      }
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival <= [clk_mean] + $offset + $tolerance} {
+        break
+      }
+    }
+    set stage [get_pins -of_objects $cell_inst -filter "direction == input"]
+    incr port_delays
+    if {$port_delays > 40} {
+      error "port register $name still at $arrival ns against a mean of $mean ns"
+    }
+  }
+  puts [format "port register %s: %.3f -> %.3f ns at the slow corner, mean %.3f ns, aim %+.2f" $name $before $arrival [clk_mean] $offset]
+}
+puts "port registers: $port_delays cells on their clock pins"
+
 detailed_placement
 
 # tree report before repair

@@ -162,17 +162,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # chain heads
 # In the functional mode a chain's head is a port register of scan_in's clock, and sign-off holds
-# the port registers of clk within 0.5 ns of their mean. The other one, irq_reg, must sit by its pad
-# on the part of the ungated tree at the root. Heads anywhere else took the clock 1.85 ns after it
-# at the slow corner on run closure-signoff (u_regs.irq_reg at 1.744 ns against a mean of 2.975), so
-# a chain that starts in the clk domain starts on an enable flop of a root gate, which the tree stage
-# places in the root column beside irq_reg's part of the tree.
+# every port register of clk within 0.5 ns of the mean clock arrival over all of clk's registers
+# (2.942 ns at the slow corner on a flow of 668ce97, where the gated trees end). A head behind a
+# gate could land anywhere from 2.0 to 3.75 ns, so a chain that starts in the clk domain starts on
+# the ungated flop nearest its scan_in pad: the ungated tree is early (1.73 ns at irq_reg on that
+# flow), and the tree stage delays each port register's clock pin onto the mean. The root gates'
+# enable flops are left out: they stay on the root's own leaf.
 set clk_net [pad_net $block u_pad_clk p2c]
 set ungated {}
 foreach flop $flops {
   set inst [lindex $flop 0]
   if {[lindex $flop 1] eq "clk" && [[$inst findITerm CLK] getNet] eq $clk_net
-      && [string match u_cg_*.enable_q_reg [$inst getName]] && ![first_stage $inst]} {
+      && ![string match u_cg_* [$inst getName]] && ![first_stage $inst]} {
     lappend ungated $inst
   }
 }
