@@ -431,6 +431,64 @@ foreach inst [$block getInsts] {
 }
 puts "leaf buffers moved to their flops: $moved"
 
+# sinks far from their leaf buffer
+# The tree builder's clustering is no hard bound: on a trial of 7e6cd56 it hung
+# u_regs.path_men[2]_reg on a leaf with three flops 265 um away, and after routing its clock pin read
+# 158.2 ps at the typical corner against 150 (on a flow of 668ce97, 184.5 ps). On that trial 16 sinks
+# lay more than 150 um from their leaf buffer, 11 of them over 200 um, most on leaves whose buffer
+# the legalizer had moved. Each gets an sg13g2_buf_4 of its own beside it, shared with the leaf's
+# other far sinks within 60 um of it.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] bx by
+  set far {}
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $bx) + abs($y - $by) > 150 * $dbu} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  while {$far ne {}} {
+    lassign [lindex $far 0] first fx fy
+    set group {}
+    set rest {}
+    foreach sink $far {
+      if {abs([lindex $sink 1] - $fx) + abs([lindex $sink 2] - $fy) <= 60 * $dbu} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group] * $dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group] * $dbu)}]
+    set pins [lmap sink $group {get_pins "[[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]"}]
+    puts [format "far sinks of %s: %s at %.1f %.1f um, %.1f um from it" [$inst getName] [lmap sink $group {[[lindex $sink 0] getInst] getName}] $x $y \
+      [expr {(abs($fx - $bx) + abs($fy - $by)) / double($dbu)}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split
+    incr split
+  }
+}
+puts "far leaf sinks: $split buffers"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
