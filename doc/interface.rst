@@ -107,7 +107,9 @@ and up to edge 32 of a read. After the last edge of a read it carries bit 1 of t
 wraps from 0xFFFF to 0x0000.
 
 Word 0 of a read is fetched after edge 24, and word ``n + 1`` after edge ``32 + 32 n`` while word ``n``
-is shifted out, so a read that ends after word ``n`` has also read address + ``n`` + 1, which can set
+is shifted out. The edge that samples the last bit of word ``n``, edge ``64 + 32 n``, also loads word
+``n + 1`` and fetches word ``n + 2``, so a read that ends after word ``n`` has also read address + ``n`` + 1
+and address + ``n`` + 2 (a four-word read from 0x13FE reads up to 0x1403), and either can set
 ``window_refused``. A register read takes about 4 core cycles from the request and a window read about
 10, against about 300 ns available at 20 MHz. If the answer has not come back by edge ``32 + 32 n``
 (an SCK far above 20 MHz), the word reads as 0.

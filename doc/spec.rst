@@ -345,8 +345,17 @@ minimum input delay of 0, which no tree meets on its own, so its hold rests on d
 path and is left to the sign-off hold check.
 
 No budget bounds the skew of ``afe_clk`` and ``spi_sck`` beyond their port registers, which sign-off
-holds within 0.5 ns of their mean. Inside a domain, skew matters only through setup and hold, which
-sign-off checks path by path.
+holds within 0.5 ns of the mean clock arrival over all of their clock's registers (1.2 ns in shift).
+Inside a domain, skew matters only through setup and hold, which sign-off checks path by path.
+
+The port registers of ``clk`` are ``u_regs.irq_reg``, which drives ``irq``, and the heads of the scan
+chains that start in the ``clk`` domain, which take ``scan_in``. All of them are on the ungated tree,
+which reaches its sinks about 1.2 ns before the mean of ``clk`` at the slow corner, since the gated
+trees pass a root gate, its root buffer and the register gates. The tree stage therefore delays each
+one's clock pin by a buffer and delay cells onto the mean. ``irq`` bounds ``irq_reg`` from the other
+side: the interrupt must leave its register within the cycle, and its 30 mA pad takes 4.3 to 5.3 ns
+into 10 pF at the slow corner, so ``irq_reg`` sits beside its pad and aims 0.3 ns ahead of the mean
+once routed, between the 0.5 ns that sign-off allows and the output's own setup.
 
 The final layout of run ``clean-signoff`` gives these figures (insertion delay as minimum, mean and
 maximum, all in ns):
