@@ -83,3 +83,33 @@ The slew fix of b46e79b came after this trial and was run only to the tree stage
 slew at the slow corner on the placement's estimates 0.174 ns (0.190 without it), setup +0.218 ns and
 hold +0.057/+0.042 ns after repair, the same as without it. Its routed figures are those of the next
 sign-off run.
+
+Idle power of the trial
+-----------------------
+
+The same trial's database, with ``power_activity.py`` and ``power_phases.py`` as ``make power-check``
+runs them, on sign-off's typical extraction (``--only`` run above)::
+
+    POWER IDLE PASS: idle cells 1.295 mW, 13.9% of full load 9.336 mW (limit 15%)
+    POWER PARTIAL PASS: partial load 3.644 mW, 26.0% of full load 14.020 mW (limit 35%)
+
+This is the third attempt at the 13.5% that the closure issue asks for (run ``closure-signoff``:
+1.327 mW, 14.2%), and it falls 35 uW short. Per cell, on the longest idle stretch (OpenSTA's
+instance power with that window's activity), the ungated tree's largest takers are::
+
+    IDLE    40.73 uW top   wire13645                      sg13g2_buf_8
+    IDLE    33.59 uW top   clk_root_buffer13635           sg13g2_buf_16
+    IDLE    26.56 uW tree  clkbuf_ungated_far_trunk_0     sg13g2_buf_16
+    IDLE    25.68 uW tree  clkbuf_ungated_far_branch_0    sg13g2_buf_8
+    IDLE    19.91 uW tree  clkbuf_ungated_repeater_3      sg13g2_buf_8
+    IDLE    18.30 uW tree  clkbuf_ungated_trunk_0         sg13g2_buf_16
+    IDLE    17.16 uW top   wire13648                      sg13g2_buf_8
+    IDLE    15.93 uW top   max_length13646                sg13g2_buf_8
+    IDLE    13.32 uW top   wire13647                      sg13g2_buf_8
+
+What limits it: the four buffers that ``repair_clock_nets`` puts on the far trunk's net take 87 uW.
+Two of them (56.7 uW) feed one register clock gate, ``_49634_``, which placement put 560 um east of
+the far cluster; the other two carry the trunk 450 um west to the FIFO read side. The root buffer and
+the two trunk buffers are ``sg13g2_buf_16`` (78 uW), and the port registers' delay cells take about
+5.5 uW each. Not tried: hanging such a lone sink on the nearest repeater of the chain, and
+``sg13g2_buf_8`` at the root and trunks.
