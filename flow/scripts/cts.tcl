@@ -436,8 +436,11 @@ puts "leaf buffers moved to their flops: $moved"
 # u_regs.path_men[2]_reg on a leaf with three flops 265 um away, and after routing its clock pin read
 # 158.2 ps at the typical corner against 150 (on a flow of 668ce97, 184.5 ps). On that trial 16 sinks
 # lay more than 150 um from their leaf buffer, 11 of them over 200 um, most on leaves whose buffer
-# the legalizer had moved. Each gets an sg13g2_buf_4 of its own beside it, shared with the leaf's
-# other far sinks within 60 um of it.
+# the legalizer had moved. Each flop among them gets an sg13g2_buf_4 of its own beside it, shared
+# with the leaf's other far flops within 60 um of it. Clock gates and the clock muxes keep their
+# leaf: a buffer in front of the AFE clock mux made the AFE domain late in shift, and scan_in[0]
+# into u_fifo.words[147]_reg/SCD missed hold by 0.864 ns at the slow corner after routing (flow of
+# b46e79b).
 set split 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
@@ -459,7 +462,8 @@ foreach inst [$block getInsts] {
       break
     }
     lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $bx) + abs($y - $by) > 150 * $dbu} {
+    if {abs($x - $bx) + abs($y - $by) > 150 * $dbu
+        && [string match {sg13g2_*df*} [[[$iterm getInst] getMaster] getName]]} {
       lappend far [list $iterm $x $y]
     }
   }

@@ -49,6 +49,10 @@ set hold_buffers $build/reports/$output.hold_buffers.tcl
 if {$mode eq "hold" && ![info exists ::env(ECO_ROUTE)]} {
   read_stage_scenes $input $spef
   set_repair_dont_use
+  # The repair legalizes what it inserts, which failed among the fill cells on a flow of b46e79b
+  # (DPL-0036 on two fillers and iq_b_rdata[1]_reg). This session writes only the buffers and their
+  # places; the routing session removes the fill too and fills again.
+  remove_fillers
   set file [open $build/reports/$output.input_figures.txt w]
   puts $file [scene_figures routed]
   close $file
