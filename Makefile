@@ -251,7 +251,8 @@ OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check em-check 
   layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test \
   afe-timing afe-timing-test bist-fault-netlist bist-fault-test idle-clock idle-clock-test
 
-include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk tests/idle_clock/idle_clock.mk
+include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk tests/idle_clock/idle_clock.mk \
+  tests/spi_readahead/spi_readahead.mk
 
 xcheck: $(BUILD)/6_final.v
 	tests/run_xcheck.sh $(BUILD)/6_final.v
@@ -330,6 +331,8 @@ ci:
 	$(MAKE) coupling-unequal || failed="$$failed coupling-unequal"; \
 	$(MAKE) idle-clock || failed="$$failed idle-clock"; \
 	$(MAKE) idle-clock-test || failed="$$failed idle-clock-test"; \
+	$(MAKE) spi-readahead || failed="$$failed spi-readahead"; \
+	$(MAKE) spi-readahead-test || failed="$$failed spi-readahead-test"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
 

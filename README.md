@@ -113,8 +113,8 @@ drop maps of `signoff/scripts/ir_rails.py` need matplotlib (`python3 -m pip inst
 
 The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through placement with its report checks, the early sign-off on
-the placed database, the floorplan check, the memory BIST fault runs on the RTL, the idle clock check
-and the coupling probe. Other targets:
+the placed database, the floorplan check, the memory BIST fault runs on the RTL, the idle clock check,
+the coupling probe and the SPI read-ahead test. Other targets:
 
 | target | what it does |
 |---|---|
@@ -129,6 +129,7 @@ and the coupling probe. Other targets:
 | `make bist-fault`, `make bist-fault-netlist` | memory BIST with one stuck SRAM cell a run, on the RTL or the final netlist |
 | `make idle-clock` | the gated clocks of the I/Q and path memories in idle, probed inside the chip |
 | `make coupling-unequal` | the reference model's coupling between paths of unequal strength |
+| `make spi-readahead` | the words that an SPI read fetches ahead, on the RTL of `otc_spi`, against the interface specification |
 | `python3 model/otc_model.py --check tests/cases` | the committed cases equal the model's output |
 | `tests/run_lanes.sh` | reconstruction at 2, 4 and 8 lanes against the model |
 | `tests/run_xcheck.sh [netlist]` | four-state reset simulation |
