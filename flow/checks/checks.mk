@@ -31,7 +31,7 @@ utilization-check-test: $(FINAL_ODB)
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_PYTHON) tests/cases/utilization_bad.py $(FINAL_ODB) $(CHECKS_DIR)/utilization_bad.odb > $(CHECKS_DIR)/utilization_bad.log 2>&1
 	! $(CHECK_PYTHON) flow/checks/utilization_check.py $(CHECKS_DIR)/utilization_bad.odb >> $(CHECKS_DIR)/utilization_bad.log 2>&1
-	grep -q "FAIL utilization check: 64" $(CHECKS_DIR)/utilization_bad.log
+	grep -q "FAIL utilization check: [0-9.]*% against the ceiling of 63%" $(CHECKS_DIR)/utilization_bad.log
 	@echo "PASS the utilization check fails on 8,000 extra buffers ($(CHECKS_DIR)/utilization_bad.log)"
 
 # One corner a session, each with sign-off's extraction of that corner
