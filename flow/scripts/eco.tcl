@@ -61,6 +61,46 @@ if {$mode eq "hold" && ![info exists ::env(ECO_ROUTE)]} {
   foreach inst [$block getInsts] {
     dict set existing [$inst getName] [[$inst getMaster] getName]
   }
+
+  # clock pins over the slew limit
+  # Sign-off holds a register's clock pin to 150 ps at the typical corner. On the sign-off run of
+  # 8cec384 four flops of u_lockin and u_mbist read 152.9 ps, two on each of two sg13g2_buf_8
+  # repeaters that repair_clock_nets had left 235 and 283 um from them. The driver of a flop's clock
+  # pin over 140 ps at the typical corner of this extraction takes the next larger buffer. A buffer
+  # in series beside the flops mended the slew too, but its delay on the launching clock cost 0.23 ns
+  # of setup at the slow corner, and the round was dropped. The routing session replays the resizing
+  # with the hold buffers, and the hold repair below already times it.
+  proc typ_slew {pin} {
+    sta::redirect_string_begin
+    report_slews -digits 4 -scenes func_typ $pin
+    set text [sta::redirect_string_end]
+    set values {}
+    foreach {edge range} [lrange $text 1 end] {
+      lappend values {*}[split $range :]
+    }
+    if {$values eq {} || ![string is double -strict [lindex $values 0]]} {
+      error "cannot read the slew of [get_full_name $pin] from: $text"
+    }
+    return [tcl::mathfunc::max {*}$values]
+  }
+  set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![string match {sg13g2_*df*} [[$inst getMaster] getName]] || [set slew [typ_slew $pin]] <= 0.140} {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set master [get_property $driver ref_name]
+    if {![dict exists $larger $master]} {
+      error "clock pin [get_full_name $pin] at [format %.4f $slew] ns, driven by $master, which has no larger buffer"
+    }
+    replace_cell $driver [dict get $larger $master]
+    puts [format "eco: %s at %.4f ns, its driver %s from %s to %s" [get_full_name $pin] $slew [get_full_name $driver] $master [dict get $larger $master]]
+    incr resized
+  }
+  puts "eco: $resized clock drivers resized for flops' clock pins over 140 ps at the typical corner"
+
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
 
   # The repair can leave an endpoint that it gave up on (RSZ-0064: on the first layout with this
