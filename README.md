@@ -7,9 +7,9 @@ lock-in, tracks the baselines of 3,072 light paths, builds a 32 x 64 sinogram, r
 image by filtered backprojection and reports up to ten contacts, sized and classed as pen or finger, to
 a host over SPI. The core runs at 116 MHz, with about 31,000 cells and ten SRAMs.
 
-![otc_chip after routing](runs/2026-12-21-closure-signoff.png)
+![otc_chip after routing](runs/2026-12-22-final-signoff.png)
 
-The picture is the final layout of run `closure-signoff`, with the legend naming each colour: the path
+The picture is the final layout of run `final-signoff`, with the legend naming each colour: the path
 memories along the north edge, the I/Q memories in the south-west, the four sinogram banks around the
 centre channel that holds the reconstruction, and the image memory in the south-east, inside the ring
 of 64 pads.
@@ -20,69 +20,71 @@ test.
 
 ## Targets
 
-Status: **not signed off**. `make signoff` on a clean checkout of commit cf9042f (run
-`closure-signoff`) built the GDS, the hand-off views and the stage reports, ran the sign-off command in
-full on both modes and every corner, and ran the own checks. The sign-off run ended SIGNOFF FAIL with
-25 checks passed, DRC and LVS among them. Two checks failed, on rows now listed in `signoff/pending`:
-hold in shift on one endpoint, and the port skew of `clk`. Both have fixes committed after the run
-(fd328e6 and 40436d5) that wait for the next sign-off run. The routing check is open only on its
-`tool:` row. Release 1.0 has not been cut.
+Status: **not signed off**. Run `final-signoff` built commit 8cec384 from a fresh clone with an empty
+build folder and ran the sign-off command in full on both modes and every corner, then the own checks
+(record `runs/2026-12-22-final-signoff.rst`: the flow started as `make signoff` on b46e79b, stopped in
+the ECO's hold round, and went on from the tree stage at 8cec384, whose changes start there). The
+sign-off run ended SIGNOFF FAIL with 26 checks passed, DRC and LVS among them. One check failed, on rows now listed in `signoff/pending`: clocks, on the clock-pin slew at the typical corner (152.87 ps against 150 on 4 of 5,454 pins). Hold in shift and the port skew of `clk`, the two failures of run `closure-signoff`, pass at every corner. The routing check is open only on its `tool:` row. Lock, frozen, rebuilt, levels, faults and record had nothing to judge; the clone stood outside the folder of the locked limits, and `signoff lock` in the repository gives LOCK PASS. The fix for the clock-pin slew (commit e58057b, in the ECO's
+hold round) passed clocks, slack and electrical in a `--only` run on this run's database, and waits for
+a full sign-off run. Release 1.0 has not been cut: the release bars allow nothing open, and the
+routing check stays open on its `tool:` row.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 3% uncertainty, 5% OCV, extracted | 8.62 ns | setup met, worst +0.580 ns | `closure-signoff` |
-| shift mode, 25 MHz | 40 ns | setup met, worst +6.831 ns | `closure-signoff` |
-| hold, every corner, func | 0 with 50 ps uncertainty | met: +0.123 slow, +0.066 typical, +0.020 fast | `closure-signoff` |
-| hold, every corner, shift | 0 with 50 ps uncertainty | -0.203 slow, -0.115 typical, -0.060 fast, on 1 endpoint (`scan_in[0]` into `u_fifo.words[147]_reg/SCD`) | `closure-signoff` |
-| AFE and SPI port budgets | 22.4 ns, min 2 ns; 45% | as the limits give them in the SDC; sdc and constrained checks pass | `closure-signoff` |
-| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.526 ns at the slow corner (`emit_tone[4]`) | `closure-signoff`, `make afe-timing` |
-| AFE input hold at the fast corner, against the tree's insertion delay | 0 | met by 2.912 ns (`afe_data[0]` into `u_afe.sample_data[0]_reg`, whose clock comes 0.663 ns after the pad) | `closure-signoff`, `make afe-timing` |
-| port registers of `clk` within 0.5 ns of their mean (1.2 ns in shift) | 0.5 ns | 1.231 ns at the slow corner, 0.782 typical, 0.524 fast; 1.250 ns in shift at slow | `closure-signoff` |
-| clock insertion delay and skew | the specification's clock tree bounds | `clk` 3.125 ns from the root gates to its latest sink (bound 6.5), skew 2.884 ns over 4,922 sinks; `afe_clk` latest sink 2.036 ns (bound 2.55), skew 0.448; `spi_sck` latest 2.180 ns (bound 20), all at the slow corner | `closure-signoff`, `make clock-check` |
-| clock-pin slew at the typical corner | 150 ps | 146.6 ps worst, 0 of 5,454 pins over (7 before) | `closure-signoff` |
-| slew and capacitance | Liberty limits | no pin over at any corner (40 slew and capacitance pins before) | `closure-signoff` |
-| core utilization | 52% sizing, at most 63% | 54.74% (54.29% after the clock tree) | `closure-signoff`, `make utilization-check` |
-| cells | about 32,000 (limit 64,000) | 31,336 | `closure-signoff` |
-| die area | 6,775,610 um2 | 6,775,609 um2 (2,603 um square) | `closure-signoff` |
+| core clock, slow corner 1.08 V 125 C, 3% uncertainty, 5% OCV, extracted | 8.62 ns | setup met, worst +0.132 ns | `final-signoff` |
+| shift mode, 25 MHz | 40 ns | setup met, worst +4.163 ns | `final-signoff` |
+| hold, every corner, func | 0 with 50 ps uncertainty | met: +0.143 slow, +0.066 typical, +0.021 fast | `final-signoff` |
+| hold, every corner, shift | 0 with 50 ps uncertainty | met: +0.143 slow, +0.066 typical, +0.021 fast (-0.203 ns on `scan_in[0]` in run `closure-signoff`) | `final-signoff` |
+| AFE and SPI port budgets | 22.4 ns, min 2 ns; 45% | as the limits give them in the SDC; sdc and constrained checks pass | `final-signoff` |
+| irq out of its register within the cycle, into 10 pF | 0 ns output delay | met by 0.413 ns at the slow corner | `final-signoff` |
+| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.525 ns at the slow corner (`emit_tone[4]`) | `final-signoff`, `make afe-timing` |
+| AFE input hold at the fast corner, against the tree's insertion delay | 0 | met by 2.790 ns (`afe_valid` into `u_afe.sample_valid_reg`, whose clock comes 0.662 ns after the pad) | `final-signoff`, `make afe-timing` |
+| port registers of `clk` within 0.5 ns of the mean of `clk` (1.2 ns in shift) | 0.5 ns | 0.359 ns at the slow corner (`u_regs.irq_reg` at 2.605 against a mean of 2.965), 0.227 typical, 0.138 fast; 0.635 ns in shift at slow (1.231 ns at slow in run `closure-signoff`) | `final-signoff` |
+| clock insertion delay and skew | the specification's clock tree bounds | `clk` 3.153 ns from the root gates to its latest sink (bound 6.5), skew 2.887 ns over 4,922 sinks; `afe_clk` latest sink 2.059 ns (bound 2.55), skew 0.468; `spi_sck` latest 2.163 ns (bound 20), all at the slow corner | `final-signoff`, `make clock-check` |
+| clock-pin slew at the typical corner | 150 ps | **152.87 ps, 4 of 5,454 pins over** (`u_lockin.sum_entry[2]_reg/CLK`); 116.43 ps with fix e58057b in a `--only` run on this run's database | `final-signoff` |
+| slew and capacitance | Liberty limits | no pin over at any corner | `final-signoff` |
+| core utilization | 52% sizing, at most 63% | 54.80% | `final-signoff`, `make utilization-check` |
+| cells | about 32,000 (limit 64,000) | 31,336 (buffers and ties aside; 41,823 placed with the tree, repair and diodes) | `final-signoff` |
+| die area | 6,775,610 um2 | 6,775,609 um2 (2,603 um square) | `final-signoff` |
 | contacts ready after the last sample | 3,000 + 180,000 / lanes = 93,000 cycles | 69,511 cycles | bench `workload` |
 | slot readout within its gap | 1,160 cycles | 779 cycles | bench `workload` |
-| static IR drop per rail at 1.25 x backprojection power | 2% (1.6% at 1 x) | ir check: VDD 0.127%, VSS 0.161% at 1 x; own maps VDD 1.53 mV (0.13%), VSS 1.94 mV (0.16%) | `closure-signoff` |
-| electromigration per rail at 1.25 x backprojection power | 100% of the LEF's DC limits | worst wire VDD 11.4%, VSS 21.6% (Metal1 rails); worst via VDD 1.3% (Via4), VSS 1.4% (TopVia1) | `closure-signoff`, `make em-check` |
-| every supply pad feeds the grid | 10 of 10 | 10 of 10 | `closure-signoff` |
-| IR run's power against the workload power | within 5% | 0.34% | `closure-signoff` |
-| idle standard-cell power | 15% of full load | 14.2% on the routed layout (1.327 of 9.333 mW; 15.1% in run `clean-signoff`) | `closure-signoff` |
-| partial-load power, SRAMs included | 35% of full load | 26.2% | `closure-signoff` |
-| memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone reported | gatesim passes, 14 of 14 items, BIST included; a stuck cell in each macro in turn fails that macro alone, 11 of 11 runs on the final netlist | `closure-signoff` |
-| scan shift through every chain, four-state reset | pass | four chains of 1,363 flops shift through; no control output unknown after reset | `closure-signoff` |
-| DRC (the kit's deck with the extra rules, density) and LVS | no marker, clean | no marker (1,112 before); LVS clean | `closure-signoff` |
-| signal wiring above Metal5 | none | 0 of 42,067 signal and clock nets | `closure-signoff`, `make layer-check` |
-| mutants of the sign-off command's draw | 85% caught | 28 of 30 (93.3%), control 20 of 20; the two survivors hold a memory group's clock gate open, which `make idle-clock` catches | `closure-signoff` |
+| static IR drop per rail at 1.25 x backprojection power | 2% (1.6% at 1 x) | ir check: VDD 0.126%, VSS 0.162% at 1 x; own maps VDD 1.52 mV (0.13%), VSS 1.94 mV (0.16%) | `final-signoff` |
+| electromigration per rail at 1.25 x backprojection power | 100% of the LEF's DC limits | worst wire VDD 14.0%, VSS 21.6% (Metal1 rails); worst via VDD 1.4% (Via1), VSS 1.4% (TopVia1) | `final-signoff`, `make em-check` |
+| every supply pad feeds the grid | 10 of 10 | 10 of 10 | `final-signoff` |
+| IR run's power against the workload power | within 5% | 0.24% | `final-signoff` |
+| idle standard-cell power | 15% of full load | 13.9% on the routed layout (1.292 of 9.313 mW; 14.2% in run `closure-signoff`) | `final-signoff` |
+| partial-load power, SRAMs included | 35% of full load | 26.0% (3.638 of 13.996 mW) | `final-signoff` |
+| memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone reported | gatesim passes, 14 of 14 items, BIST included; a stuck cell in each macro in turn fails that macro alone, 11 of 11 runs on the final netlist | `final-signoff` |
+| scan shift through every chain, four-state reset | pass | four chains of 1,363 flops shift through; no control output unknown after reset | `final-signoff` |
+| DRC (the kit's deck with the extra rules, density) and LVS | no marker, clean | no marker (863 rules); LVS clean | `final-signoff` |
+| signal wiring above Metal5 | none | 0 of 42,221 signal and clock nets | `final-signoff`, `make layer-check` |
+| mutants of the sign-off command's draw | 85% caught | 28 of 30 (93.3%), control 20 of 20; the two survivors hold a memory group's clock gate open, which `make idle-clock` catches | `final-signoff` |
 
 Power figures rest on the kit's typical SRAM power tables and are estimates.
 
 ## Open items
 
-- Hold in shift on `scan_in[0]` into `u_fifo.words[147]_reg/SCD`: the AFE domain's clock comes through
-  the shift clock mux 3.5 ns after the pad, and the ECO's hold repair gave up on the endpoint. The hold
-  round now adds delay cells sized to the pin's setup slack (commit fd328e6); on this run's database it
-  met hold in every scene after routing and extraction, with func setup at +0.033 ns.
-- Port skew of `clk`: `u_regs.irq_reg` sits by its pad on the root's part of the ungated tree and the
-  chain heads on the far trunk, 1.85 ns later. The chains now start on the root gates' enable flops
-  (commit 40436d5); a flow of that commit without a sign-off run put them at 1.037 ns against
-  1.845 ns at `irq_reg`, about 0.61 ns of skew, so `irq_reg` must also come onto their leaf level. In shift, the AFE and SPI registers behind the clock muxes set the mean, and
-  `irq_reg` is 1.25 ns ahead of it against 1.2.
-- Idle power: 14.2% of full load meets the specification's 15%, but not the 13.5% that would hold
-  across runs. Of the 1.327 mW, the ungated tree takes 0.62 mW, most of it in the far trunk that reaches
-  the register file and sequencer 1.2 mm west of the clk pad. A placement region that kept them by the
-  pad failed in the tools (run record `ungated-tree`); fewer, larger leaves on the far trunk are not yet
-  tried.
+- Clock-pin slew at the typical corner (`signoff/pending`): 152.87 ps against 150 on four flops of
+  `u_lockin` and `u_mbist`, two on each of two `sg13g2_buf_8` repeaters that `repair_clock_nets` left 235
+  and 283 um from them. Commit e58057b gives such a pin's driver the next larger buffer in the ECO's
+  hold round; on this run's database it passed clocks (116.43 ps at worst), slack and electrical in a
+  `--only` run, not yet in a full sign-off run.
+- Idle power: 13.9% of full load meets the specification's 15%, but not the 13.5% that would hold
+  across runs, after three attempts (a placement region by the clk pad, which failed in the tools; an
+  own ungated tree with a far trunk, 14.2%; clusters grown by merging on the far trunk, 13.9%). What
+  limits it: the ungated register file and sequencer stand 1.2 mm from the clk pad, and on the far
+  trunk four repeaters of `repair_clock_nets` take 87 uW, two of them (57 uW) for one register clock
+  gate placed 560 um from the rest; the root and trunk buffers are `sg13g2_buf_16` (78 uW). Record
+  `runs/2026-12-22-port-registers.rst`.
 - `otc_chip:routing:top_layer` is a `tool:` row: the check counts the bond pads' own TopMetal2 as signal
-  wiring. `make layer-check` stands in for it.
+  wiring (tried again with signoff 1.6d: the same 46 nets). `make layer-check` stands in for it.
 - Two mutants of the sign-off command's draw survive its testbench, which stays at the ports; the own
   check `make idle-clock` probes inside the chip and fails on both.
 - Tone coupling between paths of unequal strength (review case S3): at 4 to 1 a touch on the stronger
   path moves the weaker one by -78.8% to +41.7% of its own change over every detector and tone pair
   (`make coupling-unequal`, reference model). The design is not changed for it.
+- Hold margins at the fast corner are thin: +0.021 ns in both modes, against the 50 ps uncertainty
+  already in.
 
 ## Hand-off views
 
@@ -103,7 +105,7 @@ the per-rail figures. None of them is committed.
 | `tests/` | own tests (lanes, four-state reset, scan shift, BIST faults, idle clock) and their cases |
 | `flow/` | constraints by mode, one script per flow stage, checks |
 | `signoff/` | sign-off configuration, locked limits, pending items, own power and IR scripts |
-| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run `closure-signoff` |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run `final-signoff` |
 
 ## Building and testing
 
