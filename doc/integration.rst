@@ -222,25 +222,25 @@ at 1.25 times the backprojection power of sign-off's IR run.
 ==================================  ===================  ===================  =========  ===================
 figure                              VDD                  VSS                  limit      run
 ==================================  ===================  ===================  =========  ===================
-power in the drop solve             22.600 mW            22.600 mW                       ``final-signoff``
-worst static drop at that power     1.52 mV (0.127%)     1.94 mV (0.162%)     19.2 mV    ``final-signoff``
-average static drop at that power   0.99 mV              1.17 mV                         ``final-signoff``
-worst static drop at 1.25 times     1.90 mV              2.43 mV              24 mV      ``final-signoff``
-supply pads joined to the grid      5 of 5               5 of 5               every pad  ``final-signoff``
-worst drop fed from one pad alone   5.16 mV (west)       5.90 mV (west)                  ``final-signoff``
-instances off the grid              0                    0                    0          ``final-signoff``
-solve power against the workload    +0.24%               +0.24%               5%         ``final-signoff``
-EM, worst wire share at 1.25 times  14.0% (Metal1)       21.6% (Metal1)       100%       ``final-signoff``
-EM, worst via share at 1.25 times   1.4% (Via1)          1.4% (TopVia1)       100%       ``final-signoff``
-full load, core (cells 9.313 mW)    13.996 mW            13.996 mW                       ``final-signoff``
-idle, core (cells 1.292 mW)         1.296 mW             1.296 mW                        ``final-signoff``
-idle cells against full-load cells  13.9%                13.9%                15%        ``final-signoff``
-partial load, core                  3.638 mW (26.0%)     3.638 mW (26.0%)     35%        ``final-signoff``
-slot phase, core                    11.711 mW            11.711 mW                       ``final-signoff``
-readout phase, core                 24.255 mW            24.255 mW                       ``final-signoff``
-filter phase, core                  24.557 mW            24.557 mW                       ``final-signoff``
-backprojection phase, core          22.546 mW            22.546 mW                       ``final-signoff``
-peak finder phase, core             15.246 mW            15.246 mW                       ``final-signoff``
+power in the drop solve             22.600 mW            22.600 mW                       ``release-signoff``
+worst static drop at that power     1.52 mV (0.127%)     1.94 mV (0.162%)     19.2 mV    ``release-signoff``
+average static drop at that power   0.99 mV              1.17 mV                         ``release-signoff``
+worst static drop at 1.25 times     1.90 mV              2.43 mV              24 mV      ``release-signoff``
+supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-signoff``
+worst drop fed from one pad alone   5.16 mV (west)       5.90 mV (west)                  ``release-signoff``
+instances off the grid              0                    0                    0          ``release-signoff``
+solve power against the workload    +0.24%               +0.24%               5%         ``release-signoff``
+EM, worst wire share at 1.25 times  14.0% (Metal1)       21.6% (Metal1)       100%       ``release-signoff``
+EM, worst via share at 1.25 times   1.4% (Via1)          1.4% (TopVia1)       100%       ``release-signoff``
+full load, core (cells 9.316 mW)    14.000 mW            14.000 mW                       ``release-signoff``
+idle, core (cells 1.292 mW)         1.296 mW             1.296 mW                        ``release-signoff``
+idle cells against full-load cells  13.9%                13.9%                15%        ``release-signoff``
+partial load, core                  3.639 mW (26.0%)     3.639 mW (26.0%)     35%        ``release-signoff``
+slot phase, core                    11.715 mW            11.715 mW                       ``release-signoff``
+readout phase, core                 24.259 mW            24.259 mW                       ``release-signoff``
+filter phase, core                  24.557 mW            24.557 mW                       ``release-signoff``
+backprojection phase, core          22.546 mW            22.546 mW                       ``release-signoff``
+peak finder phase, core             15.246 mW            15.246 mW                       ``release-signoff``
 ==================================  ===================  ===================  =========  ===================
 
 The pads draw 0.016 to 0.156 mW by phase on their own and are left out of every figure above.

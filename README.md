@@ -7,9 +7,9 @@ lock-in, tracks the baselines of 3,072 light paths, builds a 32 x 64 sinogram, r
 image by filtered backprojection and reports up to ten contacts, sized and classed as pen or finger, to
 a host over SPI. The core runs at 116 MHz, with about 31,000 cells and ten SRAMs.
 
-![otc_chip after routing](runs/2026-12-22-final-signoff.png)
+![otc_chip after routing](runs/2026-12-22-release-signoff.png)
 
-The picture is the final layout of run `final-signoff`, with the legend naming each colour: the path
+The picture is the final layout of run `release-signoff`, with the legend naming each colour: the path
 memories along the north edge, the I/Q memories in the south-west, the four sinogram banks around the
 centre channel that holds the reconstruction, and the image memory in the south-east, inside the ring
 of 64 pads.
@@ -20,55 +20,50 @@ test.
 
 ## Targets
 
-Status: **not signed off**. Run `final-signoff` built commit 8cec384 from a fresh clone with an empty
-build folder and ran the sign-off command in full on both modes and every corner, then the own checks
-(record `runs/2026-12-22-final-signoff.rst`: the flow started as `make signoff` on b46e79b, stopped in
-the ECO's hold round, and went on from the tree stage at 8cec384, whose changes start there). The
-sign-off run ended SIGNOFF FAIL with 26 checks passed, DRC and LVS among them. One check failed, on rows now listed in `signoff/pending`: clocks, on the clock-pin slew at the typical corner (152.87 ps against 150 on 4 of 5,454 pins). Hold in shift and the port skew of `clk`, the two failures of run `closure-signoff`, pass at every corner. The routing check is open only on its `tool:` row. Lock, frozen, rebuilt, levels, faults and record had nothing to judge; the clone stood outside the folder of the locked limits, and `signoff lock` in the repository gives LOCK PASS. The fix for the clock-pin slew (commit e58057b, in the ECO's
-hold round) passed clocks, slack and electrical in a `--only` run on this run's database, and waits for
-a full sign-off run. Release 1.0 has not been cut: the release bars allow nothing open, and the
-routing check stays open on its `tool:` row.
+Status: **SIGNOFF OPEN, not signed off; open only on one `tool:` row**. Run `release-signoff` ran
+`make signoff` on a fresh clone of commit f483b00 with an empty build folder: the flow, the sign-off
+command in full on both modes and every corner, and the own checks (record
+`runs/2026-12-22-release-signoff.rst`). The sign-off command ended `SIGNOFF OPEN otc_chip (not signed
+off): 28 passed; open: routing`, DRC, LVS, lock and record among the passed checks; the one open item is
+the `tool:` row `otc_chip:routing:top_layer` in `signoff/pending`, where the check counts the bond pads'
+own TopMetal2, on which the chip's ports stand, as signal wiring. The own check `make layer-check` stands
+in for it and passes. Every own check passes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 3% uncertainty, 5% OCV, extracted | 8.62 ns | setup met, worst +0.132 ns | `final-signoff` |
-| shift mode, 25 MHz | 40 ns | setup met, worst +4.163 ns | `final-signoff` |
-| hold, every corner, func | 0 with 50 ps uncertainty | met: +0.143 slow, +0.066 typical, +0.021 fast | `final-signoff` |
-| hold, every corner, shift | 0 with 50 ps uncertainty | met: +0.143 slow, +0.066 typical, +0.021 fast (-0.203 ns on `scan_in[0]` in run `closure-signoff`) | `final-signoff` |
-| AFE and SPI port budgets | 22.4 ns, min 2 ns; 45% | as the limits give them in the SDC; sdc and constrained checks pass | `final-signoff` |
-| irq out of its register within the cycle, into 10 pF | 0 ns output delay | met by 0.413 ns at the slow corner | `final-signoff` |
-| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.525 ns at the slow corner (`emit_tone[4]`) | `final-signoff`, `make afe-timing` |
-| AFE input hold at the fast corner, against the tree's insertion delay | 0 | met by 2.790 ns (`afe_valid` into `u_afe.sample_valid_reg`, whose clock comes 0.662 ns after the pad) | `final-signoff`, `make afe-timing` |
-| port registers of `clk` within 0.5 ns of the mean of `clk` (1.2 ns in shift) | 0.5 ns | 0.359 ns at the slow corner (`u_regs.irq_reg` at 2.605 against a mean of 2.965), 0.227 typical, 0.138 fast; 0.635 ns in shift at slow (1.231 ns at slow in run `closure-signoff`) | `final-signoff` |
-| clock insertion delay and skew | the specification's clock tree bounds | `clk` 3.153 ns from the root gates to its latest sink (bound 6.5), skew 2.887 ns over 4,922 sinks; `afe_clk` latest sink 2.059 ns (bound 2.55), skew 0.468; `spi_sck` latest 2.163 ns (bound 20), all at the slow corner | `final-signoff`, `make clock-check` |
-| clock-pin slew at the typical corner | 150 ps | **152.87 ps, 4 of 5,454 pins over** (`u_lockin.sum_entry[2]_reg/CLK`); 116.43 ps with fix e58057b in a `--only` run on this run's database | `final-signoff` |
-| slew and capacitance | Liberty limits | no pin over at any corner | `final-signoff` |
-| core utilization | 52% sizing, at most 63% | 54.80% | `final-signoff`, `make utilization-check` |
-| cells | about 32,000 (limit 64,000) | 31,336 (buffers and ties aside; 41,823 placed with the tree, repair and diodes) | `final-signoff` |
-| die area | 6,775,610 um2 | 6,775,609 um2 (2,603 um square) | `final-signoff` |
+| core clock, slow corner 1.08 V 125 C, 3% uncertainty, 5% OCV, extracted | 8.62 ns | setup met, worst +0.127 ns | `release-signoff` |
+| shift mode, 25 MHz | 40 ns | setup met, worst +4.163 ns | `release-signoff` |
+| hold, every corner, func | 0 with 50 ps uncertainty | met: +0.143 slow, +0.066 typical, +0.021 fast | `release-signoff` |
+| hold, every corner, shift | 0 with 50 ps uncertainty | met: +0.143 slow, +0.066 typical, +0.021 fast (-0.203 ns on `scan_in[0]` in run `closure-signoff`) | `release-signoff` |
+| AFE and SPI port budgets | 22.4 ns, min 2 ns; 45% | as the limits give them in the SDC; sdc and constrained checks pass | `release-signoff` |
+| irq out of its register within the cycle, into 10 pF | 0 ns output delay | met by 0.413 ns at the slow corner | `release-signoff` |
+| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.525 ns at the slow corner (`emit_tone[4]`) | `release-signoff`, `make afe-timing` |
+| AFE input hold at the fast corner, against the tree's insertion delay | 0 | met by 2.790 ns (`afe_valid` into `u_afe.sample_valid_reg`, whose clock comes 0.662 ns after the pad) | `release-signoff`, `make afe-timing` |
+| port registers of `clk` within 0.5 ns of the mean of `clk` (1.2 ns in shift) | 0.5 ns | 0.359 ns at the slow corner (`u_regs.irq_reg` at 2.605 against a mean of 2.965), 0.227 typical, 0.138 fast; 0.635 ns in shift at slow (1.231 ns at slow in run `closure-signoff`) | `release-signoff` |
+| clock insertion delay and skew | the specification's clock tree bounds | `clk` 3.153 ns from the root gates to its latest sink (bound 6.5), skew 2.887 ns over 4,922 sinks; `afe_clk` latest sink 2.059 ns (bound 2.55), skew 0.468; `spi_sck` latest 2.163 ns (bound 20), all at the slow corner | `release-signoff`, `make clock-check` |
+| clock-pin slew at the typical corner | 150 ps | 116.43 ps at `u_lockin.sum_entry[2]_reg/CLK`, 0 of 5,454 pins over (152.87 ps on 4 pins in run `final-signoff`, before fix e58057b) | `release-signoff` |
+| slew and capacitance | Liberty limits | no pin over at any corner | `release-signoff` |
+| core utilization | 52% sizing, at most 63% | 54.80% | `release-signoff`, `make utilization-check` |
+| cells | about 32,000 (limit 64,000) | 31,336 (buffers and ties aside; 41,823 placed with the tree, repair and diodes) | `release-signoff` |
+| die area | 6,775,610 um2 | 6,775,609 um2 (2,603 um square) | `release-signoff` |
 | contacts ready after the last sample | 3,000 + 180,000 / lanes = 93,000 cycles | 69,511 cycles | bench `workload` |
 | slot readout within its gap | 1,160 cycles | 779 cycles | bench `workload` |
-| static IR drop per rail at 1.25 x backprojection power | 2% (1.6% at 1 x) | ir check: VDD 0.126%, VSS 0.162% at 1 x; own maps VDD 1.52 mV (0.13%), VSS 1.94 mV (0.16%) | `final-signoff` |
-| electromigration per rail at 1.25 x backprojection power | 100% of the LEF's DC limits | worst wire VDD 14.0%, VSS 21.6% (Metal1 rails); worst via VDD 1.4% (Via1), VSS 1.4% (TopVia1) | `final-signoff`, `make em-check` |
-| every supply pad feeds the grid | 10 of 10 | 10 of 10 | `final-signoff` |
-| IR run's power against the workload power | within 5% | 0.24% | `final-signoff` |
-| idle standard-cell power | 15% of full load | 13.9% on the routed layout (1.292 of 9.313 mW; 14.2% in run `closure-signoff`) | `final-signoff` |
-| partial-load power, SRAMs included | 35% of full load | 26.0% (3.638 of 13.996 mW) | `final-signoff` |
-| memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone reported | gatesim passes, 14 of 14 items, BIST included; a stuck cell in each macro in turn fails that macro alone, 11 of 11 runs on the final netlist | `final-signoff` |
-| scan shift through every chain, four-state reset | pass | four chains of 1,363 flops shift through; no control output unknown after reset | `final-signoff` |
-| DRC (the kit's deck with the extra rules, density) and LVS | no marker, clean | no marker (863 rules); LVS clean | `final-signoff` |
-| signal wiring above Metal5 | none | 0 of 42,221 signal and clock nets | `final-signoff`, `make layer-check` |
-| mutants of the sign-off command's draw | 85% caught | 28 of 30 (93.3%), control 20 of 20; the two survivors hold a memory group's clock gate open, which `make idle-clock` catches | `final-signoff` |
+| static IR drop per rail at 1.25 x backprojection power | 2% (1.6% at 1 x) | ir check: VDD 0.126%, VSS 0.162% at 1 x; own maps VDD 1.52 mV (0.13%), VSS 1.94 mV (0.16%) | `release-signoff` |
+| electromigration per rail at 1.25 x backprojection power | 100% of the LEF's DC limits | worst wire VDD 14.0%, VSS 21.6% (Metal1 rails); worst via VDD 1.4% (Via1), VSS 1.4% (TopVia1) | `release-signoff`, `make em-check` |
+| every supply pad feeds the grid | 10 of 10 | 10 of 10 | `release-signoff` |
+| IR run's power against the workload power | within 5% | 0.24% | `release-signoff` |
+| idle standard-cell power | 15% of full load | 13.9% on the routed layout (1.292 of 9.316 mW; 14.2% in run `closure-signoff`) | `release-signoff` |
+| partial-load power, SRAMs included | 35% of full load | 26.0% (3.639 of 14.000 mW) | `release-signoff` |
+| memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone reported | gatesim passes, 14 of 14 items, BIST included; a stuck cell in each macro in turn fails that macro alone, 11 of 11 runs on the final netlist | `release-signoff` |
+| scan shift through every chain, four-state reset | pass | four chains of 1,363 flops shift through; no control output unknown after reset | `release-signoff` |
+| DRC (the kit's deck with the extra rules, density) and LVS | no marker, clean | no marker (863 rules); LVS clean (173,643 instances, 42,225 nets, 50 ports) | `release-signoff` |
+| signal wiring above Metal5 | none | 0 of 42,221 signal and clock nets | `release-signoff`, `make layer-check` |
+| mutants of the sign-off command's draw | 85% caught | 28 of 30 (93.3%), control 20 of 20; the two survivors hold a memory group's clock gate open, which `make idle-clock` catches | `release-signoff` |
 
 Power figures rest on the kit's typical SRAM power tables and are estimates.
 
 ## Open items
 
-- Clock-pin slew at the typical corner (`signoff/pending`): 152.87 ps against 150 on four flops of
-  `u_lockin` and `u_mbist`, two on each of two `sg13g2_buf_8` repeaters that `repair_clock_nets` left 235
-  and 283 um from them. Commit e58057b gives such a pin's driver the next larger buffer in the ECO's
-  hold round; on this run's database it passed clocks (116.43 ps at worst), slack and electrical in a
-  `--only` run, not yet in a full sign-off run.
 - Idle power: 13.9% of full load meets the specification's 15%, but not the 13.5% that would hold
   across runs, after three attempts (a placement region by the clk pad, which failed in the tools; an
   own ungated tree with a far trunk, 14.2%; clusters grown by merging on the far trunk, 13.9%). What
@@ -76,8 +71,10 @@ Power figures rest on the kit's typical SRAM power tables and are estimates.
   trunk four repeaters of `repair_clock_nets` take 87 uW, two of them (57 uW) for one register clock
   gate placed 560 um from the rest; the root and trunk buffers are `sg13g2_buf_16` (78 uW). Record
   `runs/2026-12-22-port-registers.rst`.
-- `otc_chip:routing:top_layer` is a `tool:` row: the check counts the bond pads' own TopMetal2 as signal
-  wiring (tried again with signoff 1.6d: the same 46 nets). `make layer-check` stands in for it.
+- `otc_chip:routing:top_layer` is a `tool:` row: the check counts each port's pin as signal wiring ('ports
+  count too' in its help), and this chip's 46 signal ports are its bond pads on their own TopMetal2 (tried
+  again with signoff 1.6d in run `release-signoff`: the same 46 nets). `make layer-check` stands in for
+  it: 0 of 42,221 signal and clock nets have a wire or via above Metal5.
 - Two mutants of the sign-off command's draw survive its testbench, which stays at the ports; the own
   check `make idle-clock` probes inside the chip and fails on both.
 - Tone coupling between paths of unequal strength (review case S3): at 4 to 1 a touch on the stronger
@@ -85,6 +82,17 @@ Power figures rest on the kit's typical SRAM power tables and are estimates.
   (`make coupling-unequal`, reference model). The design is not changed for it.
 - Hold margins at the fast corner are thin: +0.021 ns in both modes, against the 50 ps uncertainty
   already in.
+
+## Release 1.0
+
+Release 1.0 is the design of commit f483b00 (later commits change only records and documents), built
+by run `release-signoff` from a fresh clone with an empty build
+folder. `signoff run signoff/otc_chip.toml --release` on that build ended `SIGNOFF FAIL otc_chip (not
+signed off): 29 passed; failed: routing`: under the release bars nothing may be open, and the one item
+that fails is the `tool:` row `otc_chip:routing:top_layer` above; every other check passed. The release is
+therefore not signed off by the sign-off command; the own layer check stands in for that row. Its
+hand-off views are those of the next section, rebuilt by `make signoff` (or `make gds handoff
+stage-reports`) from a clean checkout.
 
 ## Hand-off views
 
@@ -105,7 +113,7 @@ the per-rail figures. None of them is committed.
 | `tests/` | own tests (lanes, four-state reset, scan shift, BIST faults, idle clock) and their cases |
 | `flow/` | constraints by mode, one script per flow stage, checks |
 | `signoff/` | sign-off configuration, locked limits, pending items, own power and IR scripts |
-| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run `final-signoff` |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run `release-signoff` |
 
 ## Building and testing
 
