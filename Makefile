@@ -249,7 +249,8 @@ eco: $(BUILD)/6_3_eco.odb
 # Each own check of the layout runs with the test that shows it failing on a bad input.
 OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check em-check em-check-test \
   layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test \
-  afe-timing afe-timing-test bist-fault-netlist bist-fault-test idle-clock idle-clock-test
+  afe-timing afe-timing-test functional-path functional-path-test bist-fault-netlist bist-fault-test \
+  idle-clock idle-clock-test coupling-unequal coupling-unequal-test
 
 include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk tests/idle_clock/idle_clock.mk \
   tests/spi_readahead/spi_readahead.mk
@@ -329,6 +330,7 @@ ci:
 	$(MAKE) bist-fault || failed="$$failed bist-fault"; \
 	$(MAKE) bist-fault-test || failed="$$failed bist-fault-test"; \
 	$(MAKE) coupling-unequal || failed="$$failed coupling-unequal"; \
+	$(MAKE) coupling-unequal-test || failed="$$failed coupling-unequal-test"; \
 	$(MAKE) idle-clock || failed="$$failed idle-clock"; \
 	$(MAKE) idle-clock-test || failed="$$failed idle-clock-test"; \
 	$(MAKE) spi-readahead || failed="$$failed spi-readahead"; \

@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before any design work, from the requirements and the plan alone, by working
 concrete cases through it: normal operation, limits, errors and mode changes, and the budgets. A second
-review of the plan followed with six more cases (S1 to S6). Each row gives the failing case, its
+review of the plan followed with six more cases (S1 to S6). Release 1.1, which holds the tone drive for a
+round and unmixes the tones in the path processor to close case S3, was reviewed in the same way from the
+requirements, its plan and the release 1.0 specification, by working cases through a small model of the
+changed arithmetic and through trial syntheses (U1 to U6). Each row gives the failing case, its
 severity, the fix (or the reason for none) and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -109,12 +112,14 @@ their ``+test=`` argument.
        one of the same detector, a touch on the strong path moves the weak one by a large share of its
        own change, with either sign.
      - high
-     - Open. Cancelling the known leakage before the magnitude needs a coefficient table per detector and
-       tone pair and about 28 more products a path, which is an architecture change still to be
-       reviewed. The specification lists it under open points. With one path four times as strong as
-       the other, a touch on the strong path moves the weak one by -78.8% to +41.7% of its own change
-       over every detector and tone pair.
-     - ``make coupling-unequal``, a measurement on the reference model with no limit
+     - Fixed by release 1.1. In release 1.0, with one path four times as strong as the other, a touch on
+       the strong path moved the weak one by -78.8% to +41.7% of its own change over every detector and
+       tone pair. Release 1.1 holds each emitter's level for a round and changes it in a pause, so the
+       leakage no longer depends on the detector, and the path processor solves each group of four
+       tones by least squares (U1 to U6). The weak path's share must stay within +-1%.
+     - ``make coupling-unequal`` over every detector and ordered tone pair at 4 to 1 and 1 to 1, with the
+       AFE sampling on time and one cycle late; ``soft_afe``, the unequal-strength cases through the RTL
+       with the AFE sampling one cycle late
    * - S4
      - The host can read a contact list that mixes two frames when its read overlaps the next update.
      - medium
@@ -135,3 +140,56 @@ their ``+test=`` argument.
      - A BIST start is refused and flagged while a frame runs. An accepted start resets the cleared flag,
        so no frame starts until BIST and the clear that follows have finished.
      - ``workload`` (BIST start refused in a frame); ``bist_afe_errors`` (``vsync`` during BIST)
+   * - U1
+     - A level changed at the round boundary goes out on the edge at which the AFE may sample detector
+       63's last conversion, one cycle before detector 0's first. Sampled one cycle late, detector 63
+       shows a share of -13.8% to +23.2% at 4 to 1, and 5% of a burst left unsettled on detector 0 gives
+       -2.6% to +4.5%. The model's and the bench's AFE took the level of the launching cycle, so the
+       planned bench run would have passed all the same.
+     - high
+     - Every round starts with a pause of four AFE cycles with ``afe_conv`` low, and the levels change in
+       its second cycle. The interface states the AFE's sampling instant and the settling that the chip
+       assumes.
+     - the model's and the bench's AFE with a sampling lag of one cycle, in ``make coupling-unequal`` and
+       ``soft_afe``; ``make coupling-unequal-test`` requires the model run to fail without the pause
+   * - U2
+     - ``sat16`` clips an isolated tone above about 1,520 counts, 37% of the ADC's range. At 2,000 and
+       500 counts the weak path takes 26.5% to 40.7% of a touch, and since the clipped Q value enters
+       every row of its group, tone 6 moves by 17.6%.
+     - medium
+     - I and Q are taken to 18 bits (``sat18``), ``M`` to 34 bits and ``L`` to 14 bits, so a tone at the
+       ADC's full scale never saturates.
+     - the full-scale case of ``make coupling-unequal`` and ``soft_afe``: a detector at 4,095 counts, one
+       tone at 4,000 and a weak path of its group at 95, the weak one touched
+   * - U3
+     - Four new 16 x 16 multiply-accumulates and a weight file of 1,024 bits come to about 13,000 cells,
+       44,000 in all and 61% utilization, against the 3,500 cells planned.
+     - medium
+     - The I values of a group are equal for every legal bin set, so a path needs four products on Q and
+       one on the group's I sum. Three multiply-accumulates and a 640-bit weight file make about 7,000
+       cells, 38,500 in all and about 58% utilization.
+     - cell count of the first synthesis of 1.1 in its run record
+   * - U4
+     - Judging the bins on each register write refuses most legal sets. With the default bins
+       ``TONE_BINS0`` holds one odd bin and ``TONE_BINS1`` three, so the set 1, 3, 5, 7 with 2, 4, 6, 8 is
+       refused in either order of the two writes, and so is a swap of two bins.
+     - medium
+     - Bin and weight writes are taken whenever the frame engine is stopped. The set is judged when a
+       frame is to start, and a frame on an illegal set does not start and is flagged.
+     - ``bist_afe_errors``: legal sets written in both orders, a swap, and an illegal set refused at
+       frame start; ``registers``: ``bins_illegal`` through ``irq``
+   * - U5
+     - In the new read order the same-bin pair of the corner case (records 1034 and 1035) lies eight
+       paths apart, so no bench case forwards a sinogram sum and a mutant with the forwarding switched
+       off would survive.
+     - medium
+     - The bench's path tables get same-bin pairs that are adjacent in the new order, and one pair that
+       spans the two groups of a detector.
+     - ``soft_units``: the corner frame with same-bin paths back to back within a group, across the two
+       groups of a detector and across slots; a mutant that disables the forwarding
+   * - U6
+     - Per-word clock gates for the weight file on the ungated clock of ``u_regs`` cost about 0.11 mW in
+       idle and take idle power from 13.9% to about 14.8% of full load.
+     - medium
+     - One clock gate over the whole weight file, opened only by an accepted ``UNMIX`` write.
+     - idle power of the 1.1 sign-off run against release 1.0's 13.9%

@@ -8,9 +8,15 @@ samples, turns them into a sinogram of 32 angles by 64 offsets, reconstructs a 6
 by filtered backprojection and reports up to ten contacts, each sized and classed as pen or finger, to a
 host over SPI. It is one flat IHP SG13G2 chip, ``otc_chip``, with its own ring of 64 pads.
 
-The ports, registers and protocols are in the interface specification (``doc/interface.rst``). This
-document gives the function, exactly enough for the reference model in ``model/`` to match the RTL bit for
-bit, and then the clocking, floorplan and power plan with the sizes and margins derived from the targets.
+The ports, registers and protocols are in the interface specification. This document gives the
+function, exactly enough for the reference model in ``model/`` to match the RTL bit for bit, and then the
+clocking, floorplan and power plan with the sizes and margins derived from the targets.
+
+This is release 1.1 (``ID`` version 2). It removes the coupling between the tones of a slot that release
+1.0 (the design of commit f483b00, ``ID`` version 1) left open: the emitters hold their drive for a round
+and change it in a short pause, and the path processor unmixes the tones of a slot before it takes their
+magnitude. The Tones and Path processor sections describe both changes and what 1.0 did instead, and the
+interface specification lists what the host and the AFE see differently.
 
 Frame
 -----
@@ -23,17 +29,19 @@ emitters' edge are the cross-edge detectors of the slot, which gives 8 x 48 = 38
 a frame.
 
 The AFE runs on ``afe_clk`` (29 MHz, 34.48 ns). It converts one sample per cycle while ``afe_conv`` is
-high and scans the detectors 0 to 63 in a round, four samples each, so a round is 256 AFE cycles
-(8.83 us). A slot is 34 rounds, 8,704 AFE cycles (300.1 us), and is followed by a gap of 290 AFE cycles
-(10 us) in which ``afe_conv`` is low. Slot and gap take 8,994 AFE cycles (310.1 us), and the eight slots
-of a frame 2.48 ms.
+high and scans the detectors 0 to 63 in a round, four samples each. A round is a pause of four AFE cycles
+followed by the 256 conversions, 260 AFE cycles (8.97 us). A slot is 34 rounds, 8,840 AFE cycles
+(304.8 us), and is followed by a gap of 290 AFE cycles (10 us) in which ``afe_conv`` is low. Slot and gap
+take 9,130 AFE cycles (314.8 us), and the eight slots of a frame 73,040 AFE cycles, 2.52 ms. Release 1.0
+had no pause, so its rounds were 256 cycles and its frame 2.48 ms.
 
 =====================  =====================================================  ==========================
 phase                  work                                                   length at LANES = 2
 =====================  =====================================================  ==========================
-slot                   lock-in accumulates I and Q for 512 (detector, tone)   34,816 core cycles
+slot                   lock-in accumulates I and Q for 512 (detector, tone)   35,360 core cycles
                        entries
-gap                    path processor reads the 384 cross-edge entries        779 of 1,160 core cycles
+gap                    path processor reads the 384 cross-edge entries, a     768 + pipeline, at most
+                       (detector, group) at a time                            1,000 of 1,160 core cycles
 ramp filter            four engines, one per sinogram bank, in place          1,567 cycles
 backprojection         LANES lanes, one interpolated update each per cycle    131,072 / LANES + 9 = 65,545
 peak finder            one pass over the image, then sizing of up to ten      1,544 + 10 per peak
@@ -45,23 +53,63 @@ Tones
 ~~~~~
 
 Tone ``t`` has the bin ``k[t]`` from the ``TONE_BINS`` registers (defaults 1, 2, 4, 8, 9, 13, 15, 16).
-With ``n`` the AFE cycle within the slot (0 to 8,703), the emitter output is
+Each emitter holds one level for a whole round. In round ``r`` (0 to 33) of a slot, tone ``t`` is high
+when
 
-    ``emit_tone[t] = ((k[t] * n) mod 8704) < 4352``
+    ``level(t, r) = ((k[t] * r) mod 34) < 17``
 
-which is a 50% square wave of exactly ``k[t]`` periods a slot. Outside the 8,704 cycles of a slot every
-``emit_tone`` bit is low. ``emit_slot`` carries the slot number from the first cycle of the slot to the
-end of its gap, and 0 while idle. ``afe_sync`` is high in cycle ``n`` when ``n mod 256 = 0``, and
-``afe_conv`` is high for the 8,704 cycles of the slot.
+which is a 50% square wave of exactly ``k[t]`` periods a slot, sampled once a round. The bins must form
+a legal set (the interface specification, Registers), which ``u_seq`` checks when a frame starts.
 
-The bins keep the folded 3rd, 5th and 7th harmonics of every square wave off the other tones' bins. Higher
-harmonics, folded by the sampling once a round, still couple tones of one slot. The reference model gives
-the coupling for the default bins, measured on the RTL's own arithmetic (``model/coupling.py``, table in
-``tests/cases/coupling.txt``). The worst pair couples 12.53% of the interfering tone's amplitude (tone 7
-into bin 8 at detector 32), and every other pair 9.9% or less. Being static, the coupling is
-absorbed by the path baselines for a panel at rest, and a touch on one path changes another path of its
-slot by at most the coupling times its own change when both paths have equal strength. Paths of unequal
-strength are discussed under open points below.
+Every round starts with a pause of ``P`` = 4 AFE cycles in which ``afe_conv`` is low. The AFE converts the
+256 samples of the round in round cycles 4 to 259, and the levels of the round go out in the second
+cycle of the pause. ``emit_slot`` carries the slot number from the first cycle of the slot to the end of
+its gap, and 0 while idle. The interface specification (AFE) gives every cycle of a round at the pins.
+
+The pause follows from the AFE's sampling instant and from the settling of the drive. The AFE may take
+the sample of a conversion up to one cycle after the edge at which it sees ``afe_conv`` high. The last
+conversion of a round (detector 63, round cycle 259) can then be sampled on the edge that starts cycle 1
+of the next round. That is the edge that launches the new levels, so the sample still sees the old ones,
+whereas levels launched a cycle earlier would reach it. Detector 0's first conversion is requested in
+cycle 4, which gives the emitter, the glass and the detector amplifier the ``P - 1`` = 3 cycles 1 to 3
+(103 ns) to settle. The chip assumes that they settle in that time. The AFE samples that conversion no
+earlier than the end of cycle 4, which leaves a further cycle for the output pads and the flex. The
+pause lengthens the slot and the frame by about 1.5%, and the sample count, the framing checks, the
+sample FIFO and the lock-in are as they were in release 1.0.
+
+In release 1.0 the emitters toggled on AFE cycles (``emit_tone[t] = ((k[t] * n) mod 8704) < 4352`` in
+slot cycle ``n``), while detector ``d`` was sampled in cycles ``4d`` to ``4d + 3`` of each round. Each
+detector saw its own once-a-round sequence of every tone, so the folded harmonics that land in each
+lock-in bin depended on the detector. No bin set clears all of them, and with a binary drive no sequence
+can null one odd bin without nulling all of them. With the default bins, 1.0 coupled up to 12.53% of a
+tone's amplitude into the bin of another tone (tone 7 into bin 8 at detector 32).
+
+With the drive held for a round, every detector and all four samples of a burst see one level of each
+tone in a round. The response of a bin to a tone is then a fixed pair of I and Q numbers that depends on
+the bins alone, not on the detector. The references of an odd bin change sign after 17 rounds and those
+of an even bin repeat. The drive of an even tone repeats after 17 rounds too, and that of an odd tone is a
+constant plus a part that changes sign. An odd tone therefore leaks only into odd bins and an even tone
+only into even bins, apart from the constant part, which reaches the even bins through the rounding of
+their references (about 0.02%). A legal set has four tones of each parity. The tones with an odd bin form
+group 0 and those with an even bin group 1. With the default bins, group 0 holds tones 0, 4, 5 and 6
+(bins 1, 9, 13 and 15) and group 1 tones 1, 2, 3 and 7 (bins 2, 4, 8 and 16).
+
+Within a group, the Q value of a bin carries its own tone with some leakage from the other three, and the
+I value carries only the sum of the group. A square wave that is high in the first half of its period
+has the same cosine sum at every bin of its parity when it is sampled once a round, so over a slot a tone
+of one count adds 4 x 511 to the I value of every bin of group 0 (4 x 512 in group 1), its own included.
+With the default bins the same tone adds 4 x 5,514 to the Q value of its own bin and at most 4 x 466 to
+the Q values of the other bins of its group, which together with I makes up to 12.5% of its magnitude.
+The path processor recovers the four amplitudes of a group from its eight I and Q values (Path
+processor).
+
+The reference model gives the coupling that remains for the default bins, measured on the RTL's own
+arithmetic (``model/coupling.py``, table in ``tests/cases/coupling.txt``). It must stay at 0.1% or below.
+With weights of 12 fractional bits the residual coupling and the gain error are each about 0.02%, and
+the worst pair of the table couples 0.018% of the interfering tone's amplitude (tone 2 into the path of
+tone 3 at detector 0). Being static, the remainder is absorbed by the path baselines for a panel at
+rest, and a touch on one path changes another path of its slot by at most the coupling times its own
+change. Paths of unequal strength are discussed under open points below.
 
 Samples and bursts
 ~~~~~~~~~~~~~~~~~~
@@ -91,11 +139,17 @@ keeps up with an AFE clock up to twice its nominal rate.
 Path processor
 ~~~~~~~~~~~~~~
 
-In the gap after slot ``s`` the path processor reads the paths of that slot in the order ``t`` = 0 to 7,
-and within a tone the cross-edge detectors in increasing order. The path index is
-``p = 384 s + 48 t + c``, where ``c`` is the rank of the detector among the slot's cross-edge detectors.
-Record ``p`` is half ``p mod 2`` (0 is bits 31:0) of word ``w = p div 2`` of the path memory, which is
-``u_path0``, ``u_path1`` and ``u_path2`` for ``w div 512`` = 0, 1 and 2, at address ``w mod 512``.
+In the gap after slot ``s`` the path processor works through the slot one (detector, group) at a time:
+the cross-edge detectors in increasing order, for each detector group 0 and then group 1, and within a
+group the positions ``j`` = 0 to 3. Position ``j`` of group ``g`` is ``tone(g, j)``, the ``j``-th tone of
+the group in increasing tone order, taken from the bins of the frame. The path index is
+``p = 384 s + 48 t + c``, where ``t = tone(g, j)`` and ``c`` is the rank of the detector among the slot's
+cross-edge detectors. With the default bins the first detector of slot ``s`` gives the paths
+``384 s`` + 0, 192, 240 and 288 (group 0, tones 0, 4, 5, 6) and then ``384 s`` + 48, 96, 144 and 336
+(group 1, tones 1, 2, 3, 7). Release 1.0 read the same paths tone by tone, ``t`` = 0 to 7 and within a
+tone the detectors in increasing order. Record ``p`` is half ``p mod 2`` (0 is bits 31:0) of word
+``w = p div 2`` of the path memory, which is ``u_path0``, ``u_path1`` and ``u_path2`` for ``w div 512``
+= 0, 1 and 2, at address ``w mod 512``.
 
 =======  ========  ========================================================================
 bits     field     meaning
@@ -107,27 +161,72 @@ bits     field     meaning
 31:29    (zero)
 =======  ========  ========================================================================
 
-For each path, with ``I`` and ``Q`` from entry ``d * 8 + t``:
+For detector ``d`` and group ``g``, with ``t_j = tone(g, j)`` and ``I[d, t_j]`` and ``Q[d, t_j]`` from entry
+``d * 8 + t_j`` of the I/Q memories, the path processor computes the amplitudes of the four paths:
 
-1. ``i16 = sat16(I >>> 10)`` and ``q16 = sat16(Q >>> 10)``, where ``>>>`` is an arithmetic shift and
-   ``sat16`` saturates to -32,768 to 32,767.
-2. ``M = i16 * i16 + q16 * q16`` (unsigned, 32 bits at most).
-3. ``L = 0`` for ``M = 0``. Otherwise ``e = floor(log2 M)``, the mantissa bits below the leading one
+1. ``i18[j] = sat18(I[d, t_j] >>> 10)`` and ``q18[j] = sat18(Q[d, t_j] >>> 10)`` for ``j`` = 0 to 3,
+   where ``>>>`` is an arithmetic shift and ``sat18`` clamps to -131,071 to 131,071. The range is
+   symmetric, so that a square fits 34 bits.
+2. ``S = i18[0] + i18[1] + i18[2] + i18[3]``, the I sum of the group (20 bits, signed).
+3. For each ``j``, ``acc = WQ[g][j][0] q18[0] + WQ[g][j][1] q18[1] + WQ[g][j][2] q18[2] + WQ[g][j][3] q18[3]
+   + WI[g][j] S``, exact, and ``a = clamp(acc >>> 12, -131071, 131071)``. The weights ``WQ`` and ``WI``
+   are the ``UNMIX`` registers, 16-bit two's complement with 12 fractional bits.
+4. ``M = a * a`` (unsigned, below 2^34).
+5. ``L = 0`` for ``M = 0``. Otherwise ``e = floor(log2 M)``, the mantissa bits below the leading one
    ``f = (M << 8 >> e) mod 256``, and ``L = 256 e + f``. ``L`` is log2 of the power in units of 1/256,
-   with a linear 8-bit mantissa (13 bits, at most 8,191).
-4. ``L10 = 4 L`` (15 bits).
-5. If ``valid`` is 0, the record gets ``baseline = L10`` and ``valid = 1``, and nothing is added.
-6. Otherwise ``D = baseline - L10`` (signed, positive for a darkened path). The attenuation is
+   with a linear 8-bit mantissa (14 bits, at most 8,703), and ``L10 = 4 L`` (16 bits, at most 34,812).
+
+Each of the four paths, in the order of ``j``, then updates its record with its own ``L10``:
+
+6. If ``valid`` is 0, the record gets ``baseline = L10`` and ``valid = 1``, and nothing is added.
+7. Otherwise ``D = baseline - L10`` (signed, positive for a darkened path). The attenuation is
    ``A = clamp(D >>> 2, 0, 1023)``, and when ``enable`` is 1 it is added to the sinogram word of the bin.
    When ``D < TRACK.limit`` the baseline moves toward the measurement,
    ``baseline = baseline - (D >>> TRACK.shift)``, and otherwise it holds, so that a touched path keeps
    its untouched baseline. The defaults are ``limit = 128`` and ``shift = 3``.
-7. The record is written back with the new baseline and ``valid = 1``. Fields ``bin`` and ``enable`` are
+8. The record is written back with the new baseline and ``valid = 1``. Fields ``bin`` and ``enable`` are
    unchanged.
 
-The plan reads one path every two cycles, 768 cycles for the 384 paths plus the pipeline, inside the
-1,160 cycles of the gap. Two paths of one slot can share a bin, so the read-modify-write of the sinogram
-forwards a sum that is still in flight to a later read of the same word.
+Release 1.0 took the magnitude of each path from its own bin instead of steps 1 to 5:
+``i16 = sat16(I >>> 10)`` and ``q16 = sat16(Q >>> 10)`` (saturating to -32,768 to 32,767),
+``M = i16 * i16 + q16 * q16`` (32 bits), and ``L`` and ``L10`` as above (13 and 15 bits). The record
+steps are the same in both releases.
+
+The weights are the least-squares solution for the four amplitudes of a group from its eight I and Q
+values. Because the four I values of a group are equal, their four columns collapse into one weight on
+``S``, which leaves five products a path. The weights are scaled so that ``a`` of a path with the other
+three tones of its group dark equals the magnitude ``sqrt(i^2 + q^2)`` that release 1.0 computed, and the
+log, baseline and sinogram steps keep their meaning. They depend on the bin set alone. The host computes
+them for any legal set by the procedure in the interface specification (Registers, Unmixing weights),
+and the reference model computes them by the same procedure in exact rational arithmetic
+(``unmix_weights`` in ``model/otc_model.py``). Over every legal set the matrix of a group has a
+condition number below 2 and no weight exceeds 1.06 in magnitude.
+
+A tone of one count gives an amplitude of about 21.6 after the shift, so a tone at the ADC's full scale
+(4,095 counts) reaches about 88,600 and needs 18 signed bits. A burst sum lies between 0 and 4 x 4,095,
+so no sample sequence takes I or Q beyond 88,587 after the shift, and ``sat18`` never acts on what the
+AFE can deliver. Release 1.0's ``sat16`` clipped a tone above about 1,520 counts, and after unmixing a
+clipped Q value would spoil all four paths of its group.
+
+For example, take tone 0 alone at 1,000 counts, with the default bins and the detector's offset at 0. The
+I/Q memories hold 2,044,000 in I for the four bins of group 0, and 22,056,000, 1,864,000, 792,000 and
+376,000 in Q for bins 1, 9, 13 and 15. Then ``i18`` is 1,996 for each tone and ``S`` = 7,984, and
+``q18`` is 21,539, 1,820, 773 and 367. The path of tone 0 gets ``acc`` = 88,596,832, ``a`` = 21,630,
+``M`` = 467,856,900, ``L`` = 7,358 and ``L10`` = 29,432, the same ``L10`` that release 1.0 computed for
+it. The paths of tones 4, 5 and 6 get ``a`` = 0, 1 and -4, where release 1.0 gave tone 4 a magnitude of
+2,701, 12.5% of tone 0.
+
+The weights are read straight from ``u_regs``. ``UNMIX`` and ``TONE_BINS`` writes are refused while the
+frame engine is not stopped, so the weights are static through a frame and always belong to the bins
+that the frame started with.
+
+A (detector, group) takes eight cycles: four reads of each I/Q memory on port A, 20 products on three
+18 x 16 multiply-accumulates pipelined for 8.62 ns, four squares and four record read-modify-writes. The
+96 (detector, group) pairs of a slot take 768 cycles plus the pipeline, which must stay within 1,000 of
+the 1,160 cycles of the gap. Two paths of one slot can share a bin, whether in one group, in the two
+groups of a detector or at different detectors, and they can be adjacent in the read order or far apart.
+The read-modify-write of the sinogram therefore forwards a sum that is still in flight to any later read
+of the same word, so that the sum of a bin does not depend on the distance between its paths.
 
 Sinogram
 ~~~~~~~~
@@ -224,6 +323,13 @@ held frame configuration that neither the host nor the AFE domain can change unt
 list, ``IRQ_STATUS.frame_done`` and an increment of ``FRAME_COUNT``. A ``vsync`` edge while a frame runs
 is counted in ``IRQ_STATUS.vsync_overrun`` and otherwise ignored.
 
+The bin set is judged on the ``vsync`` edge that would start a frame, and never on a register write, so
+the host can change a set with its two ``TONE_BINS`` writes in either order. If the set is not legal, the
+frame does not start, that ``vsync`` edge is used up and ``IRQ_STATUS.bins_illegal`` is set. The
+``UNMIX`` weights are not copied, because ``u_regs`` takes ``UNMIX`` and ``TONE_BINS`` writes only while
+the frame engine is stopped, and the path processor reads them straight from the register file. The
+path processor takes its groups from the frame's copy of the bins.
+
 A frame is dropped on an AFE framing error or a FIFO overflow, on a reset of the AFE domain before the
 last readout, and on a reset of the ``clk`` processing units at any time. A drop stops ``u_afe`` (it
 returns to idle within a few AFE cycles), sets ``IRQ_STATUS.frame_dropped``, lets a unit that has
@@ -235,17 +341,18 @@ the frame.
 Frame timing
 ~~~~~~~~~~~~
 
-After the last sample of slot 7, the frame needs the last readout (779 cycles), the filter (1,567),
-backprojection (131,072 / ``LANES`` + 9), the peak finder (at most 1,648) and the hand-offs between
-them. At ``LANES`` = 2 this is about 69,600 cycles against the limit of 3,000 + 180,000 / 2 = 93,000,
-at 4 lanes 36,800 against 48,000 and at 8 lanes 20,400 against 25,500. A back-to-back frame at 2
-lanes is 8 x 310.1 us plus 0.60 ms, 3.08 ms. At 60 frames/s the frame engine is active 18% of the
-time.
+After the last sample of slot 7, the frame needs the last readout (at most 1,000 cycles), the filter
+(1,567), backprojection (131,072 / ``LANES`` + 9), the peak finder (at most 1,648) and the hand-offs
+between them. With the readout at its limit this is about 69,800 cycles at ``LANES`` = 2 against the
+limit of 3,000 + 180,000 / 2 = 93,000, 37,000 at 4 lanes against 48,000 and 20,600 at 8 lanes against
+25,500.
+A back-to-back frame at 2 lanes is 8 x 314.8 us plus 0.60 ms, 3.12 ms (3.08 ms in release 1.0). At
+60 frames/s the frame engine is active 18.7% of the time.
 
 The chip is built with ``LANES`` = 2. The first synthesis gave 34,747 cells at 4 lanes and 31,324 at
 2, against the planned 32,000, so 2 lanes is the nearest value (the run record of the first synthesis
 has the counts by unit). Two lanes also halve the density of the lanes in the centre channel and the
-current drawn there during backprojection.
+current drawn there during backprojection. Release 1.1 keeps 2 lanes (Floorplan gives its cells).
 
 Clocks, resets and modes
 ------------------------
@@ -296,7 +403,8 @@ image). The root gates see an early clock, so their enables are computed a cycle
 registered by a flop inside each ``otc_clock_gate``, beside the gate on the ungated root. A unit's first
 gated edge comes two cycles after its enable rises, so ``u_seq`` raises an enable at least two cycles
 before the unit's start pulse and lowers it no earlier than two cycles after its done pulse. Register
-gates below the root gates come from synthesis.
+gates below the root gates come from synthesis. One more ``otc_clock_gate`` (``u_regs.u_cg_unmix``)
+sits on the ungated root and clocks the ``UNMIX`` weights (Power).
 
 Clock tree bounds
 ~~~~~~~~~~~~~~~~~
@@ -441,13 +549,23 @@ rows cover 2.05 mm2 of the 3.54 mm2 core, the rest being the macros (1.22 mm2) a
 their 20 um halos. The padding adds 21% to the cell area of that layout, so the cells may take at most
 0.60 x 2.05 / 1.21 = 1.02 mm2 and the utilization at most (1.22 + 1.02) / 3.54 = 63%.
 
+Release 1.1 adds three 18 x 16 multiply-accumulates of about 1,500 to 2,300 cells each, the 640-bit
+weight file of about 2,200 cells and some 400 cells of staging, about 7,000 cells in all (an estimate
+until the first synthesis of 1.1). On the 31,336 cells of release 1.0 that makes about 38,500, against
+the ceiling of 64,000. At the 16 um2 a cell of the first synthesis (0.50 mm2 for 31,324 cells) the new
+cells take about 0.11 mm2, 3.2 points of the core, so the final utilization goes from 54.8% to about 58%,
+below the 63% above. The die, the core and the regions stay as they are, since the east macro column
+and not the utilization sets the core. The run record of the first synthesis of 1.1 gives the count by
+unit.
+
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen from the commit that adds this section. The die outline is 2,603 x 2,603 um with the
 core at (361.92, 359.10) um, 1,879.2 x 1,882.4 um, which gives 52% utilization once repair and scan have
 grown the cells. A later change to the RTL needs a reason from a report, a review or a failing test,
-and its run record names that reason.
+and its run record names that reason. Release 1.1 changes ``u_afe``, ``u_pathproc``, ``u_regs``,
+``u_seq`` and their wiring in ``otc_chip`` for design review case S3.
 
 Macros are placed R0 (pins on the south edge) or MX (pins north) only, so that their Metal2 pins are
 reached straight, and every pin edge faces the logic that uses it across a channel of at least 180 um.
@@ -503,6 +621,13 @@ partial load from 28.3% to 23.9% (run ``register-gating``). On the routed layout
 wires, idle reads 15.1% and partial load 26.7% (run ``clean-signoff``), since the repeaters on the long
 branches of the ungated tree and its root wires toggle in idle too.
 
+The 640 flops of the ``UNMIX`` weights sit behind one clock gate of their own, an ``otc_clock_gate`` in
+``u_regs`` that only an accepted ``UNMIX`` write opens. Per-word gates on the ungated clock of ``u_regs``
+would instead add about 0.11 mW in idle and take idle from 13.9% to about 14.8% of full load (design
+review case U6). The new multipliers switch only in the gaps and the weights are static, so we expect
+full-load power to move by about 1% and idle power by nothing measurable, while partial load grows with
+the frame, which is about 1.5% longer. The sign-off run of release 1.1 gives the measured figures.
+
 Electromigration
 ~~~~~~~~~~~~~~~~
 
@@ -552,6 +677,13 @@ The reference model in ``model/`` follows this document bit for bit and writes t
 expected results into ``tests/cases/``. The testbench ``tb/otc_chip_tb.sv`` is written from this document
 and the interface specification.
 
+The AFE of the model and that of the testbench (``tb/otc_afe_model.sv``) answer a conversion of
+detector ``d`` in slot ``s`` with ``min(4095, offset[d] + amplitude[d][8s + t] summed over the tones t
+that are high)``. The levels are those that ``emit_tone`` shows in the cycle of the request (a sampling
+lag of 0) or in the next cycle (a lag of 1), the latest sampling instant that the interface allows. The
+model's unequal-strength and full-scale cases run with both lags, and the testbench runs them with a lag
+of 1 (``soft_afe``).
+
 The testbench times ``vsync`` edges against a units reset (the interface specification's Resets
 section) and reads ``STATUS.slot`` after completed and dropped frames. Two mutants of the sign-off
 command's draw survive it, and both hold a memory group's clock gate open (``u_cg_iq.enable_q`` stuck at
@@ -565,28 +697,34 @@ as survivors.
 Open points
 -----------
 
-Tones of one slot couple through folded harmonics. The baselines absorb the static part, and for paths of
-equal strength a touch on one path moves another by at most the coupling. When two paths of a detector
-differ much in strength, the leakage of the stronger one is a large part of the weaker one's signal, and a
-touch on the stronger path can move the weaker one by a large share of its own change, with either sign.
+When two paths of a detector differ much in strength, any leakage of the stronger one is a large part of
+the weaker one's signal, and a touch on the stronger path moves the weaker one by a share of its own
+change, with either sign. We measure this on the reference model with ``model/coupling_unequal.py``
+(``make coupling-unequal``). Two paths of one detector are set to 1,000 and 250 counts (4 to 1), or both
+to 1,000 counts (1 to 1), with the detector's other tones dark, and the stronger one is touched to 80% of
+its amplitude. The share is the weak path's change in L10 over the touched path's change. A negative
+share means that the weak path seems to gain light, so the frame adds no attenuation for it but its
+baseline follows.
 
-We measure this on the reference model with ``model/coupling_unequal.py`` (``make coupling-unequal``).
-Two paths of one detector are set to 1,000 and 250 counts (4 to 1) with the detector's other tones dark,
-and the stronger one is touched to 80% of its amplitude. The table below gives the weak path's change in
-L10 as a share of the touched path's change. A negative share means that the weak path seems to gain
-light, so the frame adds no attenuation for it but its baseline follows.
+Release 1.0 left this open (design review case S3), and release 1.1 removes the coupling at its cause.
+The share must stay within +-1% at 4 to 1 and at 1 to 1 over every detector and ordered tone pair, on
+the reference model and in a testbench run on the RTL, with the AFE taking each sample at the earliest
+and at the latest instant that the interface allows. A full-scale case drives a detector to the ADC's
+full scale, one tone at 4,000 counts and another of its group at 95 with no offset, and touches the weak
+one. ``make coupling-unequal`` gives:
 
-==========================================================================  =================
-case                                                                        weak path's share
-==========================================================================  =================
-4 to 1, every detector and ordered tone pair                                -78.8% to +41.7%
-4 to 1, tone 7 on tone 3 at detector 32 (worst pair of the coupling table)  +33.1%
-1 to 1, every detector and ordered tone pair                                -12.1% to +8.9%
-==========================================================================  =================
+==============================================  =================  ===============================
+case                                            release 1.0        release 1.1, lags 0 and 1
+==============================================  =================  ===============================
+4 to 1, every detector and ordered tone pair    -78.8% to +41.7%   0.00%
+1 to 1, every detector and ordered tone pair    -12.1% to +8.9%    0.00%
+full scale                                      (not measured)     0.00%
+==============================================  =================  ===============================
 
-Cancelling the known leakage before the magnitude needs a coefficient table per detector and tone pair
-and about 28 more products a path, which is an architecture change that the design review has not yet
-seen. The reference model carries the same coupling, so the benches do not show the effect.
+In release 1.0 the worst pair of its coupling table (tone 7 on tone 3 at detector 32) took +33.1% at
+4 to 1. With the held drive but no pause, the same measurement with a lag of 1 reaches +23.2% at
+detector 63, which is design review case U1, and ``make coupling-unequal-test`` requires the script to
+fail on that drive, on the drive of release 1.0 and on weights that leave Q unmixed.
 
 In-glass touches attenuate a path by only a few percent of its amplitude. At the default
 ``TRACK.limit`` of 128 (about 8% of power) most touched paths of the workload lie below the limit, so a

@@ -1,28 +1,19 @@
-"""Coupling between two paths of one detector at unequal strengths, through the lock-in's own arithmetic."""
+"""Share of a touch on one path seen on another path of its detector, on the reference model."""
 
 import argparse
 import sys
 
 import otc_model as otc
-import coupling
 import panel
 
 STRONG = 1000
-RATIO = 4
 TOUCH = 0.8
+LIMIT = 0.01
+FULL_SCALE = 4000
+FULL_SCALE_WEAK = otc.SAMPLE_MAX - FULL_SCALE
 
 
-def fail(message):
-    print(f"PROBE FAIL: {message}")
-    sys.exit(1)
-
-
-def level(i_value, q_value):
-    """L10 as the path processor computes it."""
-    return 4 * otc.log2_power(otc.power(otc.iq16(i_value), otc.iq16(q_value)))
-
-
-def unit_responses(offsets, bins):
+def unit_responses(offsets, bins, afe):
     """I and Q of every detector and bin for each tone at amplitude 1, and for the offsets alone.
 
     The lock-in is linear below the sample and 32-bit limits, so any amplitudes give exactly the
@@ -33,100 +24,148 @@ def unit_responses(offsets, bins):
         table = [[0] * otc.EMITTERS for _ in range(otc.DETECTORS)]
         for d in range(otc.DETECTORS):
             table[d][t] = 1
-        tones.append(otc.demodulate_slot(table, [0] * otc.DETECTORS, 0, bins))
+        tones.append(otc.demodulate_slot(table, [0] * otc.DETECTORS, 0, bins, afe=afe))
     silent = [[0] * otc.EMITTERS for _ in range(otc.DETECTORS)]
-    return tones, otc.demodulate_slot(silent, offsets, 0, bins)
+    return tones, otc.demodulate_slot(silent, offsets, 0, bins, afe=afe)
 
 
-def pair_levels(responses, d, strong, weak, amplitudes):
-    """L10 of the strong and the weak path for the two amplitudes, the detector's other tones dark."""
+def detector_levels(responses, d, amplitudes, settings):
+    """L10 of the detector's eight paths, and its largest |I, Q >>> 10| and |a| before the clamps."""
     tones, offset = responses
-    levels = []
-    for m in (strong, weak):
-        i_value = offset[0][d][m] + sum(a * tones[t][0][d][m] for t, a in zip((strong, weak), amplitudes))
-        q_value = offset[1][d][m] + sum(a * tones[t][1][d][m] for t, a in zip((strong, weak), amplitudes))
-        if max(abs(i_value >> 10), abs(q_value >> 10)) > 32767:
-            fail(f"I or Q of detector {d} bin {m} saturates at amplitudes {amplitudes}")
-        levels.append(level(i_value, q_value))
-    return levels
+    i_values = [offset[0][d][m] + sum(a * tones[t][0][d][m] for t, a in amplitudes.items()) for m in range(otc.TONES)]
+    q_values = [offset[1][d][m] + sum(a * tones[t][1][d][m] for t, a in amplitudes.items()) for m in range(otc.TONES)]
+    levels = [0] * otc.TONES
+    largest_a = 0
+    for g, group in enumerate(otc.tone_groups(settings.tone_bins)):
+        sums = otc.unmix_sums([i_values[t] for t in group], [q_values[t] for t in group], settings.weights[g])
+        for t, value in zip(group, sums):
+            levels[t] = otc.path_level(otc.sat18(value))
+            largest_a = max(largest_a, abs(value))
+    largest_iq = max(abs(value >> 10) for value in i_values + q_values)
+    return levels, largest_iq, largest_a
 
 
-def share(responses, d, strong, weak, ratio):
-    """Weak path's change over the strong path's change in L10 when the strong one is touched."""
-    weak_amplitude = round(STRONG / ratio)
-    before = pair_levels(responses, d, strong, weak, (STRONG, weak_amplitude))
-    after = pair_levels(responses, d, strong, weak, (round(TOUCH * STRONG), weak_amplitude))
-    strong_change = before[0] - after[0]
-    weak_change = before[1] - after[1]
-    if strong_change <= 0:
-        fail(f"the touch did not lower the strong path (detector {d}, tones {strong} and {weak})")
-    return weak_change / strong_change, strong_change, weak_change, before
+def share(responses, d, touched, other, amplitudes, settings):
+    """The other path's change over the touched path's change in L10, and the largest values."""
+    touched_amplitudes = dict(amplitudes)
+    touched_amplitudes[touched] = round(TOUCH * amplitudes[touched])
+    before, iq_before, a_before = detector_levels(responses, d, amplitudes, settings)
+    after, iq_after, a_after = detector_levels(responses, d, touched_amplitudes, settings)
+    touched_change = before[touched] - after[touched]
+    if touched_change <= 0:
+        return None, max(iq_before, iq_after), max(a_before, a_after)
+    return (before[other] - after[other]) / touched_change, max(iq_before, iq_after), max(a_before, a_after)
 
 
-def model_levels(offsets, settings, d, strong, weak, amplitudes):
-    """The same two levels from the model's own frame arithmetic, on the panel at rest."""
+def frame_changes(offsets, settings, afe, d, touched, other, amplitudes):
+    """The same two changes from the model's frame arithmetic, the rest of the panel at rest."""
     slot = next(s for s in range(otc.SLOTS) if d in otc.cross_edge_detectors(s))
-    table = panel.amplitudes()
-    for t in range(otc.TONES):
-        table[d][otc.TONES * slot + t] = 0
-    table[d][otc.TONES * slot + strong] = amplitudes[0]
-    table[d][otc.TONES * slot + weak] = amplitudes[1]
-    levels = otc.path_levels(table, offsets, settings)
     c = otc.cross_edge_detectors(slot).index(d)
-    paths = [otc.path_index(slot, strong, c), otc.path_index(slot, weak, c)]
-    return [levels[p] for p in paths], paths
+    changes = []
+    for scale in (1, TOUCH):
+        table = panel.amplitudes()
+        for t in range(otc.TONES):
+            table[d][otc.TONES * slot + t] = 0
+        for t, a in amplitudes.items():
+            table[d][otc.TONES * slot + t] = round(scale * a) if t == touched else a
+        levels = otc.path_levels(table, offsets, settings, afe)
+        changes.append([levels[otc.path_index(slot, t, c)] for t in (touched, other)])
+    return [a - b for a, b in zip(*changes)]
+
+
+def cases(ratios):
+    """(name, amplitudes, touched, other, offsets zero) of every ordered pair of a detector's paths."""
+    for ratio in ratios:
+        for strong in range(otc.TONES):
+            for weak in range(otc.TONES):
+                if weak != strong:
+                    yield f"{ratio} to 1", {strong: STRONG, weak: round(STRONG / ratio)}, strong, weak, False
+
+
+def full_scale_cases(bins):
+    for group in otc.tone_groups(bins):
+        for strong in group:
+            for weak in group:
+                if weak != strong:
+                    yield "full scale", {strong: FULL_SCALE, weak: FULL_SCALE_WEAK}, weak, strong, True
 
 
 def main():
-    parser = argparse.ArgumentParser(description="share of a touch on a strong path seen on a weaker path of its detector")
-    parser.add_argument("--ratio", type=int, default=RATIO, help="strong path amplitude over the weak one's")
+    parser = argparse.ArgumentParser(description="share of a touch on one path seen on the other paths of its "
+                                                 "detector, at 4 to 1, 1 to 1 and a tone at the ADC's full scale")
+    parser.add_argument("--drive", choices=otc.DRIVES, default="1.1", help="emitter drive of the AFE")
+    parser.add_argument("--lag", type=int, choices=(0, 1), action="append",
+                        help="AFE sampling lag in cycles (default: both)")
+    parser.add_argument("--weights", choices=("default", "identity"), default="default")
     arguments = parser.parse_args()
-    if arguments.ratio < 1:
-        fail("the ratio must be 1 or more")
 
-    settings = otc.Settings()
-    bins = settings.tone_bins
+    lags = sorted(set(arguments.lag or (0, 1)))
+    weights = otc.DEFAULT_WEIGHTS if arguments.weights == "default" else otc.IDENTITY_WEIGHTS
+    settings = otc.Settings(weights=weights)
     offsets = panel.offsets()
-    if max(offsets) + STRONG + STRONG > otc.SAMPLE_MAX:
-        fail("the test amplitudes clip the AFE samples")
-    responses = unit_responses(offsets, bins)
+    if max(offsets) + 2 * STRONG > otc.SAMPLE_MAX:
+        print("COUPLING UNEQUAL FAIL: the test amplitudes clip the AFE samples")
+        return 1
 
-    # named pair: the worst of the coupling table
-    worst = coupling.coupling_matrix(bins)
-    _ratio, strong, weak, d = max((worst[t][m][0], t, m, worst[t][m][1])
-                                  for t in range(otc.TONES) for m in range(otc.TONES) if m != t)
-    weak_amplitude = round(STRONG / arguments.ratio)
-    named, strong_change, weak_change, before = share(responses, d, strong, weak, arguments.ratio)
-    checked, paths = model_levels(offsets, settings, d, strong, weak, (STRONG, weak_amplitude))
-    touched, _paths = model_levels(offsets, settings, d, strong, weak, (round(TOUCH * STRONG), weak_amplitude))
-    if checked != before or [a - b for a, b in zip(checked, touched)] != [strong_change, weak_change]:
-        fail(f"superposed levels {before} differ from the model's frame levels {checked}")
+    print(f"Drive {arguments.drive}, {arguments.weights} weights. A touch takes one path to "
+          f"{round(100 * TOUCH)}% amplitude; the share is another path's change in L10 over the touched one's,")
+    print("over every detector and ordered pair of the detector's paths, the other paths dark. Full scale: a tone "
+          f"at {FULL_SCALE} and a path of its group at {FULL_SCALE_WEAK}, the weak one touched, no offset.")
+    print("")
+    print(f"{'case':<12}{'lag':>4}{'largest %':>11}{'where':>22}{'most negative %':>17}{'where':>22}")
 
-    print(f"Detector {d}, tone {strong} (bin {bins[strong]}) at {STRONG} and tone {weak} (bin {bins[weak]}) at "
-          f"{weak_amplitude} ({arguments.ratio} to 1), the detector's other tones dark.")
-    print(f"Tone {strong} is touched to {round(100 * TOUCH)}% amplitude. Changes in L10 (1/1024 of log2 power):")
-    print("")
-    print(f"{'path':>6}{'tone':>6}{'amplitude':>11}{'L10':>8}{'change':>8}{'share %':>9}")
-    print(f"{paths[0]:>6}{strong:>6}{STRONG:>11}{before[0]:>8}{strong_change:>8}{100.0:>9.2f}")
-    print(f"{paths[1]:>6}{weak:>6}{weak_amplitude:>11}{before[1]:>8}{weak_change:>8}{100 * named:>9.2f}")
+    worst = None
+    problems = {}
+    largest_iq = 0
+    largest_a = 0
+    for lag in lags:
+        afe = otc.Afe(arguments.drive, lag)
+        responses = unit_responses(offsets, settings.tone_bins, afe)
+        zero = [[0] * otc.TONES for _ in range(otc.DETECTORS)]
+        silent = (responses[0], (zero, zero))
+        results = {}
+        for name, amplitudes, touched, other, dark in list(cases((4, 1))) + list(full_scale_cases(settings.tone_bins)):
+            for d in range(otc.DETECTORS):
+                value, iq, amplitude = share(silent if dark else responses, d, touched, other, amplitudes, settings)
+                where = (name, lag, d, touched, other, amplitudes)
+                if dark:
+                    largest_iq = max(largest_iq, iq)
+                    largest_a = max(largest_a, amplitude)
+                if max(iq, amplitude) >= otc.IQ_MAX:
+                    problems.setdefault("saturation", f"a value saturates ({name}, lag {lag}, detector {d})")
+                if value is None:
+                    problems.setdefault("touch", f"the touch did not lower t{touched} ({name}, lag {lag}, detector {d})")
+                    continue
+                results.setdefault(name, []).append((value, where))
+                if worst is None or abs(value) > abs(worst[0]):
+                    worst = (value, where)
+        for name, values in results.items():
+            high = max(values, key=lambda item: item[0])
+            low = min(values, key=lambda item: item[0])
+            print(f"{name:<12}{lag:>4}{100 * high[0]:>11.2f}{f'd {high[1][2]}, t{high[1][3]} on t{high[1][4]}':>22}"
+                  f"{100 * low[0]:>17.2f}{f'd {low[1][2]}, t{low[1][3]} on t{low[1][4]}':>22}")
 
-    # every detector and ordered tone pair
+    # The superposed levels must equal the model's own frame arithmetic on the worst case.
+    value, (name, lag, d, touched, other, amplitudes) = worst
+    frame_offsets = list(offsets)
+    if name == "full scale":
+        frame_offsets[d] = 0
+    superposed = share(unit_responses(frame_offsets, settings.tone_bins, otc.Afe(arguments.drive, lag)), d, touched,
+                       other, amplitudes, settings)[0]
+    changes = frame_changes(frame_offsets, settings, otc.Afe(arguments.drive, lag), d, touched, other, amplitudes)
+    if changes[0] <= 0 or changes[1] / changes[0] != superposed:
+        problems["superposition"] = f"the superposed share differs from the frame's changes {changes}"
+
     print("")
-    print("Every detector and ordered tone pair, share of the weak path's change in the touched one's:")
-    print("")
-    print(f"{'ratio':>7}{'largest %':>11}{'where':>20}{'most negative %':>17}{'where':>20}")
-    for ratio in sorted({1, arguments.ratio}):
-        results = [(share(responses, detector, s, w, ratio)[0], detector, s, w)
-                   for detector in range(otc.DETECTORS) for s in range(otc.TONES) for w in range(otc.TONES) if s != w]
-        high = max(results)
-        low = min(results)
-        print(f"{f'{ratio} to 1':>7}{100 * high[0]:>11.2f}{f'd {high[1]}, t{high[2]} on t{high[3]}':>20}"
-              f"{100 * low[0]:>17.2f}{f'd {low[1]}, t{low[2]} on t{low[3]}':>20}")
-    print("")
-    print(f"PROBE DONE: at {arguments.ratio} to 1 the weak path moves by {100 * named:.1f}% of the touched path's "
-          f"change on the worst pair of the coupling table, and by {100 * low[0]:.1f}% to {100 * high[0]:.1f}% "
-          "over every detector and pair")
-    return 0
+    print(f"full scale: largest |I, Q >>> 10| {largest_iq}, largest |a| {largest_a}, of {otc.IQ_MAX}")
+    if abs(value) > LIMIT:
+        problems["share"] = f"share outside +-{100 * LIMIT:.0f}%"
+    verdict = "FAIL" if problems else "PASS"
+    amplitude_text = " and ".join(f"t{t} at {a}" for t, a in amplitudes.items())
+    print(f"COUPLING UNEQUAL {verdict}: worst share {100 * value:+.2f}% ({name}, lag {lag}, detector {d}, "
+          f"{amplitude_text}, t{touched} touched, seen on t{other}), limit +-{100 * LIMIT:.0f}%"
+          + "".join(f"; {problem}" for problem in problems.values()))
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":
