@@ -13,6 +13,7 @@
     "rtl/otc_lockin.sv",
     "rtl/otc_square.sv",
     "rtl/otc_log2.sv",
+    "rtl/otc_unmix_tree.sv",
     "rtl/otc_pathproc.sv",
     "rtl/otc_ramp_filter.sv",
     "rtl/otc_bp_lane.sv",
