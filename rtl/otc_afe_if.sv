@@ -1,10 +1,12 @@
-// AFE slot sequencer, tone generators and sample capture
+// AFE slot sequencer, emitter drive and sample capture
 //
-// A rising edge of the synchronized frame_run loads the frame's tone bins and starts eight slots of
-// 8,704 conversions, each followed by a gap of 290 cycles. The sequencer runs one cycle ahead of the
-// pad flops, so every AFE and emitter output leaves straight from a flop. While a slot's capture
-// window is open we count its samples, check the burst framing and push them into the FIFO. A framing
-// error, a push into a full FIFO or a fall of frame_run sends us back to idle at once.
+// A rising edge of the synchronized frame_run loads the frame's tone bins and starts eight slots of 34
+// rounds, each followed by a gap of 290 cycles. A round opens with a pause of four cycles without
+// conversions, in whose second cycle the emitters take their level for the round, and then converts
+// its 256 samples. The sequencer runs one cycle ahead of the pad flops, so every AFE and emitter output
+// leaves straight from a flop. While a slot's capture window is open we count its samples, check the
+// burst framing and push them into the FIFO. A framing error, a push into a full FIFO or a fall of
+// frame_run sends us back to idle at once.
 module otc_afe_if (
   input  logic        afe_clk,
   input  logic        afe_rst_n,
@@ -34,10 +36,12 @@ module otc_afe_if (
 
   import otc_pkg::*;
 
-  localparam logic [13:0] SLOT_LAST = 14'(SLOT_CYCLES - 1);
-  localparam logic [13:0] GAP_LAST = 14'(GAP_CYCLES - 1);
-  localparam logic [13:0] TONE_PERIOD = 14'(SLOT_CYCLES);
-  localparam logic [13:0] TONE_HALF = 14'(SLOT_CYCLES / 2);
+  localparam logic [8:0] ROUND_LAST = 9'(ROUND_CYCLES - 1);
+  localparam logic [8:0] GAP_LAST = 9'(GAP_CYCLES - 1);
+  localparam logic [8:0] PAUSE_LAST = 9'(PAUSE_CYCLES - 1);
+  localparam logic [5:0] LAST_ROUND = 6'(ROUNDS - 1);
+  localparam logic [6:0] PHASE_WRAP = 7'(ROUNDS);
+  localparam logic [5:0] PHASE_HALF = 6'(ROUNDS / 2);
   localparam logic [13:0] SAMPLES = 14'(SLOT_SAMPLES);
 
   // frame run from clk
@@ -60,20 +64,24 @@ module otc_afe_if (
   end
 
   // sequencer position, one cycle ahead of the pads
+  // In a slot, cycle counts the cycles of the round; in the gap, those of the gap.
   logic        active;
   logic        in_gap;
   logic [2:0]  slot;
-  logic [13:0] cycle;
+  logic [5:0]  round;
+  logic [8:0]  cycle;
   logic        start;
   logic        stop;
   logic        running;
+  logic        round_last;
   logic        slot_last;
   logic        gap_last;
   logic        frame_last;
 
   assign start = run && !run_previous && !active;
   assign running = active && !stop;
-  assign slot_last = !in_gap && cycle == SLOT_LAST;
+  assign round_last = !in_gap && cycle == ROUND_LAST;
+  assign slot_last = round_last && round == LAST_ROUND;
   assign gap_last = in_gap && cycle == GAP_LAST;
   assign frame_last = gap_last && slot == 3'(SLOTS - 1);
 
@@ -82,21 +90,29 @@ module otc_afe_if (
       active <= 1'b0;
       in_gap <= 1'b0;
       slot <= 3'd0;
-      cycle <= 14'd0;
+      round <= 6'd0;
+      cycle <= 9'd0;
     end else if (start) begin
       active <= 1'b1;
       in_gap <= 1'b0;
       slot <= 3'd0;
-      cycle <= 14'd0;
+      round <= 6'd0;
+      cycle <= 9'd0;
     end else if (active) begin
       if (stop || frame_last) begin
         active <= 1'b0;
       end
 
-      if (slot_last || gap_last) begin
-        cycle <= 14'd0;
+      if (round_last || gap_last) begin
+        cycle <= 9'd0;
       end else begin
-        cycle <= cycle + 14'd1;
+        cycle <= cycle + 9'd1;
+      end
+
+      if (slot_last) begin
+        round <= 6'd0;
+      end else if (round_last) begin
+        round <= round + 6'd1;
       end
 
       if (slot_last) begin
@@ -119,26 +135,32 @@ module otc_afe_if (
     end
   end
 
-  // tone phase accumulators
-  // Each accumulator holds (k * n) mod 8704 for the coming cycle n. After the 8,704 steps of a slot it
-  // is back at zero, so it only needs clearing at frame start.
-  logic [7:0][13:0] tone_phase;
+  // round phases and emitter levels
+  // Each tone's phase (k * r) mod 34 steps on the first cycle of round r, so it is valid from the
+  // pause's second cycle at the pads until the first cycle of the next round. The pad flops load
+  // every cycle and take no enable, which keeps a clock gate out of the output timing.
+  logic [7:0][5:0] tone_phase;
+  logic            phase_step;
+  logic            level_shown;
+
+  assign phase_step = active && !in_gap && cycle == 9'd0;
+  assign level_shown = in_gap ? (cycle == 9'd0) : (cycle != 9'd0 || round != 6'd0);
 
   for (genvar t = 0; t < TONES; t++) begin : g_tone
-    logic [13:0] sum;
+    logic [6:0] sum;
 
-    assign sum = tone_phase[t] + 14'(tone_bins[t]);
+    assign sum = {1'b0, tone_phase[t]} + {2'b00, tone_bins[t]};
 
     always_ff @(posedge afe_clk or negedge afe_rst_n) begin
       if (!afe_rst_n) begin
-        tone_phase[t] <= 14'd0;
-      end else if (start) begin
-        tone_phase[t] <= 14'd0;
-      end else if (active && !in_gap) begin
-        if (sum >= TONE_PERIOD) begin
-          tone_phase[t] <= sum - TONE_PERIOD;
+        tone_phase[t] <= 6'd0;
+      end else if (phase_step) begin
+        if (round == 6'd0) begin
+          tone_phase[t] <= 6'd0;
+        end else if (sum >= PHASE_WRAP) begin
+          tone_phase[t] <= 6'(sum - PHASE_WRAP);
         end else begin
-          tone_phase[t] <= sum;
+          tone_phase[t] <= sum[5:0];
         end
       end
     end
@@ -147,7 +169,7 @@ module otc_afe_if (
       if (!afe_rst_n) begin
         emit_tone[t] <= 1'b0;
       end else begin
-        emit_tone[t] <= running && !in_gap && tone_phase[t] < TONE_HALF;
+        emit_tone[t] <= running && level_shown && tone_phase[t] < PHASE_HALF;
       end
     end
   end
@@ -166,8 +188,8 @@ module otc_afe_if (
       window <= 1'b0;
       window_last <= 1'b0;
     end else begin
-      afe_conv <= running && !in_gap;
-      afe_sync <= running && !in_gap && cycle[7:0] == 8'd0;
+      afe_conv <= running && !in_gap && cycle > PAUSE_LAST;
+      afe_sync <= running && !in_gap && cycle == 9'(PAUSE_CYCLES);
       emit_slot <= running ? slot : 3'd0;
       window <= running;
       window_last <= running && gap_last;

@@ -693,31 +693,34 @@ module otc_chip #(
   logic        pathproc_done;
   logic [10:0] frame_track_limit;
   logic [3:0]  frame_track_shift;
+  logic [1:0][3:0][4:0][15:0] unmix_weights;
 
   otc_pathproc u_pathproc (
-    .clk        (clk_pathproc),
-    .rst_n      (units_rst_n),
-    .start      (pathproc_start),
-    .slot       (pathproc_slot),
-    .track_limit(frame_track_limit),
-    .track_shift(frame_track_shift),
-    .done       (pathproc_done),
-    .iq_a_men   (pathproc_iq_a_men),
-    .iq_a_wen   (pathproc_iq_a_wen),
-    .iq_a_addr  (pathproc_iq_a_addr),
-    .iq_a_wdata (pathproc_iq_a_wdata),
-    .iq_a_rdata (iq_a_rdata),
-    .path_men   (pathproc_path_men),
-    .path_wen   (pathproc_path_wen),
-    .path_addr  (pathproc_path_addr),
-    .path_wdata (pathproc_path_wdata),
-    .path_wmask (pathproc_path_wmask),
-    .path_rdata (path_rdata),
-    .sino_men   (pathproc_sino_men),
-    .sino_wen   (pathproc_sino_wen),
-    .sino_addr  (pathproc_sino_addr),
-    .sino_wdata (pathproc_sino_wdata),
-    .sino_rdata (sino_rdata)
+    .clk          (clk_pathproc),
+    .rst_n        (units_rst_n),
+    .start        (pathproc_start),
+    .slot         (pathproc_slot),
+    .track_limit  (frame_track_limit),
+    .track_shift  (frame_track_shift),
+    .frame_bins   (frame_bins),
+    .unmix_weights(unmix_weights),
+    .done         (pathproc_done),
+    .iq_a_men     (pathproc_iq_a_men),
+    .iq_a_wen     (pathproc_iq_a_wen),
+    .iq_a_addr    (pathproc_iq_a_addr),
+    .iq_a_wdata   (pathproc_iq_a_wdata),
+    .iq_a_rdata   (iq_a_rdata),
+    .path_men     (pathproc_path_men),
+    .path_wen     (pathproc_path_wen),
+    .path_addr    (pathproc_path_addr),
+    .path_wdata   (pathproc_path_wdata),
+    .path_wmask   (pathproc_path_wmask),
+    .path_rdata   (path_rdata),
+    .sino_men     (pathproc_sino_men),
+    .sino_wen     (pathproc_sino_wen),
+    .sino_addr    (pathproc_sino_addr),
+    .sino_wdata   (pathproc_sino_wdata),
+    .sino_rdata   (sino_rdata)
   );
 
   // ramp filter and backprojection
@@ -823,6 +826,7 @@ module otc_chip #(
   logic        frame_dropped;
   logic        afe_error_event;
   logic        vsync_overrun;
+  logic        bins_illegal;
   logic        bist_refused;
   logic [15:0] frame_count;
   logic [15:0] readout_cycles;
@@ -839,6 +843,7 @@ module otc_chip #(
   ) u_regs (
     .clk               (clk_core),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en_core),
     .spi_cs_n          (spi_cs_n_core),
     .spi_request       (spi_request),
     .spi_write         (spi_write),
@@ -856,6 +861,7 @@ module otc_chip #(
     .soft_units        (soft_units),
     .soft_afe          (soft_afe),
     .bist_request      (bist_request),
+    .unmix_weights     (unmix_weights),
     .frame_active      (frame_active),
     .phase             (phase),
     .slot              (slot),
@@ -866,6 +872,7 @@ module otc_chip #(
     .afe_error_event   (afe_error_event),
     .vsync_overrun     (vsync_overrun),
     .bist_refused      (bist_refused),
+    .bins_illegal      (bins_illegal),
     .frame_count       (frame_count),
     .readout_cycles    (readout_cycles),
     .bist_busy         (bist_busy),
@@ -956,6 +963,7 @@ module otc_chip #(
     .frame_dropped       (frame_dropped),
     .afe_error_event     (afe_error_event),
     .vsync_overrun       (vsync_overrun),
+    .bins_illegal        (bins_illegal),
     .frame_count         (frame_count),
     .readout_cycles      (readout_cycles)
   );

@@ -11,6 +11,7 @@ module otc_regs #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // SPI transactions from the spi_sck domain, synchronized here
   input  logic               spi_cs_n,
@@ -32,6 +33,7 @@ module otc_regs #(
   output logic               soft_units,
   output logic               soft_afe,
   output logic               bist_request,
+  output logic [1:0][3:0][4:0][15:0] unmix_weights,
 
   // status and events from u_seq
   input  logic               frame_active,
@@ -44,6 +46,7 @@ module otc_regs #(
   input  logic               afe_error_event,
   input  logic               vsync_overrun,
   input  logic               bist_refused,
+  input  logic               bins_illegal,
   input  logic [15:0]        frame_count,
   input  logic [15:0]        readout_cycles,
 
@@ -94,9 +97,30 @@ module otc_regs #(
   localparam logic [15:0] ADDRESS_READOUT_CYCLES = 16'h000E;
   localparam logic [15:0] ADDRESS_CONTACT_SEQ = 16'h000F;
   localparam logic [15:0] ADDRESS_CONTACT_COUNT = 16'h0010;
+  localparam logic [5:0] UNMIX_WORDS = 6'd40;
 
-  localparam logic [31:0] ID_VALUE = {16'h07C1, 8'd1, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h07C1, 8'd2, 8'(LANES)};
   localparam logic [39:0] BINS_DEFAULT = {5'd16, 5'd15, 5'd13, 5'd9, 5'd8, 5'd4, 5'd2, 5'd1};
+
+  // unmixing weights of the default bins
+  // Word 20 g + 5 j + k holds WQ[g][j][k] for k up to 3 and WI[g][j] for k = 4.
+  function automatic logic [79:0] weight_row(input shortint wq0, input shortint wq1, input shortint wq2,
+                                             input shortint wq3, input shortint wi);
+    weight_row = {wi, wq3, wq2, wq1, wq0};
+  endfunction
+
+  function automatic logic [639:0] weight_table();
+    weight_table[0 +: 80] = weight_row(3990, -65, -1, 209, 338);
+    weight_table[80 +: 80] = weight_row(-444, 4003, -55, -2, 291);
+    weight_table[160 +: 80] = weight_row(-212, -447, 3997, -74, 291);
+    weight_table[240 +: 80] = weight_row(-157, -231, -470, 3959, 338);
+    weight_table[320 +: 80] = weight_row(3958, -470, -231, -157, 339);
+    weight_table[400 +: 80] = weight_row(-74, 3996, -447, -213, 291);
+    weight_table[480 +: 80] = weight_row(-3, -56, 4003, -444, 291);
+    weight_table[560 +: 80] = weight_row(209, -1, -65, 3990, 339);
+  endfunction
+
+  localparam logic [639:0] UNMIX_DEFAULT = weight_table();
 
   // SPI synchronizers
   logic cs_high;
@@ -165,6 +189,19 @@ module otc_regs #(
   assign window_capture = state == STATE_WINDOW && step == 3'd5;
   assign window_end = state == STATE_WINDOW && step == 3'd6;
 
+  // bin and weight writes, taken only while the engine is stopped
+  logic       bins_hit;
+  logic       unmix_hit;
+  logic [5:0] unmix_index;
+  logic       config_refused;
+  logic       unmix_write;
+
+  assign bins_hit = access_address == ADDRESS_TONE_BINS0 || access_address == ADDRESS_TONE_BINS1;
+  assign unmix_hit = access_address[15:6] == 10'h001 && access_address[5:0] < UNMIX_WORDS;
+  assign unmix_index = access_address[5:0];
+  assign config_refused = register_write && (bins_hit || unmix_hit) && !engine_stopped;
+  assign unmix_write = register_write && unmix_hit && engine_stopped;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -231,10 +268,14 @@ module otc_regs #(
           run <= spi_wdata[0];
         end
         ADDRESS_TONE_BINS0: begin
-          cfg_bins[19:0] <= {spi_wdata[28:24], spi_wdata[20:16], spi_wdata[12:8], spi_wdata[4:0]};
+          if (engine_stopped) begin
+            cfg_bins[19:0] <= {spi_wdata[28:24], spi_wdata[20:16], spi_wdata[12:8], spi_wdata[4:0]};
+          end
         end
         ADDRESS_TONE_BINS1: begin
-          cfg_bins[39:20] <= {spi_wdata[28:24], spi_wdata[20:16], spi_wdata[12:8], spi_wdata[4:0]};
+          if (engine_stopped) begin
+            cfg_bins[39:20] <= {spi_wdata[28:24], spi_wdata[20:16], spi_wdata[12:8], spi_wdata[4:0]};
+          end
         end
         ADDRESS_TRACK: begin
           cfg_track_limit <= spi_wdata[10:0];
@@ -252,6 +293,35 @@ module otc_regs #(
       endcase
     end
   end
+
+  // weight file
+  // The gate registers its enable, so an accepted write opens it for the answer cycle after the decode.
+  // Address and data still hold then, so the file loads from them directly and no other cycle ever
+  // clocks it.
+  logic              unmix_clk;
+  logic [39:0][15:0] unmix_words;
+
+  otc_clock_gate u_cg_unmix (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (unmix_write),
+    .test_enable(scan_en),
+    .gclk       (unmix_clk)
+  );
+
+  always_ff @(posedge unmix_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unmix_words <= UNMIX_DEFAULT;
+    end else begin
+      for (int i = 0; i < 40; i++) begin
+        if (unmix_index == 6'(i)) begin
+          unmix_words[i] <= spi_wdata[15:0];
+        end
+      end
+    end
+  end
+
+  assign unmix_weights = unmix_words;
 
   // soft resets, held 16 cycles
   logic [3:0] soft_count;
@@ -297,31 +367,31 @@ module otc_regs #(
   end
 
   // interrupt status and line
-  logic [6:0] irq_status;
-  logic [6:0] irq_enable;
-  logic [6:0] irq_events;
-  logic [6:0] irq_clear;
+  logic [8:0] irq_status;
+  logic [8:0] irq_enable;
+  logic [8:0] irq_events;
+  logic [8:0] irq_clear;
 
   // A units reset also resets u_seq, which then cannot report the frame it cuts off, so we flag it here.
   logic units_drop;
 
   assign units_drop = soft_start && spi_wdata[0] && frame_active;
 
-  assign irq_events = {vsync_overrun, bist_refused, bist_done, window_refused, afe_error_event,
-                       frame_dropped | units_drop, frame_done};
-  assign irq_clear = register_write && access_address == ADDRESS_IRQ_STATUS ? spi_wdata[6:0] : 7'd0;
+  assign irq_events = {bins_illegal, config_refused, vsync_overrun, bist_refused, bist_done, window_refused,
+                       afe_error_event, frame_dropped | units_drop, frame_done};
+  assign irq_clear = register_write && access_address == ADDRESS_IRQ_STATUS ? spi_wdata[8:0] : 9'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= 7'd0;
-      irq_enable <= 7'd0;
+      irq_status <= 9'd0;
+      irq_enable <= 9'd0;
       irq <= 1'b0;
     end else begin
-      if (irq_events != 7'd0 || irq_clear != 7'd0) begin
+      if (irq_events != 9'd0 || irq_clear != 9'd0) begin
         irq_status <= (irq_status & ~irq_clear) | irq_events;
       end
       if (register_write && access_address == ADDRESS_IRQ_ENABLE) begin
-        irq_enable <= spi_wdata[6:0];
+        irq_enable <= spi_wdata[8:0];
       end
       irq <= |(irq_status & irq_enable);
     end
@@ -356,10 +426,10 @@ module otc_regs #(
         register_value[9:0] = {bist_busy, afe_busy, cleared, slot, phase, frame_active};
       end
       ADDRESS_IRQ_STATUS: begin
-        register_value[6:0] = irq_status;
+        register_value[8:0] = irq_status;
       end
       ADDRESS_IRQ_ENABLE: begin
-        register_value[6:0] = irq_enable;
+        register_value[8:0] = irq_enable;
       end
       ADDRESS_SOFT_RESET: begin
         register_value[1:0] = {soft_afe, soft_units};
@@ -400,6 +470,8 @@ module otc_regs #(
       default: begin
         if (contact_hit) begin
           register_value = contact_word;
+        end else if (unmix_hit) begin
+          register_value[15:0] = unmix_words[unmix_index];
         end
       end
     endcase

@@ -94,6 +94,7 @@ module otc_seq #(
   output logic               frame_dropped,
   output logic               afe_error_event,
   output logic               vsync_overrun,
+  output logic               bins_illegal,
   output logic [15:0]        frame_count,
   output logic [15:0]        readout_cycles
 );
@@ -221,6 +222,40 @@ module otc_seq #(
   assign sino_addr = {4{clear_addr}};
   assign sino_wdata = '0;
 
+  // bin set legality
+  // A legal set has eight distinct bins from 1 to 16, four odd and four even. Bins change only while
+  // the engine is stopped, at least one SPI word before CTRL.run can start a frame, so a registered
+  // check is current.
+  logic       bins_distinct;
+  logic       bins_in_range;
+  logic [3:0] odd_count;
+  logic       bins_legal;
+
+  always_comb begin
+    bins_distinct = 1'b1;
+    bins_in_range = 1'b1;
+    odd_count = 4'd0;
+    for (int t = 0; t < 8; t++) begin
+      if (cfg_bins[t * 5 +: 5] == 5'd0 || cfg_bins[t * 5 +: 5] > 5'd16) begin
+        bins_in_range = 1'b0;
+      end
+      odd_count = odd_count + 4'(cfg_bins[t * 5]);
+      for (int u = 0; u < 8; u++) begin
+        if (u < t && cfg_bins[t * 5 +: 5] == cfg_bins[u * 5 +: 5]) begin
+          bins_distinct = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bins_legal <= 1'b0;
+    end else begin
+      bins_legal <= bins_distinct && bins_in_range && odd_count == 4'd4;
+    end
+  end
+
   // frame state
   logic       frame_live;
   logic       capture_live;
@@ -233,6 +268,8 @@ module otc_seq #(
   logic       lead_over;
   logic       drop;
   logic       start_ok;
+  logic       frame_start;
+  logic       start_refused;
 
   assign frame_live = (state == S_START)
                     | (state == S_SLOT)
@@ -255,6 +292,8 @@ module otc_seq #(
   assign drop = (frame_live & error_rise) | (capture_live & (soft_afe | (busy_fall & ~all_slots)));
 
   assign start_ok = run & cleared & ~busy_sync & fifo_empty & ~bist_busy & vsync_rise;
+  assign frame_start = (state == S_IDLE) & start_ok & ~bist_pending & bins_legal;
+  assign start_refused = (state == S_IDLE) & start_ok & ~bist_pending & ~bins_legal;
 
   // next state
   always_comb begin
@@ -269,7 +308,7 @@ module otc_seq #(
       S_IDLE: begin
         if (bist_pending && !window_request) begin
           state_next = S_BIST_LEAD;
-        end else if (start_ok && !bist_pending) begin
+        end else if (frame_start) begin
           state_next = S_START;
         end
       end
@@ -491,6 +530,7 @@ module otc_seq #(
       frame_dropped <= 1'b0;
       afe_error_event <= 1'b0;
       vsync_overrun <= 1'b0;
+      bins_illegal <= 1'b0;
       frame_count <= 16'd0;
       readout_count <= 16'd0;
       readout_longest <= 16'd0;
@@ -501,6 +541,7 @@ module otc_seq #(
       frame_dropped <= drop;
       afe_error_event <= error_rise & (frame_live | (state == S_DRAIN));
       vsync_overrun <= vsync_rise & frame_live;
+      bins_illegal <= start_refused;
       if ((state == S_PEAK) && (state_next == S_IDLE)) begin
         frame_count <= frame_count + 16'd1;
         readout_cycles <= readout_longest;

@@ -16,7 +16,7 @@ SCOPE = "TOP/otc_power_top/bench/dut/u_netlist"
 
 PHASES = {0: "idle", 1: "slot", 2: "readout", 3: "filter", 4: "backprojection", 5: "peak finder"}
 SLOTS = 8
-SLOT_CYCLES = 34816
+SLOT_CYCLES = 35360
 GAP_CYCLES = 1160
 PARTIAL_FRAME_MS = 1000.0 / 60.0
 IDLE_LIMIT = 0.15
@@ -196,7 +196,7 @@ def main():
     # one excerpt a workload
     lines = ["Full-load power (estimate)", "==========================", "", head,
              "Back-to-back frames with a pen and two fingers: one frame period, each phase weighted by its",
-             "cycles. The eight slots take 34,816 cycles each, and the rest of each 1,160-cycle gap after its",
+             "cycles. The eight slots take 35,360 cycles each, and the rest of each 1,160-cycle gap after its",
              "readout counts as slot; filter, backprojection and peak finder are as measured.", "",
              table_head("cycles")]
     lines += [row(PHASES[phase], cycles, cycles / frame_cycles, phases[phase]) for phase, cycles in weights.items()]

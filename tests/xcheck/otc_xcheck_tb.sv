@@ -9,7 +9,7 @@ module otc_xcheck_tb;
   localparam real RESET_NS = 500.0;
   localparam real CHECK_DELAY_NS = 8 * AFE_PERIOD;
   localparam real END_NS = 20000.0;
-  localparam logic [23:0] ID_TOP = 24'h07c101;
+  localparam logic [23:0] ID_TOP = 24'h07c102;
 
   // chip pins
   logic        clk;
