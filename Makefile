@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 # The bench passes, so coverage and the mutants run in CI too.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all synth floorplan place reports ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
+.PHONY: all synth floorplan place reports congestion-map ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
 
 all: reports
 
@@ -299,6 +299,13 @@ signoff:
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "sign-off run and own checks done; the verdict is the last line of build/signoff/otc_chip.log"
+
+# Global-route usage map of a placed stage, for run records
+CONGESTION_STAGE ?= 3_3_place
+
+congestion-map: $(BUILD)/$(CONGESTION_STAGE).odb
+	CONGESTION_ODB=$< $(OPENROAD) $(SCRIPTS)/congestion.tcl > $(BUILD)/$(CONGESTION_STAGE).congestion.log 2>&1
+	python3 $(SCRIPTS)/congestion_map.py $(BUILD)/$(CONGESTION_STAGE).congestion.txt $(BUILD)/$(CONGESTION_STAGE).congestion.png
 
 # CI
 ci-flow: $(PLACED_REPORTS)

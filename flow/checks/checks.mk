@@ -10,7 +10,7 @@ CHECK_PYTHON := openroad -no_init -exit -python
 CHECK_TCL := env NUM_CORES=4 BUILD_DIR=$(CHECKS_DIR) openroad -no_init -exit
 CORNER_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-.PHONY: layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test afe-timing afe-timing-test
+.PHONY: layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test
 
 # Sign-off's top_layer row counts the bond pads' own TopMetal2 as signal wiring, so this check
 # stands in for it.
@@ -81,3 +81,19 @@ afe-timing-test: $(CHECKS_DIR)/timing_bad.odb
 	grep -q "FAIL AFE timing slow: output time 1[2-9]" $(CHECKS_DIR)/afe_bad.log
 	grep -q "FAIL AFE timing fast: .* (margin 3)" $(CHECKS_DIR)/afe_bad.log
 	@echo "PASS the AFE timing check fails on a 4 mA pad and on 3 ns of hold margin ($(CHECKS_DIR)/afe_bad.log)"
+
+# The worst func path at the slow corner beside the worst one that scan neither starts nor ends.
+# A database without the sign-off extraction must fail it.
+functional-path: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=slow CHECK_SPEF=$(PARASITICS)/slow_1p08V_125C.spef \
+	  $(CHECK_TCL) flow/checks/functional_path.tcl > $(CHECKS_DIR)/functional_path.log 2>&1 || \
+	  { tail -n 1 $(CHECKS_DIR)/functional_path.log; exit 1; }
+	@grep "^worst" $(CHECKS_DIR)/functional_path.log
+
+functional-path-test: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	! CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=slow CHECK_SPEF=$(CHECKS_DIR)/missing.spef \
+	  $(CHECK_TCL) flow/checks/functional_path.tcl > $(CHECKS_DIR)/functional_path_bad.log 2>&1
+	grep -q "FAIL functional path slow: .*missing.spef missing" $(CHECKS_DIR)/functional_path_bad.log
+	@echo "PASS the functional path report fails without its extraction ($(CHECKS_DIR)/functional_path_bad.log)"
