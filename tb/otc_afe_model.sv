@@ -11,8 +11,13 @@ module otc_afe_model (
   output logic        afe_first
 );
 
-  localparam int SLOT_CYCLES = 8704;
-  localparam int SLOT_PERIOD = 8994;
+  localparam int ROUNDS = 34;
+  localparam int PAUSE = 4;
+  localparam int ROUND_CYCLES = 260;
+  localparam int ROUND_SAMPLES = ROUND_CYCLES - PAUSE;
+  localparam int SLOT_SAMPLES = ROUNDS * ROUND_SAMPLES;
+  localparam int SLOT_CYCLES = ROUNDS * ROUND_CYCLES;
+  localparam int SLOT_PERIOD = SLOT_CYCLES + 290;
   localparam int FRAME_CYCLES = 8 * SLOT_PERIOD;
   localparam int LATENCY = 3;
 
@@ -25,6 +30,9 @@ module otc_afe_model (
   localparam int FAULT_MISSING = 2;
   localparam int FAULT_EXTRA = 3;
 
+  localparam int PROBE = 4;
+  localparam int PROBE_TOUCH = 5;
+
   // panel, amplitude line d * 64 + e
   logic [11:0] offset [64];
   logic [11:0] amplitude_baseline [4096];
@@ -32,11 +40,20 @@ module otc_afe_model (
   logic [11:0] amplitude_coupling [4096];
   logic [11:0] amplitude_corner [4096];
 
+  // The probe panels carry their own offsets, so that a tone can reach full scale alone.
+  logic [11:0] offset_probe [64];
+  logic [11:0] amplitude_probe [4096];
+  logic [11:0] amplitude_probe_touch [4096];
+
   // settings for the next frame and the running one
   int next_set = 0;
   int frame_set = 0;
   int next_bins [8] = '{1, 2, 4, 8, 9, 13, 15, 16};
   int frame_bins [8];
+
+  // A conversion sees the emitter levels of the cycle that requests it (lag 0) or of the next one
+  // (lag 1), the latest sampling instant that the interface allows.
+  int lag = 0;
 
   // checker state
   logic checking = 1'b0;
@@ -46,7 +63,7 @@ module otc_afe_model (
   int frames_completed = 0;
   int last_samples = 0;
 
-  // fault injection
+  // fault injection, by sample of a slot
   int fault = FAULT_NONE;
   int fault_slot = 0;
   int fault_index = 0;
@@ -55,8 +72,14 @@ module otc_afe_model (
   int stray_cycles = 0;
   int stray_phase = 0;
 
-  // detector scan and return pipeline
+  // detector scan, the conversion waiting for its level, and the return pipeline
   int scan_index = 0;
+  logic        held_valid = 1'b0;
+  logic        held_first = 1'b0;
+  int          held_detector = 0;
+  int          held_group = 0;
+  int          held_slot = -1;
+  int          held_index = -1;
   logic        pipe_valid [LATENCY];
   logic        pipe_first [LATENCY];
   logic [11:0] pipe_data  [LATENCY];
@@ -81,8 +104,8 @@ module otc_afe_model (
     $finish;
   endtask
 
-  function automatic logic tone(input int bin, input int n);
-    return ((bin * n) % SLOT_CYCLES) < (SLOT_CYCLES / 2);
+  function automatic logic level(input int bin, input int round);
+    return ((bin * round) % ROUNDS) < (ROUNDS / 2);
   endfunction
 
   function automatic int gain(input int set, input int index);
@@ -90,8 +113,14 @@ module otc_afe_model (
       1: return int'(amplitude_touch[index]);
       2: return int'(amplitude_coupling[index]);
       3: return int'(amplitude_corner[index]);
+      PROBE: return int'(amplitude_probe[index]);
+      PROBE_TOUCH: return int'(amplitude_probe_touch[index]);
       default: return int'(amplitude_baseline[index]);
     endcase
+  endfunction
+
+  function automatic int bias(input int set, input int detector);
+    return (set == PROBE || set == PROBE_TOUCH) ? int'(offset_probe[detector]) : int'(offset[detector]);
   endfunction
 
   // control from the testbench
@@ -126,27 +155,59 @@ module otc_afe_model (
   task automatic check_frame_cycle();
     int slot;
     int n;
+    int round;
+    int cycle;
+    logic in_slot;
     logic conv_expected;
     logic sync_expected;
     logic [7:0] tone_expected;
 
     slot = frame_cycle / SLOT_PERIOD;
     n = frame_cycle % SLOT_PERIOD;
-    conv_expected = n < SLOT_CYCLES;
-    sync_expected = conv_expected && (n % 256 == 0);
-    for (int t = 0; t < 8; t++)
-      tone_expected[t] = conv_expected && tone(frame_bins[t], n);
+    in_slot = n < SLOT_CYCLES;
+    round = n / ROUND_CYCLES;
+    cycle = n % ROUND_CYCLES;
+    conv_expected = in_slot && cycle >= PAUSE;
+    sync_expected = in_slot && cycle == PAUSE;
+
+    // Levels change in the second cycle of a pause or of the gap.
+    for (int t = 0; t < 8; t++) begin
+      if (in_slot && cycle >= 1)
+        tone_expected[t] = level(frame_bins[t], round);
+      else if (in_slot && round > 0)
+        tone_expected[t] = level(frame_bins[t], round - 1);
+      else if (n == SLOT_CYCLES)
+        tone_expected[t] = level(frame_bins[t], ROUNDS - 1);
+      else
+        tone_expected[t] = 1'b0;
+    end
 
     if (afe_conv !== conv_expected)
-      fail($sformatf("afe_conv is %b in slot %0d cycle %0d, expected %b", afe_conv, slot, n, conv_expected));
+      fail($sformatf("afe_conv is %b in slot %0d cycle %0d (round %0d cycle %0d), expected %b", afe_conv, slot, n,
+                     round, cycle, conv_expected));
     if (afe_sync !== sync_expected)
-      fail($sformatf("afe_sync is %b in slot %0d cycle %0d, expected %b", afe_sync, slot, n, sync_expected));
+      fail($sformatf("afe_sync is %b in slot %0d cycle %0d (round %0d cycle %0d), expected %b", afe_sync, slot, n,
+                     round, cycle, sync_expected));
     if (emit_slot !== slot[2:0])
       fail($sformatf("emit_slot is %0d in slot %0d cycle %0d", emit_slot, slot, n));
     if (emit_tone !== tone_expected)
-      fail($sformatf("emit_tone is %02h in slot %0d cycle %0d, expected %02h, bins %0d %0d %0d %0d %0d %0d %0d %0d",
-                     emit_tone, slot, n, tone_expected, frame_bins[0], frame_bins[1], frame_bins[2],
+      fail($sformatf("emit_tone is %02h in slot %0d cycle %0d (round %0d cycle %0d), expected %02h, bins %0d %0d %0d %0d %0d %0d %0d %0d",
+                     emit_tone, slot, n, round, cycle, tone_expected, frame_bins[0], frame_bins[1], frame_bins[2],
                      frame_bins[3], frame_bins[4], frame_bins[5], frame_bins[6], frame_bins[7]));
+  endtask
+
+  // the held conversion, at the emitter levels now on the pins
+  task automatic convert();
+    int sample;
+    sample = bias(frame_set, held_detector);
+    for (int t = 0; t < 8; t++)
+      if (emit_tone[t] === 1'b1)
+        sample += gain(frame_set, held_detector * 64 + 8 * held_group + t);
+    pipe_valid[0] = 1'b1;
+    pipe_first[0] = held_first;
+    pipe_data[0] = (sample > 4095) ? 12'd4095 : 12'(sample);
+    pipe_slot[0] = held_slot;
+    pipe_index[0] = held_index;
   endtask
 
   // One AFE cycle per falling edge: the outputs seen here were launched at the rising edge
@@ -157,20 +218,16 @@ module otc_afe_model (
     logic [11:0] out_data;
     int          out_slot;
     int          out_index;
-    int          level;
-    int          detector;
+    int          n;
 
-    // frame start
+    // Slot cycle 0 shows nothing, so a frame is first seen in its cycle 1, where every tone is high.
     if (checking && mode == IDLE) begin
-      if (afe_conv === 1'b1) begin
+      if (afe_conv !== 1'b0 || afe_sync !== 1'b0 || emit_slot !== 3'd0 || emit_tone !== 8'd0) begin
         frame_bins = next_bins;
         frame_set = next_set;
-        frame_cycle = 0;
+        frame_cycle = 1;
         mode = FRAME;
         frames_started++;
-      end else if (afe_sync !== 1'b0 || emit_slot !== 3'd0 || emit_tone !== 8'd0 || afe_conv !== 1'b0) begin
-        fail($sformatf("AFE outputs active while idle (conv %b sync %b slot %0d tone %02h)",
-                       afe_conv, afe_sync, emit_slot, emit_tone));
       end
     end
 
@@ -190,28 +247,34 @@ module otc_afe_model (
       pipe_slot[i] = pipe_slot[i-1];
       pipe_index[i] = pipe_index[i-1];
     end
-
-    // conversion
     pipe_valid[0] = 1'b0;
     pipe_first[0] = 1'b0;
     pipe_data[0] = '0;
-    pipe_slot[0] = (mode == IDLE) ? -1 : frame_cycle / SLOT_PERIOD;
-    pipe_index[0] = (mode == IDLE) ? -1 : frame_cycle % SLOT_PERIOD;
+    pipe_slot[0] = -1;
+    pipe_index[0] = -1;
+
+    // With lag 1 the conversion requested in the last cycle takes its level now.
+    if (lag != 0 && held_valid)
+      convert();
+    held_valid = 1'b0;
+
+    // conversion requested in this cycle
     if (afe_conv === 1'b1) begin
       if (afe_sync === 1'b1)
         scan_index = 0;
       else
-        scan_index = (scan_index + 1) % 256;
-      detector = scan_index / 4;
-      level = int'(offset[detector]);
-      for (int t = 0; t < 8; t++)
-        if (emit_tone[t] === 1'b1)
-          level += gain(frame_set, detector * 64 + 8 * int'(emit_slot) + t);
-      if (level > 4095)
-        level = 4095;
-      pipe_valid[0] = 1'b1;
-      pipe_first[0] = (scan_index % 4) == 0;
-      pipe_data[0] = level[11:0];
+        scan_index = (scan_index + 1) % ROUND_SAMPLES;
+      n = frame_cycle % SLOT_PERIOD;
+      held_valid = 1'b1;
+      held_first = (scan_index % 4) == 0;
+      held_detector = scan_index / 4;
+      held_group = int'(emit_slot);
+      held_slot = (mode == IDLE) ? -1 : frame_cycle / SLOT_PERIOD;
+      held_index = (mode == IDLE) ? -1 : (n / ROUND_CYCLES) * ROUND_SAMPLES + n % ROUND_CYCLES - PAUSE;
+      if (lag == 0) begin
+        convert();
+        held_valid = 1'b0;
+      end
     end
 
     // framing faults
@@ -237,7 +300,7 @@ module otc_afe_model (
               fault = FAULT_NONE;
           end
         FAULT_EXTRA:
-          if (out_index == SLOT_CYCLES - 1) begin
+          if (out_index == SLOT_SAMPLES - 1) begin
             extra_pending = 1'b1;
             fault = FAULT_NONE;
             mode = ABORT;
@@ -257,7 +320,7 @@ module otc_afe_model (
     afe_first <= out_valid && out_first;
     afe_data <= out_valid ? out_data : 12'd0;
 
-    if (mode == FRAME && out_valid && out_slot == 7 && out_index == SLOT_CYCLES - 1)
+    if (mode == FRAME && out_valid && out_slot == 7 && out_index == SLOT_SAMPLES - 1)
       last_samples++;
 
     // frame end

@@ -29,6 +29,7 @@ module otc_chip_tb;
   localparam logic [15:0] CONTACT_SEQ = 16'h000F;
   localparam logic [15:0] CONTACT_COUNT = 16'h0010;
   localparam logic [15:0] CONTACT0 = 16'h0020;
+  localparam logic [15:0] UNMIX = 16'h0040;
   localparam logic [15:0] PATH_WINDOW = 16'h1000;
   localparam logic [15:0] IMAGE_WINDOW = 16'h2000;
 
@@ -40,6 +41,9 @@ module otc_chip_tb;
   localparam logic [31:0] BIST_DONE = 32'h10;
   localparam logic [31:0] BIST_REFUSED = 32'h20;
   localparam logic [31:0] VSYNC_OVERRUN = 32'h40;
+  localparam logic [31:0] CONFIG_REFUSED = 32'h80;
+  localparam logic [31:0] BINS_ILLEGAL = 32'h100;
+  localparam logic [31:0] IRQ_ALL = 32'h1FF;
 
   // STATUS values at slot 0, and the slot field
   localparam logic [31:0] STATUS_READY = 32'h080;
@@ -52,16 +56,34 @@ module otc_chip_tb;
   localparam logic [31:0] TRACK_DEFAULT = 32'h0003_0080;
   localparam logic [31:0] IMAGE_DEFAULT = 32'h0000_0004;
   localparam logic [31:0] PEAK_DEFAULT = 32'h0000_0620;
+  localparam logic [23:0] ID_FIXED = 24'h07C1_02;
+
+  // UNMIX reset values, word 20 g + 5 j + k: WQ[g][j][0..3], then WI[g][j]
+  localparam int UNMIX_DEFAULT [40] = '{
+    3990, -65, -1, 209, 338,
+    -444, 4003, -55, -2, 291,
+    -212, -447, 3997, -74, 291,
+    -157, -231, -470, 3959, 338,
+    3958, -470, -231, -157, 339,
+    -74, 3996, -447, -213, 291,
+    -3, -56, 4003, -444, 291,
+    209, -1, -65, 3990, 339
+  };
+  localparam int DEFAULT_BINS [8] = '{1, 2, 4, 8, 9, 13, 15, 16};
 
   // panel amplitude sets of the AFE model
   localparam int BASELINE = 0;
   localparam int TOUCH = 1;
   localparam int COUPLING = 2;
   localparam int CORNER = 3;
+  localparam int PROBE = 4;
+  localparam int PROBE_TOUCH = 5;
 
   localparam real AFE_HALF_NS = 17.24;
-  localparam real SLOT_NS = 8994 * 34.48;
-  localparam int READOUT_LENGTH = 779;
+  localparam int SLOT_CYCLES = 8840;
+  localparam int SLOT_PERIOD = 9130;
+  localparam real SLOT_NS = SLOT_PERIOD * 34.48;
+  localparam int READOUT_LIMIT = 1000;
   localparam real WATCHDOG_NS = 20.0e6;
   localparam logic [32:0] UNSET = 33'h1_DEAD_BEEF;
 
@@ -137,17 +159,18 @@ module otc_chip_tb;
   logic [32:0] paths_load [3072];
   logic [32:0] records_baseline [3072];
   logic [32:0] records_touch [3072];
-  logic [32:0] records_coupling [3072];
   logic [32:0] records_corner [3072];
   logic [32:0] contacts_baseline [11];
   logic [32:0] contacts_touch [11];
-  logic [32:0] contacts_coupling [11];
   logic [32:0] contacts_corner [11];
-  logic [32:0] image_baseline [1024];
   logic [32:0] image_touch [1024];
-  logic [32:0] image_coupling [1024];
   logic [32:0] image_corner [1024];
   logic [32:0] coupling_paths [8];
+  logic [32:0] bins_words [2];
+  logic [32:0] bins_unmix [40];
+  logic [32:0] records_bins [3072];
+  logic [32:0] bins_compared [64];
+  logic [32:0] rewritten_paths [48];
   logic [32:0] rewritten_records [48];
 
   // clocks, with unrelated phases
@@ -296,7 +319,7 @@ module otc_chip_tb;
   task automatic wait_position(input int slot, input int cycle, input string what);
     realtime deadline;
     deadline = $realtime + (slot + 2) * SLOT_NS;
-    while (afe.position() < slot * 8994 + cycle) begin
+    while (afe.position() < slot * SLOT_PERIOD + cycle) begin
       if ($realtime > deadline)
         fail($sformatf("%s: the frame never reached slot %0d cycle %0d", what, slot, cycle));
       #100.0;
@@ -376,13 +399,37 @@ module otc_chip_tb;
     wait_ready(50.0e3, {"engine ready after ", what});
   endtask
 
-  task automatic set_bins(input int tone_bins [8]);
+  // Writes are not judged, so either order passes through a set that may be illegal.
+  task automatic set_bins(input int tone_bins [8], input logic high_first = 1'b0);
     logic [63:0] fields;
     for (int t = 0; t < 8; t++)
       fields[8 * t +: 8] = {3'd0, tone_bins[t][4:0]};
-    reg_write(TONE_BINS0, fields[31:0]);
-    reg_write(TONE_BINS1, fields[63:32]);
+    if (high_first) begin
+      reg_write(TONE_BINS1, fields[63:32]);
+      reg_write(TONE_BINS0, fields[31:0]);
+    end else begin
+      reg_write(TONE_BINS0, fields[31:0]);
+      reg_write(TONE_BINS1, fields[63:32]);
+    end
+    expect_reg(TONE_BINS0, fields[31:0], "TONE_BINS0 written while stopped");
+    expect_reg(TONE_BINS1, fields[63:32], "TONE_BINS1 written while stopped");
     afe.next_bins = tone_bins;
+  endtask
+
+  function automatic logic [31:0] weight_word(input int weight);
+    return {16'h0000, 16'(weight)};
+  endfunction
+
+  task automatic expect_unmix(input int weights [40], input string what);
+    host.read_burst(UNMIX, 40);
+    for (int i = 0; i < 40; i++)
+      check_value(host.buffer[i], weight_word(weights[i]), $sformatf("UNMIX word %0d %s", i, what));
+  endtask
+
+  task automatic write_unmix(input int weights [40]);
+    for (int i = 0; i < 40; i++)
+      host.buffer[i] = weight_word(weights[i]);
+    host.write_burst(UNMIX, 40);
   endtask
 
   task automatic run_bist_wait(input string what);
@@ -415,18 +462,19 @@ module otc_chip_tb;
     `OTC_LOAD("tests/cases/workload/expected_touch_records.hex", records_touch)
     `OTC_LOAD("tests/cases/workload/expected_baseline_contacts.hex", contacts_baseline)
     `OTC_LOAD("tests/cases/workload/expected_touch_contacts.hex", contacts_touch)
-    `OTC_LOAD("tests/cases/workload/expected_baseline_image.hex", image_baseline)
     `OTC_LOAD("tests/cases/workload/expected_touch_image.hex", image_touch)
     `OTC_LOAD("tests/cases/coupling/amp_coupling.hex", amp_coupling)
     `OTC_LOAD("tests/cases/coupling/coupling_paths.hex", coupling_paths)
-    `OTC_LOAD("tests/cases/coupling/expected_coupling_records.hex", records_coupling)
-    `OTC_LOAD("tests/cases/coupling/expected_coupling_contacts.hex", contacts_coupling)
-    `OTC_LOAD("tests/cases/coupling/expected_coupling_image.hex", image_coupling)
     `OTC_LOAD("tests/cases/corner/amp_corner.hex", amp_corner)
+    `OTC_LOAD("tests/cases/corner/rewritten_paths.hex", rewritten_paths)
     `OTC_LOAD("tests/cases/corner/rewritten_records.hex", rewritten_records)
     `OTC_LOAD("tests/cases/corner/expected_corner_records.hex", records_corner)
     `OTC_LOAD("tests/cases/corner/expected_corner_contacts.hex", contacts_corner)
     `OTC_LOAD("tests/cases/corner/expected_corner_image.hex", image_corner)
+    `OTC_LOAD("tests/cases/bins/tone_bins.hex", bins_words)
+    `OTC_LOAD("tests/cases/bins/unmix.hex", bins_unmix)
+    `OTC_LOAD("tests/cases/bins/expected_bins_records.hex", records_bins)
+    `OTC_LOAD("tests/cases/bins/compared_paths.hex", bins_compared)
 
     foreach (offsets[d])
       afe.offset[d] = offsets[d][11:0];
@@ -618,14 +666,295 @@ module otc_chip_tb;
       check_value(words[i], expected[i], (i == 0) ? {what, ": CONTACT_COUNT"} : $sformatf("%s: CONTACT%0d", what, i - 1));
   endtask
 
-  task automatic check_coupling_records(input string what);
+  // The paths of the attenuated path's detector in its slot, against the bench's own arithmetic
+  task automatic check_coupling_levels(input string what);
     logic [31:0] value;
     int p;
+    int slot;
+    int c;
+    int detector;
+    int amplitudes [8];
+    int levels [8];
+    logic [7:0] clamped;
+    p = int'(coupling_paths[0][11:0]);
+    slot = p / 384;
+    c = p % 48;
+    detector = (c < 16 * (slot / 2)) ? c : c + 16;
+    for (int t = 0; t < 8; t++)
+      amplitudes[t] = int'(amp_coupling[detector * 64 + 8 * slot + t][11:0]);
+    reference_levels(amplitudes, int'(offsets[detector][11:0]), DEFAULT_BINS, UNMIX_DEFAULT, levels, clamped);
     for (int i = 0; i < 8; i++) begin
       p = int'(coupling_paths[i][11:0]);
       reg_read(PATH_WINDOW + 16'(p), value);
-      check_value(value, records_coupling[p][31:0], $sformatf("%s: record %0d", what, p));
+      check_value(value & 32'h0800_FFFF, 32'h0800_0000 | 32'(levels[(p % 384) / 48]),
+                  $sformatf("%s: record %0d of detector %0d", what, p, detector));
     end
+  endtask
+
+  // Unmixing through the RTL
+
+  // Path L10 of one detector from its panel, by the lock-in and unmixing arithmetic without the
+  // 18-bit saturation of I and Q and the 32-bit wrap, which no probe panel reaches. Tones whose
+  // amplitude a is clamped are flagged.
+  int cos34 [34];
+  int sin34 [34];
+
+  initial
+    for (int m = 0; m < 34; m++) begin
+      cos34[m] = int'(511.0 * $cos(2.0 * 3.14159265358979323846 * m / 34.0));
+      sin34[m] = int'(511.0 * $sin(2.0 * 3.14159265358979323846 * m / 34.0));
+    end
+
+  function automatic int log_power(input longint power);
+    int e;
+    logic [63:0] bits;
+    if (power == 0)
+      return 0;
+    bits = power;
+    e = 63;
+    while (!bits[e])
+      e--;
+    return 256 * e + int'(((bits << 8) >> e) & 64'hFF);
+  endfunction
+
+  task automatic reference_levels(input int amplitudes [8], input int offset, input int tone_bins [8], input int weights [40],
+                                  output int levels [8], output logic [7:0] clamped);
+    longint burst [34];
+    longint i_value [8];
+    longint q_value [8];
+    longint i_scaled [4];
+    longint q_scaled [4];
+    longint group_sum;
+    longint acc;
+    longint magnitude;
+    int tones [4];
+    int count;
+    int r;
+    int t;
+    int m;
+
+    // Burst sums, every sample of a round at one level. The loops run over (round, tone) pairs
+    // rather than nested, which keeps the simulator from unrolling them at every call.
+    for (int n = 0; n < 34 * 8; n++) begin
+      r = n / 8;
+      t = n % 8;
+      if (t == 0)
+        burst[r] = offset;
+      if (((tone_bins[t] * r) % 34) < 17)
+        burst[r] += amplitudes[t];
+      if (t == 7)
+        burst[r] = 4 * ((burst[r] > 4095) ? 4095 : burst[r]);
+    end
+
+    // lock-in
+    for (int n = 0; n < 34 * 8; n++) begin
+      t = n / 34;
+      r = n % 34;
+      if (r == 0) begin
+        i_value[t] = 0;
+        q_value[t] = 0;
+      end
+      m = (tone_bins[t] * r) % 34;
+      i_value[t] += burst[r] * cos34[m];
+      q_value[t] += burst[r] * sin34[m];
+    end
+
+    // unmixing, group 0 of the odd bins
+    for (int g = 0; g < 2; g++) begin
+      count = 0;
+      for (int u = 0; u < 8; u++)
+        if (tone_bins[u] % 2 == 1 - g) begin
+          tones[count] = u;
+          count++;
+        end
+      group_sum = 0;
+      for (int j = 0; j < 4; j++) begin
+        i_scaled[j] = i_value[tones[j]] >>> 10;
+        q_scaled[j] = q_value[tones[j]] >>> 10;
+        group_sum += i_scaled[j];
+      end
+      for (int j = 0; j < 4; j++) begin
+        acc = longint'(weights[20 * g + 5 * j + 4]) * group_sum;
+        for (int k = 0; k < 4; k++)
+          acc += longint'(weights[20 * g + 5 * j + k]) * q_scaled[k];
+        magnitude = acc >>> 12;
+        clamped[tones[j]] = magnitude > 131071 || magnitude < -131071;
+        if (clamped[tones[j]])
+          magnitude = 131071;
+        levels[tones[j]] = 4 * log_power(magnitude * magnitude);
+      end
+    end
+  endtask
+
+  // Probe panels on slot 0. Each case puts a strong and a weak tone of one group on a detector with
+  // its other tones dark, and the touched panel lowers one of them to 80%. The full-scale case drives
+  // its detector to 4,095 counts with no offset, so that no sample clips. The last case is not
+  // touched: two tones at full scale clip every sample in which both are lit, which leaves the
+  // other group with negative I values.
+  localparam int PROBE_CASES = 6;
+  localparam int SHARE_CASES = 5;
+  localparam int PROBE_FIRST = 16;
+  localparam int PROBE_STRONG [PROBE_CASES] = '{5, 6, 7, 7, 1, 5};
+  localparam int PROBE_WEAK [PROBE_CASES] = '{6, 0, 3, 2, 2, 6};
+  localparam int PROBE_STRONG_COUNTS [PROBE_CASES] = '{1000, 1000, 1000, 1000, 4000, 4095};
+  localparam int PROBE_WEAK_COUNTS [PROBE_CASES] = '{250, 1000, 250, 1000, 95, 4095};
+  localparam string PROBE_NAMES [PROBE_CASES] = '{"odd group 4 to 1", "odd group 1 to 1", "even group 4 to 1",
+                                                  "even group 1 to 1", "full scale", "clipped"};
+
+  // The probe detectors are the first in the readout of slot 0, and this path is the last.
+  localparam int LAST_READ_PATH = 48 * 7 + 47;
+
+  function automatic logic probe_weak_touched(input int index);
+    return index == SHARE_CASES - 1;
+  endfunction
+
+  task automatic probe_amplitudes(input int index, input logic touched, output int amplitudes [8]);
+    for (int t = 0; t < 8; t++)
+      amplitudes[t] = 0;
+    amplitudes[PROBE_STRONG[index]] = PROBE_STRONG_COUNTS[index];
+    amplitudes[PROBE_WEAK[index]] = PROBE_WEAK_COUNTS[index];
+    if (touched && probe_weak_touched(index))
+      amplitudes[PROBE_WEAK[index]] = PROBE_WEAK_COUNTS[index] * 4 / 5;
+    else if (touched && index < SHARE_CASES)
+      amplitudes[PROBE_STRONG[index]] = PROBE_STRONG_COUNTS[index] * 4 / 5;
+  endtask
+
+  function automatic int probe_offset(input int detector);
+    return (detector >= PROBE_FIRST + SHARE_CASES - 1) ? 0 : int'(offsets[detector][11:0]);
+  endfunction
+
+  task automatic load_probe_panels();
+    int amplitudes [8];
+    int detector;
+    for (int i = 0; i < 4096; i++) begin
+      afe.amplitude_probe[i] = '0;
+      afe.amplitude_probe_touch[i] = '0;
+    end
+    for (int d = 0; d < 64; d++)
+      afe.offset_probe[d] = 12'(probe_offset(d));
+    for (int index = 0; index < PROBE_CASES; index++) begin
+      detector = PROBE_FIRST + index;
+      probe_amplitudes(index, 1'b0, amplitudes);
+      for (int t = 0; t < 8; t++)
+        afe.amplitude_probe[detector * 64 + t] = 12'(amplitudes[t]);
+      probe_amplitudes(index, 1'b1, amplitudes);
+      for (int t = 0; t < 8; t++)
+        afe.amplitude_probe_touch[detector * 64 + t] = 12'(amplitudes[t]);
+    end
+  endtask
+
+  // Records with valid 0 take the frame's L10 as baseline, so the window reads back each path's level.
+  task automatic clear_probe_records();
+    for (int i = 0; i < PROBE_CASES; i++)
+      host.buffer[i] = 0;
+    for (int t = 0; t < 8; t++)
+      host.write_burst(PATH_WINDOW + 16'(48 * t + PROBE_FIRST - 16), PROBE_CASES);
+    reg_write(PATH_WINDOW + 16'(LAST_READ_PATH), 0);
+  endtask
+
+  task automatic read_probe_levels(output int levels [PROBE_CASES][8], input string what);
+    for (int t = 0; t < 8; t++) begin
+      host.read_burst(PATH_WINDOW + 16'(48 * t + PROBE_FIRST - 16), PROBE_CASES);
+      for (int i = 0; i < PROBE_CASES; i++) begin
+        check(host.buffer[i][31:16] == 16'h0800, $sformatf("%s: record %0d reads %08h, expected valid set and bin 0",
+                                                            what, 48 * t + PROBE_FIRST - 16 + i, host.buffer[i]));
+        levels[i][t] = int'(host.buffer[i][15:0]);
+      end
+    end
+  endtask
+
+  // The probe frames run on a host-written weight of row 1 of group 0 (tone 4 with the default
+  // bins), which no probe case lights, so the shares keep their meaning. At the largest weights
+  // that row's amplitude is clamped on the detector where tone 5 is strong.
+  localparam int PROBE_WORD = 7;
+
+  // A probe frame cut in the readout of slot 0 by one soft reset, with PROBE_WORD read and written
+  // as soon as the reset's own SPI frame has ended. STATUS is read while the readout runs, at the
+  // start of the gap, and the reset follows within about 170 AFE cycles, before the readout's end.
+  task automatic probe_frame(input int set, input logic [31:0] reset, input int weights [40], input int written,
+                             input string what, output int levels [PROBE_CASES][8]);
+    logic [31:0] value;
+    logic [31:0] flags;
+    int expected [PROBE_CASES][8];
+    int amplitudes [8];
+    logic [7:0] clamped;
+
+    clear_probe_records();
+    reg_write(CTRL, 1);
+    start_frame(set, what);
+    reg_write(CTRL, 0);
+    wait_position(0, SLOT_CYCLES - 14, what);
+    reg_read(STATUS, value);
+    check_value(value, 32'h105, {"STATUS in the readout of slot 0, ", what});
+    afe.abort();
+    reg_write(SOFT_RESET, reset);
+
+    // weights kept over the reset, and a write taken once the engine has stopped
+    expect_reg(UNMIX + 16'(PROBE_WORD), weight_word(weights[PROBE_WORD]), {"UNMIX read right after the reset, ", what});
+    reg_write(UNMIX + 16'(PROBE_WORD), weight_word(written));
+    wait_irq(50.0e3, what);
+    reg_read(IRQ_STATUS, flags);
+    reg_read(UNMIX + 16'(PROBE_WORD), value);
+    if (reset == 1) begin
+      check_value(flags, FRAME_DROPPED, {"IRQ_STATUS after ", what});
+      check_value(value, weight_word(written), {"UNMIX written right after the units reset, ", what});
+    end else begin
+      // The readout runs to its end after an AFE domain reset, so the engine may still be busy.
+      check_value(flags & ~CONFIG_REFUSED, FRAME_DROPPED, {"IRQ_STATUS after ", what});
+      check_value(value, weight_word((flags & CONFIG_REFUSED) ? weights[PROBE_WORD] : written),
+                  $sformatf("UNMIX written right after the AFE domain reset with IRQ_STATUS %08h, %s", flags, what));
+      if (flags & CONFIG_REFUSED)
+        $display("UNMIX write right after the AFE domain reset refused");
+      else
+        $display("UNMIX write right after the AFE domain reset taken");
+    end
+    clear_irq(flags);
+    expect_reg(IRQ_STATUS, 0, {"IRQ_STATUS cleared after ", what});
+    #2000.0;
+    afe.settle();
+    wait_ready(50.0e3, {"engine ready after ", what});
+
+    // A units reset abandons the readout, while after an AFE domain reset it runs to its end.
+    reg_read(PATH_WINDOW + 16'(LAST_READ_PATH), value);
+    check(value[27] == (reset != 1), $sformatf("%s: the last path of the readout reads %08h", what, value));
+
+    read_probe_levels(levels, what);
+    for (int i = 0; i < PROBE_CASES; i++) begin
+      probe_amplitudes(i, set == PROBE_TOUCH, amplitudes);
+      reference_levels(amplitudes, probe_offset(PROBE_FIRST + i), DEFAULT_BINS, weights, expected[i], clamped);
+      check(!clamped[PROBE_STRONG[i]] && !clamped[PROBE_WEAK[i]], $sformatf("%s, %s: the bench's own arithmetic clamps",
+                                                                         what, PROBE_NAMES[i]));
+      for (int t = 0; t < 8; t++)
+        check(levels[i][t] == expected[i][t], $sformatf("%s, %s: tone %0d L10 %0d, expected %0d (amplitude clamped: %b)",
+                                                        what, PROBE_NAMES[i], t, levels[i][t], expected[i][t], clamped[t]));
+    end
+  endtask
+
+  // The change of the path that was not touched, over the touched path's change, within 1%.
+  task automatic check_shares(input int untouched [PROBE_CASES][8], input int touched [PROBE_CASES][8]);
+    int path;
+    int other;
+    int touched_change;
+    int other_change;
+    real share;
+    real worst;
+    worst = 0.0;
+    for (int i = 0; i < SHARE_CASES; i++) begin
+      path = probe_weak_touched(i) ? PROBE_WEAK[i] : PROBE_STRONG[i];
+      other = probe_weak_touched(i) ? PROBE_STRONG[i] : PROBE_WEAK[i];
+      touched_change = touched[i][path] - untouched[i][path];
+      other_change = touched[i][other] - untouched[i][other];
+      check(touched_change < -600, $sformatf("%s: the touched tone %0d changed by %0d", PROBE_NAMES[i], path,
+                                             touched_change));
+      share = 100.0 * other_change / touched_change;
+      $display("share %s, tone %0d on tone %0d: %0d over %0d, %0.2f%%", PROBE_NAMES[i], path, other, other_change,
+               touched_change, share);
+      check(100 * (other_change < 0 ? -other_change : other_change) <= -touched_change,
+            $sformatf("%s: tone %0d moved by %0.2f%% of the touch on tone %0d", PROBE_NAMES[i], other, share, path));
+      if ((share < 0.0 ? -share : share) > worst)
+        worst = (share < 0.0) ? -share : share;
+    end
+    $display("FIGURE weak_share_percent %0.2f", worst);
   endtask
 
   // Tests
@@ -648,11 +977,10 @@ module otc_chip_tb;
     realtime bp_start_ns;
     realtime bp_end_ns;
     realtime deadline;
-    int written_bins [8] = '{3, 5, 6, 7, 10, 11, 12, 14};
 
     reg_read(ID, value);
     lanes = int'(value[7:0]);
-    check(value[31:8] == 24'h07C101 && (lanes == 2 || lanes == 4 || lanes == 8),
+    check(value[31:8] == ID_FIXED && (lanes == 2 || lanes == 4 || lanes == 8),
           $sformatf("ID reads %08h", value));
 
     reg_write(IRQ_ENABLE, FRAME_DONE | FRAME_DROPPED);
@@ -690,14 +1018,20 @@ module otc_chip_tb;
     read_contacts(words, list_sequence);
     check(list_sequence[0] == 1'b0, "CONTACT_SEQ odd between frames");
 
-    // settings written now take effect at the next frame
+    // Settings written now take effect at the next frame, and tone bins and weights are refused.
     wait_position(1, 1000, "touch frame");
-    set_bins(written_bins);
+    reg_write(TONE_BINS0, 32'h0706_0503);
     reg_write(TRACK, 32'h0002_0040);
+    reg_write(UNMIX + 16'd7, 32'h0000_1000);
     reg_write(IMAGE, 32'h5);
+    reg_write(TONE_BINS1, 32'h0E0C_0B0A);
     reg_write(PEAK, 32'h0000_0410);
-    expect_reg(TONE_BINS0, 32'h0706_0503, "TONE_BINS0 written during a frame");
-    expect_reg(TONE_BINS1, 32'h0E0C_0B0A, "TONE_BINS1 written during a frame");
+    expect_reg(TONE_BINS0, TONE_BINS0_DEFAULT, "TONE_BINS0 written during a frame");
+    expect_reg(TONE_BINS1, TONE_BINS1_DEFAULT, "TONE_BINS1 written during a frame");
+    expect_reg(UNMIX + 16'd7, weight_word(UNMIX_DEFAULT[7]), "UNMIX word 7 written during a frame");
+    expect_reg(IRQ_STATUS, CONFIG_REFUSED, "IRQ_STATUS after tone bins and weights written during a frame");
+    check(irq === 1'b0, "irq high for config_refused, which it does not enable");
+    clear_irq(CONFIG_REFUSED);
     expect_reg(TRACK, 32'h0002_0040, "TRACK written during a frame");
     expect_reg(IMAGE, 32'h5, "IMAGE written during a frame");
     expect_reg(PEAK, 32'h0000_0410, "PEAK written during a frame");
@@ -761,9 +1095,8 @@ module otc_chip_tb;
     check(odd_seen, "CONTACT_SEQ never odd during the contact list update");
     check(ready >= 131072 / lanes && ready <= 3000 + 180000 / lanes,
           $sformatf("ready_cycles %0d outside %0d to %0d", ready, 131072 / lanes, 3000 + 180000 / lanes));
-    check(readout >= 384 && readout <= 1160, $sformatf("READOUT_CYCLES %0d outside 384 to 1160", readout));
-    check(readout == READOUT_LENGTH, $sformatf("READOUT_CYCLES %0d, expected the specification's %0d", readout,
-                                               READOUT_LENGTH));
+    check(readout >= 384 && readout <= READOUT_LIMIT,
+          $sformatf("READOUT_CYCLES %0d outside 384 to the specification's %0d", readout, READOUT_LIMIT));
 
     // results
     expect_status(STATUS_READY | STATUS_SLOT, "STATUS after the touch frame, slot 7 kept");
@@ -778,17 +1111,17 @@ module otc_chip_tb;
     expect_no_frame(20.0e3, "vsync with CTRL.run 0");
   endtask
 
-  // SOFT_RESET.units in mid-backprojection, a touch frame from the baseline records, then a corner frame.
+  // SOFT_RESET.units in the backprojection of a touch frame, then a corner frame from its records.
   task automatic test_soft_units();
     logic [31:0] value;
     int started;
     realtime deadline;
 
     reg_write(IRQ_ENABLE, FRAME_DONE | FRAME_DROPPED);
-    load_records(paths_load);
+    load_records(records_baseline);
     reg_write(CTRL, 1);
-    start_frame(BASELINE, "baseline frame");
-    wait_last_sample(1, "baseline frame");
+    start_frame(TOUCH, "touch frame");
+    wait_last_sample(1, "touch frame");
     deadline = $realtime + 200.0e3;
     forever begin
       reg_read(STATUS, value);
@@ -823,27 +1156,18 @@ module otc_chip_tb;
     expect_reg(IRQ_ENABLE, FRAME_DONE | FRAME_DROPPED, "IRQ_ENABLE kept over the units reset");
     expect_reg(CONTACT_COUNT, 0, "CONTACT_COUNT after the units reset");
 
-    // the dropped frame's readouts set every baseline
+    // every readout of the dropped frame has updated its records
     reg_write(CTRL, 0);
-    check_record_sample(records_baseline, 32'hFFFF_FFFF, "dropped baseline frame");
-    reg_write(CTRL, 1);
-
-    start_frame(TOUCH, "touch frame after the units reset");
-    wait_frame_done("touch frame after the units reset");
-    check_contacts(contacts_touch, "touch frame after the units reset");
-    reg_write(CTRL, 0);
-    check_image(image_touch, contacts_touch, "touch frame after the units reset");
-    check_record_sample(records_touch, 32'hFFFF_FFFF, "touch frame after the units reset");
+    check_record_sample(records_touch, 32'hFFFF_FFFF, "touch frame dropped in backprojection");
 
     // Fingers in two corners put attenuation at the end offsets of the sinogram. Peak and image
-    // settings away from their defaults give more peaks than the list holds. The host rewrites
-    // records 1000 to 1047, so that records without a baseline alternate with measured ones in
-    // the readout and two bins each take the sum of two paths.
-    // At threshold 8 pixel (63, 1), of value 11, is a peak, so the listed peak at (1, 2) is the
-    // second peak of its pixel group.
-    foreach (rewritten_records[i])
-      host.buffer[i] = rewritten_records[i][31:0];
-    host.write_burst(PATH_WINDOW + 16'd1000, 48);
+    // settings away from their defaults give more peaks than the list holds. The host rewrites the
+    // records that the readout takes back to back for a few detectors of one slot, so that records
+    // without a baseline alternate with measured ones and same-bin paths follow each other, within
+    // a group, across the two groups of a detector and across slots. The whole image is compared,
+    // so a sum that is not forwarded to the next read of its sinogram word shows.
+    foreach (rewritten_paths[i])
+      reg_write(PATH_WINDOW + 16'(rewritten_paths[i][11:0]), rewritten_records[i][31:0]);
     reg_write(PEAK, 32'h0000_0A08);
     reg_write(IMAGE, 32'h3);
     reg_write(CTRL, 1);
@@ -853,6 +1177,9 @@ module otc_chip_tb;
     check_image_contacts(image_corner, 8, 10, "corner frame");
     check_contacts(contacts_corner, "corner frame");
     check_record_sample(records_corner, 32'hFFFF_FFFF, "corner frame");
+    foreach (rewritten_paths[i])
+      expect_reg(PATH_WINDOW + 16'(rewritten_paths[i][11:0]), records_corner[rewritten_paths[i][11:0]][31:0],
+                 $sformatf("corner frame: rewritten record %0d", rewritten_paths[i][11:0]));
 
     // a units reset while idle empties the contact list
     reg_write(SOFT_RESET, 1);
@@ -883,16 +1210,32 @@ module otc_chip_tb;
     expect_drop(FRAME_DROPPED, 50.0e3, "units reset in the frame started 540 cycles after one");
   endtask
 
-  // SOFT_RESET.afe in mid-slot, a coupling frame from the baseline records, then tone bins.
+  // Soft resets in a readout with the unequal-strength cases, SOFT_RESET.afe in mid-slot, a coupling
+  // frame after BIST, then tone bins across AFE domain resets.
   task automatic test_soft_afe();
     logic [31:0] value;
-    int written_bins [8] = '{17, 19, 21, 23, 25, 27, 29, 31};
+    int written_bins [8] = '{2, 15, 4, 13, 6, 11, 8, 9};
+    int untouched [PROBE_CASES][8];
+    int touched [PROBE_CASES][8];
+    int weights [40];
 
+    // Every sample of this run is taken one cycle late.
+    afe.lag = 1;
     reg_write(IRQ_ENABLE, FRAME_DONE | FRAME_DROPPED);
-    load_records(records_baseline);
-    reg_write(CTRL, 1);
+
+    // unequal strengths and full scale, each frame cut in a readout by one soft reset
+    load_probe_panels();
+    weights = UNMIX_DEFAULT;
+    weights[PROBE_WORD] = 32767;
+    reg_write(UNMIX + 16'(PROBE_WORD), weight_word(weights[PROBE_WORD]));
+    probe_frame(PROBE, 1, weights, -32768, "probe frame cut by a units reset", untouched);
+    weights[PROBE_WORD] = -32768;
+    probe_frame(PROBE_TOUCH, 2, weights, -555, "touched probe frame cut by an AFE domain reset", touched);
+    check_shares(untouched, touched);
+    write_unmix(UNMIX_DEFAULT);
 
     // AFE domain reset in slot 1, with samples arriving during and after it
+    reg_write(CTRL, 1);
     start_frame(BASELINE, "frame cut by the AFE domain reset");
     wait_position(1, 4000, "frame cut by the AFE domain reset");
     afe.abort();
@@ -902,17 +1245,23 @@ module otc_chip_tb;
     expect_drop(FRAME_DROPPED, 50.0e3, "AFE domain reset in slot 1");
     expect_status(STATUS_READY | (1 << 4), "STATUS after a drop in slot 1");
 
-    // one path attenuated by 20%
+    // One path attenuated by 20%, in a frame from the records that BIST leaves at zero. Every
+    // record takes its first baseline, that of the panel at rest away from the attenuated path.
+    run_bist("BIST before the coupling frame");
+    clear_irq(BIST_DONE);
+    wait_ready(50.0e3, "engine ready after BIST");
     start_frame(COUPLING, "coupling frame");
     wait_frame_done("coupling frame");
-    check_contacts(contacts_coupling, "coupling frame");
     expect_reg(FRAME_COUNT, 1, "FRAME_COUNT after the coupling frame");
+    expect_reg(CONTACT_COUNT, 0, "CONTACT_COUNT after the coupling frame");
     reg_read(READOUT_CYCLES, value);
-    check(value >= 384 && value <= 1160, $sformatf("READOUT_CYCLES %0d outside 384 to 1160", value));
+    check(value >= 384 && value <= READOUT_LIMIT, $sformatf("READOUT_CYCLES %0d outside 384 to %0d", value, READOUT_LIMIT));
     reg_write(CTRL, 0);
-    check_coupling_records("coupling frame");
-    check_record_sample(records_coupling, 32'hFFFF_FFFF, "coupling frame");
-    check_image(image_coupling, contacts_coupling, "coupling frame");
+    check_coupling_levels("coupling frame");
+    check_record_sample(records_baseline, 32'h0800_FFFF, "coupling frame");
+    host.read_burst(IMAGE_WINDOW + 16'd384, 128);
+    for (int i = 0; i < 128; i++)
+      check_value(host.buffer[i], 0, $sformatf("image word %0d after the coupling frame", 384 + i));
 
     // written tone bins, before and after an AFE domain reset
     set_bins(written_bins);
@@ -927,15 +1276,22 @@ module otc_chip_tb;
     afe.abort();
     reg_write(SOFT_RESET, 2);
     expect_drop(FRAME_DROPPED, 50.0e3, "second AFE domain reset");
-    expect_reg(TONE_BINS0, 32'h1715_1311, "TONE_BINS0 kept over AFE domain resets");
-    expect_reg(TONE_BINS1, 32'h1F1D_1B19, "TONE_BINS1 kept over AFE domain resets");
+    expect_reg(TONE_BINS0, 32'h0D04_0F02, "TONE_BINS0 kept over AFE domain resets");
+    expect_reg(TONE_BINS1, 32'h0908_0B06, "TONE_BINS1 kept over AFE domain resets");
   endtask
 
-  // BIST with a vsync while it runs, framing errors, then a good frame.
+  // BIST with a vsync while it runs, bin sets refused and taken at frame start, framing errors, then a
+  // frame on written bins and weights.
   task automatic test_bist_afe_errors();
     logic [31:0] value;
     int started;
     realtime deadline;
+    int duplicate_bins [8] = '{1, 2, 4, 8, 9, 13, 15, 15};
+    int split_bins [8] = '{1, 3, 5, 7, 2, 4, 6, 8};
+    int swapped_split_bins [8] = '{2, 4, 6, 8, 1, 3, 5, 7};
+    int swapped_bins [8] = '{1, 2, 4, 9, 8, 13, 15, 16};
+    int case_bins [8];
+    int case_weights [40];
 
     reg_write(IRQ_ENABLE, FRAME_DONE | FRAME_DROPPED);
     reg_write(CTRL, 1);
@@ -948,24 +1304,66 @@ module otc_chip_tb;
     wait_ready(50.0e3, "engine ready after BIST");
     expect_no_frame(10.0e3, "vsync during BIST");
 
-    // framing errors
+    // An illegal bin set is refused when a frame is to start, and that vsync edge is used up.
+    reg_write(CTRL, 0);
+    set_bins(duplicate_bins);
+    reg_write(CTRL, 1);
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after writing an illegal bin set");
+    pulse_vsync();
+    expect_no_frame(20.0e3, "vsync on an illegal bin set");
+    expect_reg(IRQ_STATUS, BINS_ILLEGAL, "IRQ_STATUS after a vsync on an illegal bin set");
+    clear_irq(BINS_ILLEGAL);
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after clearing bins_illegal");
+
+    // Framing errors, each frame on a legal set whose first written register leaves an illegal one.
+    reg_write(CTRL, 0);
+    set_bins(split_bins, 1'b0);
+    reg_write(CTRL, 1);
+    expect_no_frame(20.0e3, "legal bins after a refused vsync edge");
     afe.inject(afe.FAULT_MISPLACED_FIRST, 0, 402, 1);
     start_frame(BASELINE, "frame with a misplaced afe_first");
     expect_drop(FRAME_DROPPED | AFE_ERROR, 100.0e3, "misplaced afe_first");
+    reg_write(CTRL, 0);
+    set_bins(swapped_split_bins, 1'b1);
+    reg_write(CTRL, 1);
     afe.inject(afe.FAULT_EXTRA, 0, 0, 0);
     start_frame(BASELINE, "frame with an extra sample");
     expect_drop(FRAME_DROPPED | AFE_ERROR, SLOT_NS + 100.0e3, "extra sample");
+    reg_write(CTRL, 0);
+    set_bins(swapped_bins, 1'b0);
+    reg_write(CTRL, 1);
     afe.inject(afe.FAULT_MISSING, 1, 8700, 4);
     start_frame(BASELINE, "frame with missing samples");
     expect_drop(FRAME_DROPPED | AFE_ERROR, 2 * SLOT_NS + 100.0e3, "missing samples");
 
-    // BIST left every record at zero, so a good frame sets only valid and the baselines
-    start_frame(BASELINE, "frame after the framing errors");
-    wait_frame_done("frame after the framing errors");
-    check_contacts(contacts_baseline, "frame after the framing errors");
+    // The frames above measured the records of slot 0 on other bins, so BIST clears every record
+    // again, and a frame on host-written bins and weights then sets only valid and the baselines.
+    run_bist("BIST after the framing errors");
+    expect_reg(IRQ_STATUS, BIST_DONE, "IRQ_STATUS after BIST");
+    clear_irq(BIST_DONE);
+    wait_ready(50.0e3, "engine ready after BIST");
     reg_write(CTRL, 0);
-    check_record_sample(records_baseline, 32'h0800_FFFF, "frame after BIST");
-    check_image(image_baseline, contacts_baseline, "frame after BIST");
+    for (int t = 0; t < 8; t++)
+      case_bins[t] = int'(bins_words[t / 4][8 * (t % 4) +: 5]);
+    set_bins(case_bins, 1'b1);
+    for (int i = 0; i < 40; i++)
+      case_weights[i] = int'(signed'(bins_unmix[i][15:0]));
+    write_unmix(case_weights);
+    expect_unmix(case_weights, "written for the bins frame");
+    reg_write(CTRL, 1);
+    start_frame(BASELINE, "frame on written bins and weights");
+    wait_frame_done("frame on written bins and weights");
+    expect_reg(CONTACT_COUNT, 0, "CONTACT_COUNT after the frame on written bins");
+    reg_write(CTRL, 0);
+    check_record_sample(records_bins, 32'h0800_FFFF, "frame on written bins");
+    for (int i = 0; i < 64; i++) begin
+      reg_read(PATH_WINDOW + 16'(bins_compared[i][11:0]), value);
+      check_value(value & 32'h0800_FFFF, records_bins[bins_compared[i][11:0]][31:0] & 32'h0800_FFFF,
+                  $sformatf("record %0d after the frame on written bins", bins_compared[i][11:0]));
+    end
+    host.read_burst(IMAGE_WINDOW + 16'd384, 128);
+    for (int i = 0; i < 128; i++)
+      check_value(host.buffer[i], 0, $sformatf("image word %0d after the frame on written bins", 384 + i));
 
     // A frame stopped after 385 samples leaves both FIFO pointers at 1 modulo 32. An AFE domain reset
     // while idle resets both FIFO sides, so a vsync edge 230 ns after the write's last SCK edge, once
@@ -1001,9 +1399,10 @@ module otc_chip_tb;
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] reset_map [17];
-    logic [15:0] unlisted [18] = '{16'h0011, 16'h0012, 16'h001F, 16'h002A, 16'h002F, 16'h0030, 16'h0081,
-                                   16'h0101, 16'h0104, 16'h0121, 16'h0406, 16'h0C0A, 16'h0FFF, 16'h1C00,
-                                   16'h1FFF, 16'h2400, 16'h4008, 16'hFFFF};
+    logic [15:0] unlisted [20] = '{16'h0011, 16'h0012, 16'h001F, 16'h002A, 16'h002F, 16'h0030, 16'h003F,
+                                   16'h0068, 16'h0081, 16'h0101, 16'h0104, 16'h0121, 16'h0406, 16'h0C0A,
+                                   16'h0FFF, 16'h1C00, 16'h1FFF, 16'h2400, 16'h4008, 16'hFFFF};
+    int pattern [40];
     logic [15:0] read_only [9] = '{ID, STATUS, BIST_STATUS, FRAME_COUNT, READOUT_CYCLES, CONTACT_SEQ,
                                    CONTACT_COUNT, CONTACT0, CONTACT0 + 16'd9};
     logic [31:0] records [8] = '{32'h1555_AAAA, 32'h0AAA_5555, 32'h1FFF_FFFF, 32'h0000_0001,
@@ -1012,7 +1411,7 @@ module otc_chip_tb;
 
     // reset values
     reg_read(ID, value);
-    check(value[31:8] == 24'h07C101, $sformatf("ID reads %08h", value));
+    check(value[31:8] == ID_FIXED, $sformatf("ID reads %08h", value));
     reset_map = '{value, 0, STATUS_READY, 0, 0, 0, TONE_BINS0_DEFAULT, TONE_BINS1_DEFAULT, TRACK_DEFAULT,
                   IMAGE_DEFAULT, PEAK_DEFAULT, 0, 0, 0, 0, 0, 0};
     for (int a = 0; a < 17; a++) begin
@@ -1037,7 +1436,7 @@ module otc_chip_tb;
     reg_write(IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_write(CTRL, 32'hFFFF_FFFF);
     expect_reg(CTRL, 32'h1, "CTRL with all bits written");
-    expect_reg(IRQ_ENABLE, 32'h7F, "IRQ_ENABLE with all bits written");
+    expect_reg(IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE with all bits written");
     expect_reg(TONE_BINS0, 32'h1F1F_1F1F, "TONE_BINS0 with all bits written");
     expect_reg(TONE_BINS1, 32'h1F1F_1F1F, "TONE_BINS1 with all bits written");
     expect_reg(TRACK, 32'h000F_07FF, "TRACK with all bits written");
@@ -1060,6 +1459,20 @@ module otc_chip_tb;
     host.write_burst(TONE_BINS0, 5);
     for (int a = int'(TONE_BINS0); a <= int'(PEAK); a++)
       expect_reg(16'(a), reset_map[a], "setting restored by a burst");
+
+    // Weights while stopped: every bit of every word both ways, bits 31:16 ignored and read as 0.
+    expect_unmix(UNMIX_DEFAULT, "after reset");
+    for (int i = 0; i < 40; i++) begin
+      pattern[i] = int'(signed'(16'(16'h5A3C ^ (16'h0111 * i))));
+      reg_write(UNMIX + 16'(i), {16'hA5C3, 16'(pattern[i])});
+    end
+    expect_unmix(pattern, "written one at a time");
+    for (int i = 0; i < 40; i++)
+      pattern[i] = int'(signed'(~16'(pattern[i])));
+    write_unmix(pattern);
+    expect_unmix(pattern, "written in a burst");
+    write_unmix(UNMIX_DEFAULT);
+    expect_unmix(UNMIX_DEFAULT, "restored");
 
     // read-only, write-only and unlisted addresses
     foreach (read_only[i])
@@ -1140,6 +1553,35 @@ module otc_chip_tb;
       check_value(host.buffer[i], 0, $sformatf("image word %0d after BIST", i));
     expect_reg(IMAGE_WINDOW + 16'd1023, 0, "image word 1023 after BIST");
 
+    // Tone bins and weights written with run set are refused and flagged.
+    reg_write(IRQ_ENABLE, CONFIG_REFUSED);
+    reg_write(CTRL, 1);
+    reg_write(UNMIX + 16'd39, 32'h0000_0123);
+    reg_write(TONE_BINS1, 32'h0102_0304);
+    expect_reg(UNMIX + 16'd39, weight_word(UNMIX_DEFAULT[39]), "UNMIX word 39 written with run set");
+    expect_reg(TONE_BINS1, TONE_BINS1_DEFAULT, "TONE_BINS1 written with run set");
+    expect_reg(IRQ_STATUS, CONFIG_REFUSED, "IRQ_STATUS after writes refused with run set");
+    check(irq === 1'b1, "irq low with config_refused set and enabled");
+    clear_irq(CONFIG_REFUSED);
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after clearing config_refused");
+    check(irq === 1'b0, "irq high after config_refused was cleared");
+
+    // a frame start refused on an illegal set, with bins_illegal enabled
+    reg_write(CTRL, 0);
+    reg_write(TONE_BINS0, 32'h0804_0202);
+    reg_write(IRQ_ENABLE, BINS_ILLEGAL);
+    reg_write(CTRL, 1);
+    pulse_vsync();
+    expect_no_frame(10.0e3, "vsync on bins 2, 2, 4, 8, 9, 13, 15, 16");
+    check(irq === 1'b1, "irq low with bins_illegal set and enabled");
+    expect_reg(IRQ_STATUS, BINS_ILLEGAL, "IRQ_STATUS after a vsync on an illegal set");
+    clear_irq(BINS_ILLEGAL);
+    #100.0;
+    check(irq === 1'b0, "irq high after bins_illegal was cleared");
+    reg_write(IRQ_ENABLE, 0);
+    reg_write(CTRL, 0);
+    reg_write(TONE_BINS0, TONE_BINS0_DEFAULT);
+
     // window access with run set is refused and flagged
     reg_write(CTRL, 1);
     expect_reg(PATH_WINDOW, 0, "path window read with run set");
@@ -1185,7 +1627,7 @@ module otc_chip_tb;
     clear_irq(FRAME_DROPPED);
     expect_reg(IRQ_STATUS, BIST_REFUSED | WINDOW_REFUSED, "IRQ_STATUS after clearing frame_dropped");
     check(irq === 1'b0, "irq high after frame_dropped was cleared");
-    clear_irq(32'h7F);
+    clear_irq(IRQ_ALL);
     expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after clearing all");
     #2000.0;
     afe.settle();
@@ -1213,8 +1655,10 @@ module otc_chip_tb;
     reg_read(BIST_STATUS, value);
     check(value[0] == 1'b1, "BIST not busy after its start");
     expect_reg(PATH_WINDOW, 0, "path window read during BIST with run 0");
-    expect_reg(IRQ_STATUS, WINDOW_REFUSED, "IRQ_STATUS after a window read during BIST");
-    clear_irq(WINDOW_REFUSED);
+    reg_write(UNMIX, 32'h0000_0777);
+    expect_reg(UNMIX, weight_word(UNMIX_DEFAULT[0]), "UNMIX word 0 written during BIST with run 0");
+    expect_reg(IRQ_STATUS, WINDOW_REFUSED | CONFIG_REFUSED, "IRQ_STATUS after a window read and a weight write during BIST");
+    clear_irq(WINDOW_REFUSED | CONFIG_REFUSED);
     reg_write(SOFT_RESET, 1);
     reg_read(BIST_STATUS, value);
     check(value[0] == 1'b0, $sformatf("BIST_STATUS after a units reset in BIST reads %08h", value));
@@ -1232,8 +1676,10 @@ module otc_chip_tb;
 
     reg_write(IMAGE, 9);
     reg_write(PEAK, 32'h0A40);
-    reg_write(IRQ_ENABLE, 32'h7F);
+    reg_write(IRQ_ENABLE, IRQ_ALL);
+    reg_write(UNMIX + 16'd5, 32'h0000_8001);
     expect_reg(IMAGE, 9, "IMAGE before the reset");
+    expect_reg(UNMIX + 16'd5, 32'h0000_8001, "UNMIX word 5 before the reset");
 
     // The reset cuts a write of TRACK. After the release the rest of the frame would decode as a
     // write of TONE_BINS0 and TONE_BINS1, had the chip not ignored it.
@@ -1259,6 +1705,7 @@ module otc_chip_tb;
     expect_reg(PEAK, PEAK_DEFAULT, "PEAK after rst_n");
     expect_reg(IRQ_ENABLE, 0, "IRQ_ENABLE after rst_n");
     expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after rst_n");
+    expect_unmix(UNMIX_DEFAULT, "after rst_n");
 
     // a write whose frame starts 200 ns after the release, then a read
     reg_write(IMAGE, 9);
@@ -1293,8 +1740,26 @@ module otc_chip_tb;
     rst_n = 1'b1;
     release_ns = $realtime;
     host.read_at(ID, value, release_ns + 200.0);
-    check(value[31:8] == 24'h07C101, $sformatf("ID read 200 ns after rst_n reads %08h", value));
+    check(value[31:8] == ID_FIXED, $sformatf("ID read 200 ns after rst_n reads %08h", value));
     expect_reg(TONE_BINS1, TONE_BINS1_DEFAULT, "TONE_BINS1 after the third rst_n");
+
+    // weights read and written in the first frames after a release
+    reg_write(UNMIX + 16'd6, 32'h0000_0100);
+    #500.0;
+    rst_n = 1'b0;
+    #300.0;
+    rst_n = 1'b1;
+    release_ns = $realtime;
+    host.read_at(UNMIX + 16'd6, value, release_ns + 200.0);
+    check_value(value, weight_word(UNMIX_DEFAULT[6]), "UNMIX word 6 read 200 ns after rst_n");
+    #500.0;
+    rst_n = 1'b0;
+    #300.0;
+    rst_n = 1'b1;
+    release_ns = $realtime;
+    host.write_at(UNMIX + 16'd6, 32'h0000_7FFF, release_ns + 200.0);
+    expect_reg(UNMIX + 16'd6, 32'h0000_7FFF, "UNMIX word 6 written 200 ns after rst_n");
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after a weight written right after rst_n");
 
     // a whole write while rst_n is low
     fork
@@ -1314,6 +1779,7 @@ module otc_chip_tb;
     expect_reg(IMAGE, IMAGE_DEFAULT, "IMAGE written while rst_n was low");
     wait_ready(20.0e3, "sinogram clear after the fourth rst_n");
     reg_write(IMAGE, 7);
+    reg_write(UNMIX + 16'd6, 32'h0000_7FFF);
     expect_reg(IMAGE, 7, "IMAGE written after the resets");
 
     // test mode without a shift resets no domain
@@ -1324,6 +1790,7 @@ module otc_chip_tb;
     #1000.0;
     expect_reg(BIST_STATUS, 32'h6, "BIST_STATUS kept over test mode");
     expect_reg(IMAGE, 7, "IMAGE kept over test mode");
+    expect_reg(UNMIX + 16'd6, 32'h0000_7FFF, "UNMIX word 6 kept over test mode");
     expect_reg(IRQ_STATUS, BIST_DONE, "IRQ_STATUS kept over test mode");
     clear_irq(BIST_DONE);
     wait_ready(20.0e3, "engine ready after test mode");
@@ -1353,6 +1820,7 @@ module otc_chip_tb;
     check_outputs_known("after shift mode and a chip reset");
     wait_ready(20.0e3, "sinogram clear after shift mode");
     expect_reg(IMAGE, IMAGE_DEFAULT, "IMAGE after shift mode and a chip reset");
+    expect_reg(UNMIX + 16'd6, weight_word(UNMIX_DEFAULT[6]), "UNMIX word 6 after shift mode and a chip reset");
     expect_reg(TONE_BINS0, TONE_BINS0_DEFAULT, "TONE_BINS0 after shift mode and a chip reset");
     run_bist("BIST after shift mode");
     expect_reg(IRQ_STATUS, BIST_DONE, "IRQ_STATUS after BIST");
@@ -1360,7 +1828,7 @@ module otc_chip_tb;
 
   // Clocks running with nothing to do.
   task automatic test_idle();
-    reg_write(IRQ_ENABLE, 32'h7F);
+    reg_write(IRQ_ENABLE, IRQ_ALL);
     #1000.0;
     idle_watch = 1'b1;
     repeat (3) begin
