@@ -85,21 +85,55 @@ if {$mode eq "hold" && ![info exists ::env(ECO_ROUTE)]} {
   }
   set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set resized 0
+  set moves {}
+  set handled [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {![string match {sg13g2_*df*} [[$inst getMaster] getName]] || [set slew [typ_slew $pin]] <= 0.140} {
       continue
     }
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set driver_name [get_full_name $driver]
+    if {[dict exists $handled $driver_name]} {
+      continue
+    }
+    dict set handled $driver_name 1
     set master [get_property $driver ref_name]
+
+    # A late repair buffer can stand at the far end of its wire: on the first layout of 1.1,
+    # wire16963 sat 290 um from its four u_regs flops by the path memories, which read 206 ps. Such a
+    # driver, over 60 um from the middle of its flops, moves there. The extraction still holds the
+    # old wire, so this session does not see the gain; the routing session routes the moved nets anew.
+    set driver_inst [sta::sta_to_db_inst $driver]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$driver_inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set middle_x [expr {$sum_x / $count}]
+    set middle_y [expr {$sum_y / $count}]
+    if {abs($middle_x - $driver_x) + abs($middle_y - $driver_y) > 60.0 * [$block getDefUnits]} {
+      $driver_inst setLocation $middle_x $middle_y
+      lappend moves [list move_clock_driver [$driver_inst getName] $middle_x $middle_y]
+      puts [format "eco: %s at %.4f ns, its driver %s moved %.0f um to the middle of its %d flops" [get_full_name $pin] $slew \
+        $driver_name [expr {(abs($middle_x - $driver_x) + abs($middle_y - $driver_y)) / double([$block getDefUnits])}] $count]
+      continue
+    }
     if {![dict exists $larger $master]} {
       error "clock pin [get_full_name $pin] at [format %.4f $slew] ns, driven by $master, which has no larger buffer"
     }
     replace_cell $driver [dict get $larger $master]
-    puts [format "eco: %s at %.4f ns, its driver %s from %s to %s" [get_full_name $pin] $slew [get_full_name $driver] $master [dict get $larger $master]]
+    puts [format "eco: %s at %.4f ns, its driver %s from %s to %s" [get_full_name $pin] $slew $driver_name $master [dict get $larger $master]]
     incr resized
   }
-  puts "eco: $resized clock drivers resized for flops' clock pins over 140 ps at the typical corner"
+  puts "eco: $resized clock drivers resized and [llength $moves] moved for flops' clock pins over 140 ps at the typical corner"
 
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
 
@@ -162,7 +196,7 @@ if {$mode eq "hold" && ![info exists ::env(ECO_ROUTE)]} {
       lappend added $inst
     }
   }
-  set lines {}
+  set lines $moves
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $existing $name] && [dict get $existing $name] ne [[$inst getMaster] getName]} {
@@ -218,6 +252,12 @@ proc insert_hold_buffer {name master x y loads} {
   }
   insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name eco_hold -net_name eco_hold_net
   dict set ::hold_names $name [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
+}
+
+# A moved driver keeps its master, so it is taken out of the cells that legalization locks.
+proc move_clock_driver {name x y} {
+  [[ord::get_db_block] findInst $name] setLocation $x $y
+  dict unset ::masters $name
 }
 
 proc resize_hold_cell {name master} {
