@@ -150,11 +150,13 @@ A host brings the chip up as follows.
    low for 417 ns, about twelve ``afe_clk`` periods.
 3. Release ``rst_n`` and wait at least 200 ns before the first SPI frame. The chip then clears its
    sinogram, and ``STATUS`` bit 7 is set when the clear ends.
-4. Read ``ID`` (0x0000). It holds 0x07C1 in bits 31:16, version 1 in bits 15:8 and the lane count in
-   bits 7:0, which is 2 in this build.
+4. Read ``ID`` (0x0000). It holds 0x07C1 in bits 31:16, the version in bits 15:8 (2 for release 1.1,
+   1 for release 1.0) and the lane count in bits 7:0, which is 2 in this build.
 5. Run memory BIST as described under Memory BIST and check that ``pass`` is 1.
 6. Load all 3,072 path records through the path window, with ``valid`` at 0, because the path memory is
-   not initialized. Then write the tone, tracking, image and peak settings that the panel needs.
+   not initialized. Then write the tone, tracking, image and peak settings that the panel needs. Tone
+   bins other than the defaults need their ``UNMIX`` weights, computed by the procedure of the interface
+   specification, and both are written while ``CTRL.run`` is 0.
 7. Enable the interrupts in ``IRQ_ENABLE`` and set ``CTRL.run``. A frame starts at the next rising edge
    of ``vsync``. The first frame sets the baselines and reports no contacts.
 

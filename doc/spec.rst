@@ -222,8 +222,8 @@ that the frame started with.
 
 A (detector, group) takes eight cycles: four reads of each I/Q memory on port A, 20 products on three
 18 x 16 multiply-accumulates pipelined for 8.62 ns, four squares and four record read-modify-writes. The
-96 (detector, group) pairs of a slot take 768 cycles plus the pipeline, which must stay within 1,000 of
-the 1,160 cycles of the gap. Two paths of one slot can share a bin, whether in one group, in the two
+96 (detector, group) pairs of a slot take 768 cycles plus the pipeline, 789 cycles in all (779 in
+release 1.0), which must stay within 1,000 of the 1,160 cycles of the gap. Two paths of one slot can share a bin, whether in one group, in the two
 groups of a detector or at different detectors, and they can be adjacent in the read order or far apart.
 The read-modify-write of the sinogram therefore forwards a sum that is still in flight to any later read
 of the same word, so that the sum of a bin does not depend on the distance between its paths.
@@ -550,13 +550,13 @@ their 20 um halos. The padding adds 21% to the cell area of that layout, so the 
 0.60 x 2.05 / 1.21 = 1.02 mm2 and the utilization at most (1.22 + 1.02) / 3.54 = 63%.
 
 Release 1.1 adds three 18 x 16 multiply-accumulates of about 1,500 to 2,300 cells each, the 640-bit
-weight file of about 2,200 cells and some 400 cells of staging, about 7,000 cells in all (an estimate
-until the first synthesis of 1.1). On the 31,336 cells of release 1.0 that makes about 38,500, against
-the ceiling of 64,000. At the 16 um2 a cell of the first synthesis (0.50 mm2 for 31,324 cells) the new
-cells take about 0.11 mm2, 3.2 points of the core, so the final utilization goes from 54.8% to about 58%,
-below the 63% above. The die, the core and the regions stay as they are, since the east macro column
-and not the utilization sets the core. The run record of the first synthesis of 1.1 gives the count by
-unit.
+weight file of about 2,200 cells and some 400 cells of staging, about 7,000 cells in all by the plan's
+estimate, about 38,500 with release 1.0, against the ceiling of 64,000. The first synthesis of 1.1 gave
+39,211 cells, 7,887 more than the 31,324 of release 1.0 (``u_pathproc`` 8,719, ``u_regs`` 3,951,
+``u_seq`` 1,057, ``u_afe`` 861), and placed at 56.5% utilization against 52.3% for release 1.0 at the
+same stage (run ``first-synthesis-1-1``, whose record gives the count by unit). The final utilization
+stays below the 63% above. The die, the core and the regions stay as they are, since the east macro
+column and not the utilization sets the core.
 
 RTL freeze
 ~~~~~~~~~~
@@ -685,14 +685,15 @@ model's unequal-strength and full-scale cases run with both lags, and the testbe
 of 1 (``soft_afe``).
 
 The testbench times ``vsync`` edges against a units reset (the interface specification's Resets
-section) and reads ``STATUS.slot`` after completed and dropped frames. Two mutants of the sign-off
-command's draw survive it, and both hold a memory group's clock gate open (``u_cg_iq.enable_q`` stuck at
-1, and ``want[6]`` of ``u_seq`` stuck at 1). They break only the idle clock rule of the Power section, on
-nets inside the chip, and the sign-off rules keep the testbench at the ports of ``otc_chip``, so no run
-of it can see them. Our own check ``make idle-clock`` covers this rule with a testbench that reads the
-phase in ``u_seq`` and counts the edges out of ``u_cg_iq`` and ``u_cg_path`` inside the chip, and
-``make idle-clock-test`` shows it failing on each of the two mutants. In sign-off's draw both still count
-as survivors.
+section) and reads ``STATUS.slot`` after completed and dropped frames. In the draw of release 1.1 one
+mutant survives it, ``u_cg_iq.enable_q`` stuck at 1, which holds the I/Q memories' clock gate open. It
+breaks only the idle clock rule of the Power section, on nets inside the chip, and the sign-off rules keep
+the testbench at the ports of ``otc_chip``, so no run of it can see it. The idle-clock testbench cannot
+stand as an extra bench of the sign-off run either: an extra bench may not reach inside the chip, and the
+mutant run simulates a flattened netlist in which the probed names do not exist. Our own check ``make
+idle-clock`` covers the rule with a testbench that reads the phase in ``u_seq`` and counts the edges out
+of ``u_cg_iq`` and ``u_cg_path`` inside the chip, and ``make idle-clock-test`` shows it failing on this
+mutant and on a gate request held high in ``u_seq``.
 
 Open points
 -----------

@@ -19,3 +19,4 @@ closure-signoff,2026-12-21,cf9042f,6_final,0.580,0.000,-0.203,0,0,715654,"make s
 port-registers,2026-12-22,7e6cd56,6_final,0.200,0.000,0.008,0,,,"trial from 668ce97 global placement: port skew of clk 0.342/0.217/0.131 ns (was 1.980), shift 0.599 of 1.2; hold met in every scene; clock-pin slew 158.15 ps on u_regs.path_men[2]_reg (fix b46e79b); signoff --only clocks,slack,electrical"
 final-signoff,2026-12-22,8cec384,6_final,0.132,0.000,0.021,0,0,718062,"flow of 8cec384 from a clean clone (started on b46e79b, stopped in the hold round by DPL-0036, resumed from the tree stage) and the full sign-off run: SIGNOFF FAIL, 26 passed; clock-pin slew 152.87 ps typ on 4 pins (fix e58057b passed a --only run); port skew 0.359 ns, hold met in both modes; idle 13.9%"
 release-signoff,2026-12-22,f483b00,6_final,0.127,0.000,0.021,0,0,718105,"make signoff on a clean clone (clock-pin slew fix e58057b in): SIGNOFF OPEN, 28 passed, open only on the routing tool row; clock-pin slew 116.43 ps; own checks pass; signoff --release on the same build: SIGNOFF FAIL, 29 passed, failed routing (the tool row)"
+first-synthesis-1-1,2026-12-22,99f0ef6,5_1_grt,0.026,0.000,-0.098,0,,776897,"1.1 RTL: 39,211 cells at first synthesis (plan about 38,500; 1.0 31,324); placement 56.47%, +0.622 ns ideal; global route after repair +0.026 ns (sino_sum adder), hold -0.098 ns fast left to the ECO round; stopped in detailed routing"

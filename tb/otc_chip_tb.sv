@@ -84,6 +84,7 @@ module otc_chip_tb;
   localparam int SLOT_PERIOD = 9130;
   localparam real SLOT_NS = SLOT_PERIOD * 34.48;
   localparam int READOUT_LIMIT = 1000;
+  localparam int READOUT_SPECIFIED = 789;
   localparam real WATCHDOG_NS = 20.0e6;
   localparam logic [32:0] UNSET = 33'h1_DEAD_BEEF;
 
@@ -221,7 +222,12 @@ module otc_chip_tb;
 
   // reporting
 
+  // $finish takes effect at the end of the time step, so a test that fails in its last zero-time
+  // checks would still reach the pass line without this flag.
+  logic failed = 1'b0;
+
   task automatic fail(input string reason);
+    failed = 1'b1;
     $display("BENCH FAIL %s at %0.1f ns", reason, $realtime);
     $finish;
   endtask
@@ -666,6 +672,70 @@ module otc_chip_tb;
       check_value(words[i], expected[i], (i == 0) ? {what, ": CONTACT_COUNT"} : $sformatf("%s: CONTACT%0d", what, i - 1));
   endtask
 
+  // Point targets drawn by the host through the records alone. Their peaks pair up close in raster
+  // order: the last pixel of row 31 with the first of row 32, and two pairs two columns apart in a row.
+  localparam int POINT_COUNT = 6;
+  localparam int POINT_X [POINT_COUNT] = '{63, 0, 7, 9, 50, 52};
+  localparam int POINT_Y [POINT_COUNT] = '{31, 32, 12, 12, 50, 50};
+  localparam int POINT_SHIFT = 9;
+  localparam int POINT_THRESHOLD = 48;
+
+  // Every path of a point has baseline 0xFFFF, so it adds the clamped 1,023 whatever the panel, into
+  // the bin whose offset is nearest the point at the path's angle. The contact list must match the
+  // image that the frame leaves, and that image must hold exactly the six peaks.
+  task automatic point_frame(input string what);
+    int dx [32];
+    int dy [32];
+    int u;
+    int offset;
+    int p;
+    logic [7:0] pixels [4096];
+    logic [31:0] expected [11];
+    logic [31:0] words [11];
+    logic [31:0] list_sequence;
+    logic found;
+
+    for (int a = 0; a < 32; a++) begin
+      dx[a] = int'(46340.95 * $cos(3.14159265358979323846 * a / 32.0));
+      dy[a] = int'(46340.95 * $sin(3.14159265358979323846 * a / 32.0));
+    end
+    p = 0;
+    for (int i = 0; i < POINT_COUNT; i++)
+      for (int a = 0; a < 32; a++) begin
+        u = 2097152 - ((63 * (dx[a] + dy[a])) >>> 1) + POINT_X[i] * dx[a] + POINT_Y[i] * dy[a];
+        offset = (u + 32768) >>> 16;
+        if (offset > 63)
+          offset = 63;
+        host.buffer[p] = 32'h1800_FFFF | (32'(64 * a + offset) << 16);
+        p++;
+      end
+    host.write_burst(PATH_WINDOW, p);
+    reg_write(IMAGE, POINT_SHIFT);
+    reg_write(PEAK, 32'h0000_0600 | POINT_THRESHOLD);
+    reg_write(IRQ_ENABLE, FRAME_DONE);
+    reg_write(CTRL, 1);
+    start_frame(BASELINE, what);
+    wait_frame_done(what);
+    reg_write(CTRL, 0);
+
+    host.read_burst(IMAGE_WINDOW, 1024);
+    for (int i = 0; i < 4096; i++)
+      pixels[i] = host.buffer[i / 4][8 * (i % 4) +: 8];
+    image_contacts(pixels, POINT_THRESHOLD, 6, expected);
+    check(expected[0] == POINT_COUNT, $sformatf("%s: %0d peaks in the image, expected %0d", what, expected[0],
+                                                POINT_COUNT));
+    for (int i = 0; i < POINT_COUNT; i++) begin
+      found = 1'b0;
+      for (int c = 1; c <= POINT_COUNT; c++)
+        if (expected[c][11:0] == {6'(POINT_Y[i]), 6'(POINT_X[i])})
+          found = 1'b1;
+      check(found, $sformatf("%s: no peak at (%0d, %0d) in the image", what, POINT_X[i], POINT_Y[i]));
+    end
+    read_contacts(words, list_sequence);
+    for (int i = 0; i < 11; i++)
+      check_value(words[i], expected[i], (i == 0) ? {what, ": CONTACT_COUNT"} : $sformatf("%s: CONTACT%0d", what, i - 1));
+  endtask
+
   // The paths of the attenuated path's detector in its slot, against the bench's own arithmetic
   task automatic check_coupling_levels(input string what);
     logic [31:0] value;
@@ -867,6 +937,15 @@ module otc_chip_tb;
   // bins), which no probe case lights, so the shares keep their meaning. At the largest weights
   // that row's amplitude is clamped on the detector where tone 5 is strong.
   localparam int PROBE_WORD = 7;
+
+  // Two more weights of that row set tone 4's amplitude on the odd-group 1 to 1 detector of the
+  // untouched frame to exactly -32,768. Its power 2^30 is the only square whose exponent rests on
+  // bit 30 alone, and it must give L = 256 x 30.
+  localparam int POWER_CASE = 1;
+  localparam int POWER_TONE = 4;
+  localparam int POWER_WORDS [2] = '{6, 8};
+  localparam int POWER_WEIGHTS [2] = '{4006, -6738};
+  localparam int POWER_LEVEL = 4 * 256 * 30;
 
   // A probe frame cut in the readout of slot 0 by one soft reset, with PROBE_WORD read and written
   // as soon as the reset's own SPI frame has ended. STATUS is read while the readout runs, at the
@@ -1097,6 +1176,8 @@ module otc_chip_tb;
           $sformatf("ready_cycles %0d outside %0d to %0d", ready, 131072 / lanes, 3000 + 180000 / lanes));
     check(readout >= 384 && readout <= READOUT_LIMIT,
           $sformatf("READOUT_CYCLES %0d outside 384 to the specification's %0d", readout, READOUT_LIMIT));
+    check(readout == READOUT_SPECIFIED,
+          $sformatf("READOUT_CYCLES %0d, not the specification's %0d", readout, READOUT_SPECIFIED));
 
     // results
     expect_status(STATUS_READY | STATUS_SLOT, "STATUS after the touch frame, slot 7 kept");
@@ -1228,7 +1309,14 @@ module otc_chip_tb;
     weights = UNMIX_DEFAULT;
     weights[PROBE_WORD] = 32767;
     reg_write(UNMIX + 16'(PROBE_WORD), weight_word(weights[PROBE_WORD]));
+    foreach (POWER_WORDS[i]) begin
+      weights[POWER_WORDS[i]] = POWER_WEIGHTS[i];
+      reg_write(UNMIX + 16'(POWER_WORDS[i]), weight_word(POWER_WEIGHTS[i]));
+    end
     probe_frame(PROBE, 1, weights, -32768, "probe frame cut by a units reset", untouched);
+    check(untouched[POWER_CASE][POWER_TONE] == POWER_LEVEL,
+          $sformatf("probe frame, %s: tone %0d L10 %0d, expected %0d for an amplitude of -32,768",
+                    PROBE_NAMES[POWER_CASE], POWER_TONE, untouched[POWER_CASE][POWER_TONE], POWER_LEVEL));
     weights[PROBE_WORD] = -32768;
     probe_frame(PROBE_TOUCH, 2, weights, -555, "touched probe frame cut by an AFE domain reset", touched);
     check_shares(untouched, touched);
@@ -1256,6 +1344,7 @@ module otc_chip_tb;
     expect_reg(CONTACT_COUNT, 0, "CONTACT_COUNT after the coupling frame");
     reg_read(READOUT_CYCLES, value);
     check(value >= 384 && value <= READOUT_LIMIT, $sformatf("READOUT_CYCLES %0d outside 384 to %0d", value, READOUT_LIMIT));
+    check(value == READOUT_SPECIFIED, $sformatf("READOUT_CYCLES %0d, not the specification's %0d", value, READOUT_SPECIFIED));
     reg_write(CTRL, 0);
     check_coupling_levels("coupling frame");
     check_record_sample(records_baseline, 32'h0800_FFFF, "coupling frame");
@@ -1395,7 +1484,7 @@ module otc_chip_tb;
     expect_drop(FRAME_DROPPED, 50.0e3, "AFE domain reset in the frame started right after one");
   endtask
 
-  // Every register class, both windows and the SPI frame rules.
+  // Every register class, both windows and the SPI frame rules, then a frame on host-drawn points.
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] reset_map [17];
@@ -1666,6 +1755,11 @@ module otc_chip_tb;
     expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after a units reset in BIST");
     expect_reg(TRACK, 32'h0004_0100, "TRACK kept over a units reset");
     run_bist("BIST after a units reset");
+
+    // a frame on records that draw six points, from the zeros that BIST leaves
+    clear_irq(BIST_DONE);
+    wait_ready(50.0e3, "engine ready after BIST");
+    point_frame("point frame");
   endtask
 
   // rst_n in mid-SPI-frame, and accesses right after its release.
@@ -1862,7 +1956,8 @@ module otc_chip_tb;
       default: fail({"unknown test ", test});
     endcase
     check_outputs_defined("at the end");
-    $display("BENCH PASS");
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 
