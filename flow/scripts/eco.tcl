@@ -135,6 +135,73 @@ if {$mode eq "hold" && ![info exists ::env(ECO_ROUTE)]} {
   }
   puts "eco: $resized clock drivers resized and [llength $moves] moved for flops' clock pins over 140 ps at the typical corner"
 
+  # clock buffers over the fanout limit
+  # The tree builder hung the 16 leaf buffers of one register gate straight on its root buffer on the
+  # first layout of 1.1 (clkbuf_0__12848_, all within 100 um), against the Liberty limit of 8. The
+  # loads of such a buffer are split by x into groups of 8 at most, each behind a buffer of its own
+  # master at the group's middle.
+  set split 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"
+        || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+      }
+      set units [$block getDefUnits]
+      insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [lmap load $group {lindex $load 2}] \
+        -location [list [expr {$sum_x / double([llength $group]) / $units}] [expr {$sum_y / double([llength $group]) / $units}]] \
+        -buffer_name eco_clock_split -net_name eco_clock_split_net
+    }
+    puts "eco: [$inst getName] drove [llength $loads] clock loads, now split into $groups groups"
+    incr split
+  }
+  puts "eco: $split clock buffers over the fanout limit split"
+
+  # nets over the slew limit on the extraction
+  # The earlier rounds repair on estimated parasitics, which put two 320 um nets of the first layout
+  # of 1.1 under the limit (sg13g2_o21ai_1 into 0.165 pF extracted: 2.78 ns at the slow corner
+  # against 2.51), and repair_design in this session estimates them the same way. Each such net gets
+  # a buffer beside its driver, which takes the whole wire. Pad pins face the board and are left out.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slow_nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name] && ![string match u_pad_* $pin_name]} {
+      dict set slow_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+    }
+  }
+  foreach net_name [dict keys $slow_nets] {
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    set units [$block getDefUnits]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name eco_slew -net_name eco_slew_net
+    puts "eco: $net_name over the slew limit, buffered at its driver [get_full_name $driver]"
+  }
+  puts "eco: [dict size $slow_nets] nets over the slew limit buffered"
+
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
 
   # The repair can leave an endpoint that it gave up on (RSZ-0064: on the first layout with this
