@@ -13,7 +13,7 @@ proc path_line {path} {
 if {[catch {
   load_final $::env(CHECK_ODB) $corner $::env(CHECK_SPEF)
 
-  set scan_inputs [get_full_name [get_ports scan_in*]]
+  set scan_inputs [lmap port [get_ports scan_in*] {get_full_name $port}]
   if {[llength $scan_inputs] != 4} {
     error "found [llength $scan_inputs] scan_in ports, not 4"
   }
