@@ -6,7 +6,7 @@ source [file dirname [info script]]/final_timing.tcl
 set corner $::env(CHECK_CORNER)
 
 proc path_line {path} {
-  format "slack %.3f ns from %s to %s" [expr {[get_property $path slack] * 1e9}] \
+  format "slack %.3f ns from %s to %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
 }
 
@@ -44,6 +44,4 @@ if {[catch {
 
 puts "worst setup path in func at $corner: [path_line $worst]"
 puts "worst functional path at $corner ($skipped scan paths ahead of it): [path_line $functional]"
-report_checks -path_delay max -from [get_property $functional startpoint] -to [get_property $functional endpoint] \
-  -fields {slew cap fanout} -digits 3
 puts "PASS functional path $corner: [path_line $functional]"
