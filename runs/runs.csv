@@ -20,3 +20,5 @@ port-registers,2026-12-22,7e6cd56,6_final,0.200,0.000,0.008,0,,,"trial from 668c
 final-signoff,2026-12-22,8cec384,6_final,0.132,0.000,0.021,0,0,718062,"flow of 8cec384 from a clean clone (started on b46e79b, stopped in the hold round by DPL-0036, resumed from the tree stage) and the full sign-off run: SIGNOFF FAIL, 26 passed; clock-pin slew 152.87 ps typ on 4 pins (fix e58057b passed a --only run); port skew 0.359 ns, hold met in both modes; idle 13.9%"
 release-signoff,2026-12-22,f483b00,6_final,0.127,0.000,0.021,0,0,718105,"make signoff on a clean clone (clock-pin slew fix e58057b in): SIGNOFF OPEN, 28 passed, open only on the routing tool row; clock-pin slew 116.43 ps; own checks pass; signoff --release on the same build: SIGNOFF FAIL, 29 passed, failed routing (the tool row)"
 first-synthesis-1-1,2026-12-22,99f0ef6,5_1_grt,0.026,0.000,-0.098,0,,776897,"1.1 RTL: 39,211 cells at first synthesis (plan about 38,500; 1.0 31,324); placement 56.47%, +0.622 ns ideal; global route after repair +0.026 ns (sino_sum adder), hold -0.098 ns fast left to the ECO round; stopped in detailed routing"
+release-1-1-signoff,2026-12-23,d36954b,6_final,0.329,0.000,0.003,0,,861766,"make signoff on a clean clone of 6a140d5, resumed at d36954b from the ECO hold round; electrical failed (fanout 16 on one clock buffer, 4 pins over slew; fix b205180), routing open on the tool row; idle 15.5% (limit 15%); partial 27.2%; utilization 58.87%"
+eco-trial-1-1,2026-12-23,b205180,6_3_eco,0.329,0.000,0.019,0,,,"hold round of b205180 on the 6_2_eco database of release-1-1-signoff in a scratch build; signoff --only electrical,slack,clocks: 19/19, 42/42, 16/16"

@@ -1,87 +1,107 @@
 # Hematite-OTC
 
 Hematite-OTC is the optical tomography processor of a display's pen and touch controller, built as one
-flat chip, `otc_chip`, in IHP SG13G2 with its own ring of 64 pads. It drives 64 emitters with
-square-wave tones in eight slots a frame, demodulates the 12-bit samples of an external AFE with a
-lock-in, tracks the baselines of 3,072 light paths, builds a 32 x 64 sinogram, reconstructs a 64 x 64
-image by filtered backprojection and reports up to ten contacts, sized and classed as pen or finger, to
-a host over SPI. The core runs at 116 MHz, with about 31,000 cells and ten SRAMs.
+flat chip, `otc_chip`, in IHP SG13G2 with its own ring of 64 pads. It drives 64 emitters with tones
+held for a round in eight slots a frame, demodulates the 12-bit samples of an external AFE with a
+lock-in, unmixes the tones of each group by least squares, tracks the baselines of 3,072 light paths,
+builds a 32 x 64 sinogram, reconstructs a 64 x 64 image by filtered backprojection and reports up to
+ten contacts, sized and classed as pen or finger, to a host over SPI. The core runs at 116 MHz, with
+about 39,000 cells and ten SRAMs.
 
-![otc_chip after routing](runs/2026-12-22-release-signoff.png)
+![otc_chip after routing](runs/2026-12-23-release-1-1-signoff.png)
 
-The picture is the final layout of run `release-signoff`, with the legend naming each colour: the path
-memories along the north edge, the I/Q memories in the south-west, the four sinogram banks around the
-centre channel that holds the reconstruction, and the image memory in the south-east, inside the ring
-of 64 pads.
+The picture is the final layout of run `release-1-1-signoff`, with the legend naming each colour: the
+path memories along the north edge, the I/Q memories in the south-west with the unmixing beside them,
+the four sinogram banks around the centre channel that holds the reconstruction, and the image memory
+in the south-east, inside the ring of 64 pads.
 
-The RTL is frozen (the specification's section on the RTL freeze): the die is 2,603 um square with a
-core of 1,879.2 x 1,882.4 um, and a later RTL change needs a reason from a report, a review or a failing
-test.
+The RTL is frozen again at release 1.1 (the specification's section on the RTL freeze): the die is
+2,603 um square with a core of 1,879.2 x 1,882.4 um, and a later RTL change needs a reason from a
+report, a review or a failing test.
+
+## Releases
+
+| release | design | what changed | run of record | sign-off command | rebuild |
+|---|---|---|---|---|---|
+| 1.0 | commit f483b00 | first release | `release-signoff` (`runs/2026-12-22-release-signoff.rst`) | `SIGNOFF OPEN`, open only on the `tool:` row; `--release`: `SIGNOFF FAIL` on that row alone | `git checkout f483b00 && make signoff` |
+| 1.1 | commit d36954b | tone unmixing (review case S3): drive held for a round with a pause, least-squares unmixing, `UNMIX` registers, `ID` version 2 | `release-1-1-signoff` (`runs/2026-12-23-release-1-1-signoff.rst`) | `SIGNOFF FAIL` on electrical and the `tool:` row (fix b205180, see below) | `git checkout d36954b && make signoff` |
 
 ## Targets
 
-Status: **SIGNOFF OPEN, not signed off; open only on one `tool:` row**. Run `release-signoff` ran
-`make signoff` on a fresh clone of commit f483b00 with an empty build folder: the flow, the sign-off
-command in full on both modes and every corner, and the own checks (record
-`runs/2026-12-22-release-signoff.rst`). The sign-off command ended `SIGNOFF OPEN otc_chip (not signed
-off): 28 passed; open: routing`, DRC, LVS, lock and record among the passed checks; the one open item is
-the `tool:` row `otc_chip:routing:top_layer` in `signoff/pending`, where the check counts the bond pads'
-own TopMetal2, on which the chip's ports stand, as signal wiring. The own check `make layer-check` stands
-in for it and passes. Every own check passes.
+Status of release 1.1: **SIGNOFF FAIL, not signed off**. Run `release-1-1-signoff` ran `make signoff`
+on a fresh clone of commit 6a140d5, with an empty build folder beside the repository so that the lock is
+compared (record `runs/2026-12-23-release-1-1-signoff.rst`). The flow stopped in the ECO's hold round on
+a clock-pin slew that a larger buffer could not mend; the round was fixed in commit d36954b (a far clock
+driver moves to its flops), the clone was fast-forwarded to it, and the flow went on from the changed
+stage (`make gds handoff stage-reports`, the stages depend on their inputs' content). The sign-off
+command and the own checks then ran on that build as `make signoff` runs them. So the release run is
+not one uninterrupted `make signoff`, and d36954b is the release commit.
 
-| target | limit | measured | run |
+The sign-off command failed `electrical` (11 of 19: one clock buffer at fanout 16 against 8, and two
+320 um nets at 2.78 ns against a slew limit of 2.51 ns at the slow corner), and the `tool:` row of
+`routing` stays open. The ECO fix for the electrical misses (commit b205180) was run on the same
+hold-round input: electrical 19 of 19, slack 42 of 42 and clocks 16 of 16 in a `--only` run
+(`eco-trial-1-1`), but no full sign-off run has been made with it. The own checks found one miss: idle
+power at 15.5% of full load against the specification's 15%.
+
+| target | limit | measured (1.1) | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 3% uncertainty, 5% OCV, extracted | 8.62 ns | setup met, worst +0.127 ns | `release-signoff` |
-| shift mode, 25 MHz | 40 ns | setup met, worst +4.163 ns | `release-signoff` |
-| hold, every corner, func | 0 with 50 ps uncertainty | met: +0.143 slow, +0.066 typical, +0.021 fast | `release-signoff` |
-| hold, every corner, shift | 0 with 50 ps uncertainty | met: +0.143 slow, +0.066 typical, +0.021 fast (-0.203 ns on `scan_in[0]` in run `closure-signoff`) | `release-signoff` |
-| AFE and SPI port budgets | 22.4 ns, min 2 ns; 45% | as the limits give them in the SDC; sdc and constrained checks pass | `release-signoff` |
-| irq out of its register within the cycle, into 10 pF | 0 ns output delay | met by 0.413 ns at the slow corner | `release-signoff` |
-| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.525 ns at the slow corner (`emit_tone[4]`) | `release-signoff`, `make afe-timing` |
-| AFE input hold at the fast corner, against the tree's insertion delay | 0 | met by 2.790 ns (`afe_valid` into `u_afe.sample_valid_reg`, whose clock comes 0.662 ns after the pad) | `release-signoff`, `make afe-timing` |
-| port registers of `clk` within 0.5 ns of the mean of `clk` (1.2 ns in shift) | 0.5 ns | 0.359 ns at the slow corner (`u_regs.irq_reg` at 2.605 against a mean of 2.965), 0.227 typical, 0.138 fast; 0.635 ns in shift at slow (1.231 ns at slow in run `closure-signoff`) | `release-signoff` |
-| clock insertion delay and skew | the specification's clock tree bounds | `clk` 3.153 ns from the root gates to its latest sink (bound 6.5), skew 2.887 ns over 4,922 sinks; `afe_clk` latest sink 2.059 ns (bound 2.55), skew 0.468; `spi_sck` latest 2.163 ns (bound 20), all at the slow corner | `release-signoff`, `make clock-check` |
-| clock-pin slew at the typical corner | 150 ps | 116.43 ps at `u_lockin.sum_entry[2]_reg/CLK`, 0 of 5,454 pins over (152.87 ps on 4 pins in run `final-signoff`, before fix e58057b) | `release-signoff` |
-| slew and capacitance | Liberty limits | no pin over at any corner | `release-signoff` |
-| core utilization | 52% sizing, at most 63% | 54.80% | `release-signoff`, `make utilization-check` |
-| cells | about 32,000 (limit 64,000) | 31,336 (buffers and ties aside; 41,823 placed with the tree, repair and diodes) | `release-signoff` |
-| die area | 6,775,610 um2 | 6,775,609 um2 (2,603 um square) | `release-signoff` |
-| contacts ready after the last sample | 3,000 + 180,000 / lanes = 93,000 cycles | 69,511 cycles | bench `workload` |
-| slot readout within its gap | 1,160 cycles | 779 cycles | bench `workload` |
-| static IR drop per rail at 1.25 x backprojection power | 2% (1.6% at 1 x) | ir check: VDD 0.126%, VSS 0.162% at 1 x; own maps VDD 1.52 mV (0.13%), VSS 1.94 mV (0.16%) | `release-signoff` |
-| electromigration per rail at 1.25 x backprojection power | 100% of the LEF's DC limits | worst wire VDD 14.0%, VSS 21.6% (Metal1 rails); worst via VDD 1.4% (Via1), VSS 1.4% (TopVia1) | `release-signoff`, `make em-check` |
-| every supply pad feeds the grid | 10 of 10 | 10 of 10 | `release-signoff` |
-| IR run's power against the workload power | within 5% | 0.24% | `release-signoff` |
-| idle standard-cell power | 15% of full load | 13.9% on the routed layout (1.292 of 9.316 mW; 14.2% in run `closure-signoff`) | `release-signoff` |
-| partial-load power, SRAMs included | 35% of full load | 26.0% (3.639 of 14.000 mW) | `release-signoff` |
-| memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone reported | gatesim passes, 14 of 14 items, BIST included; a stuck cell in each macro in turn fails that macro alone, 11 of 11 runs on the final netlist | `release-signoff` |
-| scan shift through every chain, four-state reset | pass | four chains of 1,363 flops shift through; no control output unknown after reset | `release-signoff` |
-| DRC (the kit's deck with the extra rules, density) and LVS | no marker, clean | no marker (863 rules); LVS clean (173,643 instances, 42,225 nets, 50 ports) | `release-signoff` |
-| signal wiring above Metal5 | none | 0 of 42,221 signal and clock nets | `release-signoff`, `make layer-check` |
-| mutants of the sign-off command's draw | 85% caught | 28 of 30 (93.3%), control 20 of 20; the two survivors hold a memory group's clock gate open, which `make idle-clock` catches | `release-signoff` |
+| weak path's share of a touch on a stronger path of its detector, at 4 to 1 and 1 to 1 (review case S3) | +-1% | 0.00% on the model over every detector and ordered tone pair, sampled on time and a cycle late, and at full scale (1.0: -78.8% to +41.7%); 0.00% through the RTL in both groups with the sampling lag | `make coupling-unequal`; bench `soft_afe` |
+| coupling between the tones of a slot (table in `tests/cases/coupling.txt`) | 0.1% | 0.018% worst pair (1.0: 12.53%) | `model/coupling.py` |
+| tone at the ADC's full scale, no saturation | none saturates | largest \|I, Q >>> 10\| 86,329 and \|a\| 86,533 of 131,071 | `make coupling-unequal`; bench `soft_afe` |
+| core clock, slow corner 1.08 V 125 C, 3% uncertainty, 5% OCV, extracted | 8.62 ns | met, worst +0.329 ns (`scan_in[0]` into `u_afe.sample_data[0]_reg/SCD`, which `scan_en` at 0 never selects); worst functional path +0.442 ns (`u_regs.irq_reg` to `irq`), worst between registers +0.762 ns (`u_peak`) | `release-1-1-signoff`, `make functional-path` |
+| shift mode, 25 MHz | 40 ns | met, worst +0.902 ns | `release-1-1-signoff` |
+| hold, every corner, func and shift | 0 with 50 ps uncertainty | met: +0.065 slow, +0.040 typical, +0.003 fast (+0.019 fast with fix b205180) | `release-1-1-signoff` |
+| AFE and SPI port budgets | 22.4 ns, min 2 ns; 45% | as the limits give them in the SDC; sdc and constrained checks pass | `release-1-1-signoff` |
+| irq out of its register within the cycle, into 10 pF | 0 ns output delay | met by 0.442 ns at the slow corner | `release-1-1-signoff` |
+| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.573 ns at the slow corner (`emit_tone[5]`) | `release-1-1-signoff`, `make afe-timing` |
+| AFE input hold at the fast corner | 0 | met by 2.938 ns (`afe_data[10]`) | `release-1-1-signoff`, `make afe-timing` |
+| clock insertion delay and skew | the specification's clock tree bounds | `clk` spread 3.432 ns (bound 6.5) over 5,909 sinks; `afe_clk` latest sink 2.080 ns (bound 2.55), skew 0.475, at the slow corner | `release-1-1-signoff`, `make clock-check` |
+| port skew, clock-pin slew | 0.5 ns (1.2 in shift); 150 ps typical | clocks check 16 of 16 passed | `release-1-1-signoff` |
+| slew, capacitance and fanout | Liberty limits | **missed**: 4 pins over slew (2.784 ns against 2.507), one clock buffer at fanout 16 against 8; 19 of 19 with fix b205180 (`eco-trial-1-1`) | `release-1-1-signoff` |
+| core utilization | at most 63% | 58.87% (1.0: 54.80%) | `release-1-1-signoff`, `make utilization-check` |
+| cells | about 38,500 by the plan (limit 64,000) | 39,211 at the first synthesis; 51,022 placed with the tree, repair, scan and diodes | `first-synthesis-1-1`, `release-1-1-signoff` |
+| contacts ready after the last sample | 93,000 cycles | 69,521 cycles | bench `workload` |
+| slot readout within its gap | 1,000 of 1,160 cycles | 789 cycles | bench `workload` |
+| idle standard-cell power | 15% of full load | **missed**: 15.5% (1.491 of 9.610 mW; 1.0: 13.9%) | `release-1-1-signoff`, `make power-check` |
+| partial-load power, SRAMs included | 35% of full load | 27.2% (3.862 of 14.179 mW) | `release-1-1-signoff`, `make power-check` |
+| memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone | gatesim 14 of 14, BIST included; 11 of 11 fault runs on the final netlist | `release-1-1-signoff` |
+| scan shift through every chain, four-state reset | pass | four chains of 1,594 flops; no control output unknown after reset | `release-1-1-signoff` |
+| LVS | clean | 26 of 26 items | `release-1-1-signoff` |
+| DRC, static IR drop and EM per rail | no marker; 2% at 1.25 x; LEF limits | IR check of the sign-off command passed (2 of 2 items); DRC, the rtl comparison, the own drop maps and EM were still running when this table was written | `release-1-1-signoff` |
+| signal wiring above Metal5 | none | 0 of 51,449 signal and clock nets | `release-1-1-signoff`, `make layer-check` |
+| mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | 28 of 30, control 18 of 20 at d36954b; 29 of 30 and 20 of 20 with the tests of commit f9d0d7b (`--only` run) | `release-1-1-signoff` |
 
 Power figures rest on the kit's typical SRAM power tables and are estimates.
 
 ## Open items
 
-- Idle power: 13.9% of full load meets the specification's 15%, but not the 13.5% that would hold
-  across runs, after three attempts (a placement region by the clk pad, which failed in the tools; an
-  own ungated tree with a far trunk, 14.2%; clusters grown by merging on the far trunk, 13.9%). What
-  limits it: the ungated register file and sequencer stand 1.2 mm from the clk pad, and on the far
-  trunk four repeaters of `repair_clock_nets` take 87 uW, two of them (57 uW) for one register clock
-  gate placed 560 um from the rest; the root and trunk buffers are `sg13g2_buf_16` (78 uW). Record
-  `runs/2026-12-22-port-registers.rst`.
+- Electrical: the release layout has one clock buffer at fanout 16 (the tree builder hung 16 leaf
+  buffers of one register gate on its root buffer) and two 320 um nets driven by `sg13g2_o21ai_1` at
+  2.78 ns, which the ECO's earlier rounds missed because they repair on estimated parasitics. Fix
+  b205180 splits and buffers them in the hold round on the extraction; it passed electrical, slack and
+  clocks in a `--only` run, and a full sign-off run with it is the next step.
+- Idle power: 15.5% of full load against 15% (release 1.0: 13.9%). The weight file sits behind its own
+  gate, but the idle cells rose by 0.2 mW: the clock tree takes 0.636 mW of the 1.491 mW in idle,
+  `u_seq` 0.173 mW and `u_regs` 0.119 mW. The register file now stands in the west beside the
+  unmixing, farther from the clk pad, and its ungated part grew; the split by cell has not been made
+  yet. Listed in `signoff/pending` as `idle_power`.
 - `otc_chip:routing:top_layer` is a `tool:` row: the check counts each port's pin as signal wiring ('ports
   count too' in its help), and this chip's 46 signal ports are its bond pads on their own TopMetal2 (tried
-  again with signoff 1.6d in run `release-signoff`: the same 46 nets). `make layer-check` stands in for
-  it: 0 of 42,221 signal and clock nets have a wire or via above Metal5.
-- Two mutants of the sign-off command's draw survive its testbench, which stays at the ports; the own
-  check `make idle-clock` probes inside the chip and fails on both.
-- Tone coupling between paths of unequal strength (review case S3): at 4 to 1 a touch on the stronger
-  path moves the weaker one by -78.8% to +41.7% of its own change over every detector and tone pair
-  (`make coupling-unequal`, reference model). The design is not changed for it.
-- Hold margins at the fast corner are thin: +0.021 ns in both modes, against the 50 ps uncertainty
-  already in.
+  again with signoff 1.6d in run `release-1-1-signoff`: the same 46 nets). `make layer-check` stands in
+  for it: 0 of 51,449 signal and clock nets have a wire or via above Metal5.
+- One mutant of the sign-off command's draw survives the port-level testbench: `u_cg_iq.enable_q` stuck at
+  1, which holds the I/Q memories' clock gate open. The idle-clock testbench that catches it (`make
+  idle-clock`) cannot stand as an extra bench of the sign-off run, because an extra bench may not reach
+  inside the chip and the mutant run simulates a flattened netlist in which its probes do not exist.
+- The sign-off command's notes on what it left out: equiv compares only with `scan_en` and `test_mode` at
+  0 and does not compare `scan_out[3:0]`; antenna is not checked on the inputs of `sg13g2_IOPadOut30mA`
+  and `bondpad_70x70` for want of ANTENNAGATEAREA; power leaves out glitch power; the router's checker
+  skips some LEF58_ENCLOSURE rules; crossings takes Gray coding and data stability from the bench;
+  the IR check leaves out the pads' own current and solves with ideal supplies at the five pad points of
+  each rail. The rtl comparison (RTL against the final netlist) had not ended when this was written.
+- Hold margin at the fast corner is thin: +0.003 ns in both modes on the release layout, against the
+  50 ps uncertainty already in.
 
 ## Release 1.0
 
@@ -124,7 +144,8 @@ drop maps of `signoff/scripts/ir_rails.py` need matplotlib (`python3 -m pip inst
 The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through placement with its report checks, the early sign-off on
 the placed database, the floorplan check, the memory BIST fault runs on the RTL, the idle clock check,
-the coupling probe and the SPI read-ahead test. Other targets:
+the unequal-strength coupling test on the model with the inputs on which it must fail, and the SPI
+read-ahead test. Other targets:
 
 | target | what it does |
 |---|---|
@@ -135,10 +156,12 @@ the coupling probe and the SPI read-ahead test. Other targets:
 | `make signoff` | everything from a clean build, the full sign-off run with `--record` and the project's own checks |
 | `make own-checks` | the own checks of the final layout, each with the test that shows it failing on a bad input |
 | `make reports` | timing per mode, design figures and the picture of the placed design |
+| `make congestion-map` | the global router's usage per gcell of a placed stage (`CONGESTION_STAGE`, default `3_3_place`) as a picture |
+| `make functional-path` | the worst func setup path at the slow corner beside the worst one that scan neither starts nor ends |
 | `make early` | `signoff run --early` on the placed database |
 | `make bist-fault`, `make bist-fault-netlist` | memory BIST with one stuck SRAM cell a run, on the RTL or the final netlist |
 | `make idle-clock` | the gated clocks of the I/Q and path memories in idle, probed inside the chip |
-| `make coupling-unequal` | the reference model's coupling between paths of unequal strength |
+| `make coupling-unequal` | the weak path's share of a touch on a stronger path of its detector, on the model, within +-1% over every detector and ordered tone pair at 4 to 1 and 1 to 1, sampled on time and a cycle late, and at full scale; `make coupling-unequal-test` requires it to fail with the release 1.0 drive, without the pause and with identity weights |
 | `make spi-readahead` | the words that an SPI read fetches ahead, on the RTL of `otc_spi`, against the interface specification |
 | `python3 model/otc_model.py --check tests/cases` | the committed cases equal the model's output |
 | `tests/run_lanes.sh` | reconstruction at 2, 4 and 8 lanes against the model |
@@ -149,7 +172,8 @@ The own checks of `make signoff` are the four-state reset (`xcheck`), scan shift
 the model, idle and partial power (`power-check`), the per-rail drop and supply pads (`ir-check`),
 electromigration (`em-check`), the signal layers (`layer-check`), core utilization
 (`utilization-check`), clock insertion and skew (`clock-check`), the AFE output time and input hold
-(`afe-timing`), the BIST fault runs on the final netlist and the idle clock rule. Each named check has a
+(`afe-timing`), the worst functional path (`functional-path`), the BIST fault runs on the final
+netlist, the idle clock rule and the unequal-strength coupling. Each named check has a
 `-test` target that runs it on a bad input in `tests/cases/` and requires it to fail.
 
 Sign-off's `otc_chip:routing:top_layer` item counts the bond pads' own TopMetal2, where the ports stand,
