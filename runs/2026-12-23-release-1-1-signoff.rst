@@ -50,8 +50,8 @@ Sign-off
 
 When this record was written, the sign-off command had passed lock, design, size, structure, antenna,
 placement, grid, bench, equiv, crossings, parasitics, slack, coverage, corners, macros, exceptions,
-clocks, constrained, sdc, lvs, gatesim, power, mutants and ir, failed ``electrical`` (11 of 19), and
-left ``routing`` open on its ``tool:`` row; drc and rtl were still running. The release run beside it
+clocks, constrained, sdc, lvs, gatesim, power, mutants, ir and rtl, failed ``electrical`` (11 of 19),
+and left ``routing`` open on its ``tool:`` row; drc was still running. The release run beside it
 had failed ``electrical`` and ``routing`` (where ``--release`` allows nothing open).
 
 The electrical failure::
@@ -76,6 +76,10 @@ input (``6_2_eco.odb``) in a scratch build::
     figures: period_ns=8.62 setup_slack_ns=0.32915 hold_slack_ns=0.019081
 
 No full sign-off run has been made with that fix.
+
+The rtl check's note: 'not a full proof: 14 of 21594 compare points rest on 20000 random cycles
+(u_pathproc.power[14], u_pathproc.power[15], u_pathproc.power[16] and 11 more)', the squarer's upper
+bits ``power[14]`` to ``power[27]``.
 
 Timing of this run, worst slack in ns by mode and corner, from the sign-off command's reports:
 

@@ -68,7 +68,7 @@ power at 15.5% of full load against the specification's 15%.
 | memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone | gatesim 14 of 14, BIST included; 11 of 11 fault runs on the final netlist | `release-1-1-signoff` |
 | scan shift through every chain, four-state reset | pass | four chains of 1,594 flops; no control output unknown after reset | `release-1-1-signoff` |
 | LVS | clean | 26 of 26 items | `release-1-1-signoff` |
-| DRC, static IR drop and EM per rail | no marker; 2% at 1.25 x; LEF limits | IR check of the sign-off command passed (2 of 2 items); DRC, the rtl comparison, the own drop maps and EM were still running when this table was written | `release-1-1-signoff` |
+| DRC, static IR drop and EM per rail | no marker; 2% at 1.25 x; LEF limits | IR check of the sign-off command passed (2 of 2 items); DRC, the own drop maps and EM were still running when this table was written | `release-1-1-signoff` |
 | signal wiring above Metal5 | none | 0 of 51,449 signal and clock nets | `release-1-1-signoff`, `make layer-check` |
 | mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | 28 of 30, control 18 of 20 at d36954b; 29 of 30 and 20 of 20 with the tests of commit f9d0d7b (`--only` run) | `release-1-1-signoff` |
 
@@ -99,7 +99,12 @@ Power figures rest on the kit's typical SRAM power tables and are estimates.
   and `bondpad_70x70` for want of ANTENNAGATEAREA; power leaves out glitch power; the router's checker
   skips some LEF58_ENCLOSURE rules; crossings takes Gray coding and data stability from the bench;
   the IR check leaves out the pads' own current and solves with ideal supplies at the five pad points of
-  each rail. The rtl comparison (RTL against the final netlist) had not ended when this was written.
+  each rail. The rtl comparison of the RTL with the final netlist passed 7 of 7 items but is not a full
+  proof: in its own words, '14 of 21594 compare points rest on 20000 random cycles (u_pathproc.power[14],
+  u_pathproc.power[15], u_pathproc.power[16] and 11 more)'. The undecided points are the next-state
+  functions of `u_pathproc.power[14]` to `power[27]`, the squarer's upper bits (`rtl/points.txt` of the
+  run). Release 1.0's run had 9 of 18,822 such points (`u_pathproc.square[14]` and others), which its
+  documents did not state.
 - Hold margin at the fast corner is thin: +0.003 ns in both modes on the release layout, against the
   50 ps uncertainty already in.
 
