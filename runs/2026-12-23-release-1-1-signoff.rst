@@ -51,7 +51,17 @@ Sign-off
 When this record was written, the sign-off command had passed lock, design, size, structure, antenna,
 placement, grid, bench, equiv, crossings, parasitics, slack, coverage, corners, macros, exceptions,
 clocks, constrained, sdc, lvs, gatesim, power, mutants, ir and rtl, failed ``electrical`` (11 of 19),
-and left ``routing`` open on its ``tool:`` row; drc was still running. The release run beside it
+and left ``routing`` open on its ``tool:`` row. Of drc, the front, back, wells, density and five extra
+decks had finished and the sixth extra deck was still running (80 minutes) when the session ended, so
+the run has no verdict line and no ``--record`` output. The density deck marked four 800 um windows::
+
+    M2Fil.h  window (400,800)-(1200,1600) um, Metal2 24.7% against 25%
+    M5Fil.h  windows (400,800)-(1200,1600), (800,800)-(1600,1600), (800,1200)-(1600,2000) um,
+             Metal5 23.3% to 24.8% against 25%
+
+``flow/scripts/fill.py`` adds its own fill on Metal2 to Metal4 only; Metal5 met the minimum with the
+kit's fill in release 1.0, and the west now holds the unmixing and the register file. The back deck lists
+851 ``Pad.fR_*`` items of the pad ring. The release run beside it
 had failed ``electrical`` and ``routing`` (where ``--release`` allows nothing open).
 
 The electrical failure::
@@ -118,7 +128,7 @@ Own checks
     COUPLING UNEQUAL PASS: worst share +0.00% (4 to 1, lag 0, ...), limit +-1%
 
 Every other own check passed except ``power-check`` (idle) and ``functional-path`` (its own script, below);
-``ir-check`` and ``em-check`` wait for the sign-off command's report.
+``ir-check`` and ``em-check`` need the sign-off command's report and did not run.
 
 ``make functional-path`` failed twice on its own script in this run (a list passed to
 ``get_full_name``, then slack scaled as seconds and a crash of OpenSTA after its path report); commits

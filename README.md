@@ -24,11 +24,11 @@ report, a review or a failing test.
 | release | design | what changed | run of record | sign-off command | rebuild |
 |---|---|---|---|---|---|
 | 1.0 | commit f483b00 | first release | `release-signoff` (`runs/2026-12-22-release-signoff.rst`) | `SIGNOFF OPEN`, open only on the `tool:` row; `--release`: `SIGNOFF FAIL` on that row alone | `git checkout f483b00 && make signoff` |
-| 1.1 | commit d36954b | tone unmixing (review case S3): drive held for a round with a pause, least-squares unmixing, `UNMIX` registers, `ID` version 2 | `release-1-1-signoff` (`runs/2026-12-23-release-1-1-signoff.rst`) | `SIGNOFF FAIL` on electrical and the `tool:` row (fix b205180, see below) | `git checkout d36954b && make signoff` |
+| 1.1 | commit d36954b | tone unmixing (review case S3): drive held for a round with a pause, least-squares unmixing, `UNMIX` registers, `ID` version 2 | `release-1-1-signoff` (`runs/2026-12-23-release-1-1-signoff.rst`) | not signed off: electrical failed (fix b205180), DRC density markers, the `tool:` row open, and the run ended before its verdict | `git checkout d36954b && make signoff` |
 
 ## Targets
 
-Status of release 1.1: **SIGNOFF FAIL, not signed off**. Run `release-1-1-signoff` ran `make signoff`
+Status of release 1.1: **not signed off**; the sign-off command failed electrical and did not reach its verdict. Run `release-1-1-signoff` ran `make signoff`
 on a fresh clone of commit 6a140d5, with an empty build folder beside the repository so that the lock is
 compared (record `runs/2026-12-23-release-1-1-signoff.rst`). The flow stopped in the ECO's hold round on
 a clock-pin slew that a larger buffer could not mend; the round was fixed in commit d36954b (a far clock
@@ -68,7 +68,7 @@ power at 15.5% of full load against the specification's 15%.
 | memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone | gatesim 14 of 14, BIST included; 11 of 11 fault runs on the final netlist | `release-1-1-signoff` |
 | scan shift through every chain, four-state reset | pass | four chains of 1,594 flops; no control output unknown after reset | `release-1-1-signoff` |
 | LVS | clean | 26 of 26 items | `release-1-1-signoff` |
-| DRC, static IR drop and EM per rail | no marker; 2% at 1.25 x; LEF limits | IR check of the sign-off command passed (2 of 2 items); DRC, the own drop maps and EM were still running when this table was written | `release-1-1-signoff` |
+| DRC, static IR drop and EM per rail | no marker; 2% at 1.25 x; LEF limits | **DRC missed**: the kit's density deck marks four 800 um windows (Metal2 24.7% and Metal5 23.3% to 24.8% against 25%, x 400 to 1,600, y 800 to 2,000 um); the front, back, wells and five extra decks had finished, the sixth extra deck had not when the session ended, so the drc check gave no verdict. IR check of the sign-off command passed (2 of 2 items); the own drop maps and EM did not run | `release-1-1-signoff` |
 | signal wiring above Metal5 | none | 0 of 51,449 signal and clock nets | `release-1-1-signoff`, `make layer-check` |
 | mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | 28 of 30, control 18 of 20 at d36954b; 29 of 30 and 20 of 20 with the tests of commit f9d0d7b (`--only` run) | `release-1-1-signoff` |
 
@@ -105,6 +105,15 @@ Power figures rest on the kit's typical SRAM power tables and are estimates.
   functions of `u_pathproc.power[14]` to `power[27]`, the squarer's upper bits (`rtl/points.txt` of the
   run). Release 1.0's run had 9 of 18,822 such points (`u_pathproc.square[14]` and others), which its
   documents did not state.
+- DRC density: the fill leaves Metal2 at 24.7% and Metal5 at 23.3% to 24.8% in four 800 um windows over
+  the west and centre (the unmixing and the register file now fill the west), against the kit's 25%.
+  `flow/scripts/fill.py` adds its own fill on Metal2 to Metal4 only, since Metal5 met the minimum with
+  the kit's fill in release 1.0. Own Metal5 fill, and denser Metal2 fill in those windows, are the next
+  step. The back deck also lists 851 `Pad.fR_*` items of the pad ring; the sign-off verdict on them was
+  not reached in this run.
+- The run did not finish: the session ended while the last extra DRC deck ran, so the sign-off
+  command's verdict line, its `--record` figures (`runs/signoff.csv` is still release 1.0's),
+  `make ir-check` and `make em-check` are missing for release 1.1.
 - Hold margin at the fast corner is thin: +0.003 ns in both modes on the release layout, against the
   50 ps uncertainty already in.
 
