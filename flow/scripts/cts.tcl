@@ -261,7 +261,8 @@ foreach sink $ungated {
 }
 set leaves [drive_clusters [split_sinks $near [expr {100 * $dbu}]] sg13g2_buf_4 clkbuf_ungated_leaf]
 set branches [drive_clusters [split_sinks $leaves] sg13g2_buf_8 clkbuf_ungated_branch]
-set trunk [drive_clusters [list $branches] sg13g2_buf_16 clkbuf_ungated_trunk]
+# A single branch hangs on the pad net itself: a trunk buffer for one load only adds power.
+set trunk [expr {[llength $branches] > 1 ? [drive_clusters [list $branches] sg13g2_buf_16 clkbuf_ungated_trunk] : $branches}]
 set gate_drivers [drive_clusters [split_sinks $root_gates] sg13g2_buf_4 clkbuf_root_gates]
 foreach input [concat $trunk $gate_drivers] {
   [lindex $input 0] connect $pad_net
@@ -269,8 +270,12 @@ foreach input [concat $trunk $gate_drivers] {
 
 # The far sinks (the sample FIFO's read side by the west pads) get leaves and branches where they
 # are, and a trunk of their own where there are several branches, fed from the root by a chain of
-# sg13g2_buf_8 every 280 um at most, below the 300 um at which repair_clock_nets would put
-# sg13g2_buf_16 there, which take more power in idle.
+# repeaters every 280 um at most, below the 300 um at which repair_clock_nets would put its own
+# buffers there. All of it toggles in idle, so above the leaves it uses the smallest buffer that
+# keeps the clock pins' slew: on the first 1.1 layout (run release-1-1-signoff) the ungated tree
+# and its repeaters took 0.9 of the 1.49 mW of idle cell power, and with sg13g2_buf_4 branches and
+# chain, an sg13g2_buf_8 far trunk and the repair's buffers on the ungated tree resized to
+# sg13g2_buf_4, the tree stage of that placement read 0.12 mW less in idle (placement parasitics).
 set far_leaves {}
 set far_branches {}
 set far_branch_count 0
@@ -278,7 +283,7 @@ if {$far ne {}} {
   set far_leaves [drive_clusters [group_sinks $far 8 [expr {100 * $dbu}]] sg13g2_buf_4 clkbuf_ungated_far_leaf]
   # A branch with a single leaf gets no buffer of its own: the leaf hangs on the trunk.
   set groups [group_sinks $far_leaves 8 [expr {300 * $dbu}]]
-  set far_branches [drive_clusters [lmap group $groups {expr {[llength $group] > 1 ? $group : [continue]}}] sg13g2_buf_8 clkbuf_ungated_far_branch]
+  set far_branches [drive_clusters [lmap group $groups {expr {[llength $group] > 1 ? $group : [continue]}}] sg13g2_buf_4 clkbuf_ungated_far_branch]
   foreach group $groups {
     if {[llength $group] == 1} {
       lappend far_branches [lindex $group 0]
@@ -289,7 +294,7 @@ if {$far ne {}} {
     error "the far trunk would drive [llength $far_branches] branches and leaves, over the fanout limit of 8"
   }
   if {[llength $far_branches] > 1} {
-    set far_branches [drive_clusters [list $far_branches] sg13g2_buf_16 clkbuf_ungated_far_trunk]
+    set far_branches [drive_clusters [list $far_branches] sg13g2_buf_8 clkbuf_ungated_far_trunk]
   }
 }
 set repeaters 0
@@ -308,7 +313,7 @@ foreach input $far_branches {
       set at_x $x
       set at_y [expr {round($pad_y + ($y > $pad_y ? 1 : -1) * ($along - $run_x))}]
     }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clkbuf_ungated_repeater_$repeaters]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clkbuf_ungated_repeater_$repeaters]
     set net [odb::dbNet_create $block clknet_ungated_repeater_$repeaters]
     $net setSigType CLOCK
     $buffer setLocation $at_x $at_y
@@ -347,9 +352,10 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13
 # drivers of the long root nets
 # The pad and the gates are weak drivers, and the first buffer below each sits at the middle of its
 # sinks, up to 1.5 mm away: each gets a strong buffer beside it. The tree builder skips a net that
-# already has a buffer, so these come after it.
+# already has a buffer, so these come after it. The pad's buffer runs in idle and drives three to
+# four buffers within 300 um: sg13g2_buf_8 (the gates' buffers drive their whole trees).
 set pad_x [expr {[$core xMax] - round(12.0 * $dbu)}]
-insert_buffer -buffer_cell sg13g2_buf_16 -net [$pad_net getName] -location [list [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}]] \
+insert_buffer -buffer_cell sg13g2_buf_8 -net [$pad_net getName] -location [list [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}]] \
   -buffer_name clk_root_buffer -net_name clk_root
 foreach name $gates {
   set gate [$block findInst $name]
@@ -368,6 +374,35 @@ foreach name $gates {
 set_dont_use [get_lib_cells sg13g2_buf_16]
 repair_clock_nets -max_wire_length 300
 unset_dont_use [get_lib_cells sg13g2_buf_16]
+
+# The repair's buffers on the ungated tree drive only wire and the next buffer or a few flops, and
+# toggle in idle: they become sg13g2_buf_4. The walk stops at the clock gates, so the gated trees,
+# whose repeaters drive leaves of eight flops, keep sg13g2_buf_8.
+set ungated_repair 0
+set nets [list $pad_net]
+while {$nets ne {}} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[string match wire* [$inst getName]] || [string match max_length* [$inst getName]]} {
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_4"} {
+          $inst swapMaster [$db findMaster sg13g2_buf_4]
+          incr ungated_repair
+        }
+      }
+      lappend next [[$inst findITerm X] getNet]
+    }
+  }
+  set nets $next
+}
+puts "ungated tree: $ungated_repair repair buffers resized to sg13g2_buf_4"
 
 # leaf buffers across a macro
 # On run clean-signoff the worst clock pins at the typical corner (up to 204.5 ps against 150) were

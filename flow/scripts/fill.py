@@ -70,9 +70,14 @@ print(f"{cell.name}: {top.child_instances() - count_before} fill arrays")
 # the routed cell rows stay near their wire density, below the 25% window minimum on Metal2 to
 # Metal4. We add squares of the minimum fill width (MnFil.a1) on the minimum fill space (MnFil.b),
 # 0.42 um from wires and the kit's fill (MnFil.c, MnFil.b) and 1 um from TRANS (MnFil.d). The SRAMs,
-# pads and bond pads keep their own metal, so their outlines stay empty. Metal1 and Metal5 meet the window minimum
-# with the kit's fill alone.
-METALS = {"metal2": 10, "metal3": 30, "metal4": 50}
+# pads and bond pads keep their own metal, so their outlines stay empty. Metal1 meets the window
+# minimum with the kit's fill alone. On the first 1.1 layout (run release-1-1-signoff) the kit's
+# density deck marked Metal5 at 23.3% to 24.8% in three 800 um windows over the SRAM rows and the
+# unmixing, and Metal2 at 24.7% in one: Metal5 gets the same fill, and each gap first takes squares
+# of 3 um where they fit (at most 5 um, MnFil.a2), then the 1 um squares in what is left, on two
+# lattices.
+METALS = {"metal2": 10, "metal3": 30, "metal4": 50, "metal5": 67}
+LARGE_UM = 3.0
 TILE_UM = 1.0
 FILL_SPACE_UM = 0.42
 TRANS_SPACE_UM = 1.0
@@ -94,24 +99,45 @@ def shapes(layer, datatype):
     return iterator
 
 
-# The gaps are cut into 100 um tiles, which keeps the fill's search per polygon short. Every square
-# sits on one lattice from the die's origin: with an origin of its own for each gap, squares of two
-# gaps that meet at a corner came 0.07 um apart (M2Fil.b to M4Fil.b, 1,112 markers).
+# The gaps are cut into 100 um tiles, which keeps the fill's search per polygon short. Each pass
+# puts its squares on one lattice from the die's origin: with an origin of its own for each gap,
+# squares of two gaps that meet at a corner came 0.07 um apart (M2Fil.b to M4Fil.b, 1,112 markers).
+# Each later pass fills only what the earlier ones left over the whole tile, kept the fill space
+# away from their squares.
 class TileFill(pya.TileOutputReceiver):
-    def __init__(self, cell_index):
+    def __init__(self, large_index, cell_index):
+        self.large_index = large_index
         self.cell_index = cell_index
 
     def put(self, ix, iy, tile, gaps, dbu, clip):
-        top.fill_region(gaps, self.cell_index, square, pitch_x, pitch_y, pya.Point(0, 0), None, margin, None)
+        # what the large squares leave: the rest of each gap they entered, kept the fill space away
+        # from them, and every gap too small for one
+        rest = pya.Region()
+        untouched = pya.Region()
+        top.fill_region(gaps, self.large_index, large, large_x, large_y, pya.Point(0, 0), rest, margin, untouched)
+        # The 1 um squares go twice, the second time on a lattice shifted by half a pitch, which
+        # takes the strips between wires that the first lattice misses.
+        gaps = rest + untouched
+        for origin in (pya.Point(0, 0), shifted):
+            rest = pya.Region()
+            untouched = pya.Region()
+            top.fill_region(gaps, self.cell_index, square, pitch_x, pitch_y, origin, rest, margin, untouched)
+            gaps = rest + untouched
 
 
+large = pya.Box(0, 0, um(LARGE_UM), um(LARGE_UM))
+large_x = pya.Vector(um(LARGE_UM + FILL_SPACE_UM), 0)
+large_y = pya.Vector(0, um(LARGE_UM + FILL_SPACE_UM))
 square = pya.Box(0, 0, um(TILE_UM), um(TILE_UM))
 pitch_x = pya.Vector(um(TILE_UM + FILL_SPACE_UM), 0)
 pitch_y = pya.Vector(0, um(TILE_UM + FILL_SPACE_UM))
 margin = pya.Vector(um(FILL_SPACE_UM), um(FILL_SPACE_UM))
+shifted = pya.Point(um((TILE_UM + FILL_SPACE_UM) / 2), um((TILE_UM + FILL_SPACE_UM) / 2))
 for name, layer in METALS.items():
     cell = layout.create_cell(f"otc_fill_{name}")
     cell.shapes(layout.layer(layer, 22)).insert(square)
+    large_cell = layout.create_cell(f"otc_fill_{name}_large")
+    large_cell.shapes(layout.layer(layer, 22)).insert(large)
 
     tiles = pya.TilingProcessor()
     tiles.dbu = dbu
@@ -127,7 +153,7 @@ for name, layer in METALS.items():
     tiles.input("trans", shapes(*TRANS))
     tiles.input("no_fill", shapes(*NO_METAL_FILL))
     tiles.input("frame", frame)
-    tiles.output("gaps", TileFill(cell.cell_index()))
+    tiles.output("gaps", TileFill(large_cell.cell_index(), cell.cell_index()))
     keep_out = f"(wires + pins + fill + macros).sized({um(FILL_SPACE_UM)}) + trans.sized({um(TRANS_SPACE_UM)})"
     keep_out += " + blocks + slits + no_fill"
     tiles.queue(f"_output(gaps, (frame & _tile.sized({-um(FILL_SPACE_UM / 2)})) - ({keep_out}))")
