@@ -273,9 +273,12 @@ foreach input [concat $trunk $gate_drivers] {
 # repeaters every 280 um at most, below the 300 um at which repair_clock_nets would put its own
 # buffers there. All of it toggles in idle, so above the leaves it uses the smallest buffer that
 # keeps the clock pins' slew: on the first 1.1 layout (run release-1-1-signoff) the ungated tree
-# and its repeaters took 0.9 of the 1.49 mW of idle cell power, and with sg13g2_buf_4 branches and
-# chain, an sg13g2_buf_8 far trunk and the repair's buffers on the ungated tree resized to
-# sg13g2_buf_4, the tree stage of that placement read 0.12 mW less in idle (placement parasitics).
+# and its repeaters took 0.9 of the 1.49 mW of idle cell power. With sg13g2_buf_4 branches and
+# chain, an sg13g2_buf_8 far trunk and pad buffer, no near trunk over a single branch and the
+# repair's buffers on the ungated tree resized to sg13g2_buf_4, the tree stage of that run's
+# placement read 1.015 mW of idle cell power against 1.169 mW (placement parasitics, that run's idle
+# activity). Sizing the gated trees' repair buffers down as well broke the 0.19 ns clock-pin slew
+# on ten pins (wire repeaters that drive leaves of eight flops).
 set far_leaves {}
 set far_branches {}
 set far_branch_count 0
