@@ -278,7 +278,9 @@ foreach input [concat $trunk $gate_drivers] {
 # repair's buffers on the ungated tree resized to sg13g2_buf_4, the tree stage of that run's
 # placement read 1.015 mW of idle cell power against 1.169 mW (placement parasitics, that run's idle
 # activity). Sizing the gated trees' repair buffers down as well broke the 0.19 ns clock-pin slew
-# on ten pins (wire repeaters that drive leaves of eight flops).
+# on ten pins (wire repeaters that drive leaves of eight flops). The buffers on the way to the AFE
+# clock mux then go back to their old sizes (below, after the repair), which leaves about 0.09 mW
+# of that saving at the tree stage.
 set far_leaves {}
 set far_branches {}
 set far_branch_count 0
@@ -355,10 +357,9 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13
 # drivers of the long root nets
 # The pad and the gates are weak drivers, and the first buffer below each sits at the middle of its
 # sinks, up to 1.5 mm away: each gets a strong buffer beside it. The tree builder skips a net that
-# already has a buffer, so these come after it. The pad's buffer runs in idle and drives three to
-# four buffers within 300 um: sg13g2_buf_8 (the gates' buffers drive their whole trees).
+# already has a buffer, so these come after it.
 set pad_x [expr {[$core xMax] - round(12.0 * $dbu)}]
-insert_buffer -buffer_cell sg13g2_buf_8 -net [$pad_net getName] -location [list [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}]] \
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$pad_net getName] -location [list [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}]] \
   -buffer_name clk_root_buffer -net_name clk_root
 foreach name $gates {
   set gate [$block findInst $name]
@@ -406,6 +407,58 @@ while {$nets ne {}} {
   set nets $next
 }
 puts "ungated tree: $ungated_repair repair buffers resized to sg13g2_buf_4"
+
+# In shift the AFE clock mux takes clk at the far west end of the ungated tree, and the scan input
+# of the first AFE flop of chain 0 is timed against that clock for hold (shift) and setup (func).
+# With the smaller buffers all the way, the ECO's hold round left -0.485 ns of shift hold at
+# u_afe.sample_data[0]_reg/SCD with 0.105 ns of func setup for a delay cell (run release-1-1, first
+# attempt, commit 11510d9). The buffers from the pad to that mux input keep the sizes of release
+# 1.0's tree, so its latency is release 1.0's.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return NULL
+}
+set mux [$block findInst u_afe_clk_mux.u_mux]
+set restored {}
+foreach pin {A0 A1} {
+  set path {}
+  set driver [clock_driver [$mux findITerm $pin]]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    lappend path [$driver getInst]
+    set driver [clock_driver [[$driver getInst] findITerm A]]
+  }
+  if {$driver eq "NULL" || [[$driver getInst] getName] ne "u_pad_clk"} {
+    continue
+  }
+  foreach inst $path {
+    set name [$inst getName]
+    if {[string match clkbuf_ungated_far_trunk* $name] || [string match clk_root_buffer* $name]} {
+      set master sg13g2_buf_16
+    } elseif {[string match clkbuf_ungated_* $name] && ![string match clkbuf_ungated_*leaf* $name]} {
+      set master sg13g2_buf_8
+    } elseif {[string match wire* $name] || [string match max_length* $name]} {
+      set master sg13g2_buf_8
+    } else {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$db findMaster $master]
+      lappend restored "$name $master"
+    }
+  }
+}
+if {$restored eq {}} {
+  error "no buffer on the clk path to u_afe_clk_mux.u_mux was resized back: the walk did not reach u_pad_clk"
+}
+puts "ungated tree, clk path to the AFE clock mux: [join $restored {, }]"
 
 # leaf buffers across a macro
 # On run clean-signoff the worst clock pins at the typical corner (up to 204.5 ps against 150) were
