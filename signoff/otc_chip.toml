@@ -4,6 +4,14 @@ design = "design.json"
 # The die is 2.6 mm a side with 130,000 fill cells, so every tool gets twice its time.
 patience = 2
 
+# The kit's main, wells and density decks run on every run. Its extra rules run as at a release, that
+# is not at all at this size: on release 1.1's first layout the first extra deck (front-end rules,
+# flat, one thread) ran over 80 minutes and held the whole run past its session (run
+# release-1-1-signoff). Release 1.1's run record says where they ran on their own (--only drc) and
+# what they found.
+[decks]
+extra_rules = false
+
 # The layout under judgement; early runs name a placed database instead.
 [vars]
 layout = "6_final"
