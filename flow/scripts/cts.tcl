@@ -279,8 +279,8 @@ foreach input [concat $trunk $gate_drivers] {
 # placement read 1.015 mW of idle cell power against 1.169 mW (placement parasitics, that run's idle
 # activity). Sizing the gated trees' repair buffers down as well broke the 0.19 ns clock-pin slew
 # on ten pins (wire repeaters that drive leaves of eight flops). The buffers on the way to the AFE
-# clock mux then go back to their old sizes (below, after the repair), which leaves about 0.09 mW
-# of that saving at the tree stage.
+# and SPI clock muxes then go back to their old sizes (below, after the repair), which leaves
+# 1.112 mW at the tree stage of that placement, 0.057 mW under the old tree.
 set far_leaves {}
 set far_branches {}
 set far_branch_count 0
@@ -408,12 +408,13 @@ while {$nets ne {}} {
 }
 puts "ungated tree: $ungated_repair repair buffers resized to sg13g2_buf_4"
 
-# In shift the AFE clock mux takes clk at the far west end of the ungated tree, and the scan input
-# of the first AFE flop of chain 0 is timed against that clock for hold (shift) and setup (func).
-# With the smaller buffers all the way, the ECO's hold round left -0.485 ns of shift hold at
-# u_afe.sample_data[0]_reg/SCD with 0.105 ns of func setup for a delay cell (run release-1-1, first
-# attempt, commit 11510d9). The buffers from the pad to that mux input keep the sizes of release
-# 1.0's tree, so its latency is release 1.0's.
+# In shift the AFE and SPI clock muxes take clk from the far part of the ungated tree. With the
+# smaller buffers all the way, the ECO's hold round left -0.485 ns of shift hold at
+# u_afe.sample_data[0]_reg/SCD, the first flop of scan chain 0, with 0.105 ns of func setup for a
+# delay cell (run release-1-1, first attempt, commit 11510d9). With the AFE mux's path restored
+# alone, the SPI port registers came 1.628 ns after the mean of clk's port registers in shift at
+# the slow corner, against 1.2 (u_spi.wdata[31]_reg, run release-1-1, commit c9e7d16). The buffers
+# from the pad to both muxes keep the sizes of release 1.0's tree, so their latency is release 1.0's.
 proc clock_driver {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -426,9 +427,8 @@ proc clock_driver {iterm} {
   }
   return NULL
 }
-set mux [$block findInst u_afe_clk_mux.u_mux]
 set restored {}
-foreach pin {A0 A1} {
+foreach {mux pin} [concat {*}[lmap name {u_afe_clk_mux.u_mux u_spi_sck_mux.u_mux} {list [$block findInst $name] A0 [$block findInst $name] A1}]] {
   set path {}
   set driver [clock_driver [$mux findITerm $pin]]
   while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -456,9 +456,9 @@ foreach pin {A0 A1} {
   }
 }
 if {$restored eq {}} {
-  error "no buffer on the clk path to u_afe_clk_mux.u_mux was resized back: the walk did not reach u_pad_clk"
+  error "no buffer on the clk paths to the clock muxes was resized back: the walk did not reach u_pad_clk"
 }
-puts "ungated tree, clk path to the AFE clock mux: [join $restored {, }]"
+puts "ungated tree, clk paths to the clock muxes: [join $restored {, }]"
 
 # leaf buffers across a macro
 # On run clean-signoff the worst clock pins at the typical corner (up to 204.5 ps against 150) were
