@@ -34,6 +34,8 @@ if {[info exists ::env(ECO_CHECK)]} {
     if {$setup_after < min($setup_before, 0.0) - 1e-3 || $hold_after < min($hold_before, 0.0) - 1e-3} {
       puts "eco: $mode round dropped at $scene"
       file copy -force $build/$input.odb $build/$output.odb
+      # file copy keeps the input's time, which make would take for a stage older than its stamp
+      file mtime $build/$output.odb [clock seconds]
       break
     }
   }
@@ -467,6 +469,7 @@ if {$mode ne "hold"} {
     if {$after < min($before, 0.0) - 1e-12} {
       puts "eco: $mode round dropped"
       file copy -force $build/$input.odb $build/$output.odb
+      file mtime $build/$output.odb [clock seconds]
       break
     }
   }
