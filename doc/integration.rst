@@ -219,7 +219,11 @@ The core has one supply, so VDD and VSS each carry the whole core current and th
 same on both rails. Drop and power are solved at the typical corner on extracted wires, the drop at the
 power of the backprojection phase with each rail fed at its pads alone. Power figures that include the
 SRAMs rest on the kit's typical SRAM power tables and are estimates. The electromigration figures are
-at 1.25 times the backprojection power of sign-off's IR run.
+at 1.25 times the backprojection power of sign-off's IR run. The power rows are release 1.1's (run
+``release-1-1``); the drop, pad and EM rows are still release 1.0's (run ``release-signoff``), since
+``make ir-check`` and ``make em-check`` read the sign-off command's report and the report of ``make signoff``'s
+sign-off run had not been written when the release landed (its rtl check was still running); the
+sign-off command's own IR check passed 2 of 2 items in that run.
 
 ==================================  ===================  ===================  =========  ===================
 figure                              VDD                  VSS                  limit      run
@@ -234,15 +238,15 @@ instances off the grid              0                    0                    0 
 solve power against the workload    +0.24%               +0.24%               5%         ``release-signoff``
 EM, worst wire share at 1.25 times  14.0% (Metal1)       21.6% (Metal1)       100%       ``release-signoff``
 EM, worst via share at 1.25 times   1.4% (Via1)          1.4% (TopVia1)       100%       ``release-signoff``
-full load, core (cells 9.316 mW)    14.000 mW            14.000 mW                       ``release-signoff``
-idle, core (cells 1.292 mW)         1.296 mW             1.296 mW                        ``release-signoff``
-idle cells against full-load cells  13.9%                13.9%                15%        ``release-signoff``
-partial load, core                  3.639 mW (26.0%)     3.639 mW (26.0%)     35%        ``release-signoff``
-slot phase, core                    11.715 mW            11.715 mW                       ``release-signoff``
-readout phase, core                 24.259 mW            24.259 mW                       ``release-signoff``
-filter phase, core                  24.557 mW            24.557 mW                       ``release-signoff``
-backprojection phase, core          22.546 mW            22.546 mW                       ``release-signoff``
-peak finder phase, core             15.246 mW            15.246 mW                       ``release-signoff``
+full load, core (cells 9.590 mW)    14.159 mW            14.159 mW                       ``release-1-1``
+idle, core (cells 1.449 mW)         1.453 mW             1.453 mW                        ``release-1-1``
+idle cells against full-load cells  15.1% (missed)       15.1% (missed)       15%        ``release-1-1``
+partial load, core                  3.825 mW (27.0%)     3.825 mW (27.0%)     35%        ``release-1-1``
+slot phase, core                    11.860 mW            11.860 mW                       ``release-1-1``
+readout phase, core                 30.174 mW            30.174 mW                       ``release-1-1``
+filter phase, core                  24.451 mW            24.451 mW                       ``release-1-1``
+backprojection phase, core          22.351 mW            22.351 mW                       ``release-1-1``
+peak finder phase, core             15.371 mW            15.371 mW                       ``release-1-1``
 ==================================  ===================  ===================  =========  ===================
 
 The pads draw 0.016 to 0.156 mW by phase on their own and are left out of every figure above.

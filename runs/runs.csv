@@ -22,3 +22,6 @@ release-signoff,2026-12-22,f483b00,6_final,0.127,0.000,0.021,0,0,718105,"make si
 first-synthesis-1-1,2026-12-22,99f0ef6,5_1_grt,0.026,0.000,-0.098,0,,776897,"1.1 RTL: 39,211 cells at first synthesis (plan about 38,500; 1.0 31,324); placement 56.47%, +0.622 ns ideal; global route after repair +0.026 ns (sino_sum adder), hold -0.098 ns fast left to the ECO round; stopped in detailed routing"
 release-1-1-signoff,2026-12-23,d36954b,6_final,0.329,0.000,0.003,0,,861766,"make signoff on a clean clone of 6a140d5, resumed at d36954b from the ECO hold round; electrical failed (fanout 16 on one clock buffer, 4 pins over slew; fix b205180), routing open on the tool row; idle 15.5% (limit 15%); partial 27.2%; utilization 58.87%"
 eco-trial-1-1,2026-12-23,b205180,6_3_eco,0.329,0.000,0.019,0,,,"hold round of b205180 on the 6_2_eco database of release-1-1-signoff in a scratch build; signoff --only electrical,slack,clocks: 19/19, 42/42, 16/16"
+tree-idle-trials-1-1,2026-12-23,762d671,4_1_cts,0.097,0.000,0.092,,,,"ungated tree buffer sizes on release-1-1-signoff's placement, idle cells at the tree stage with placement parasitics: old tree 1.169 mW; buf_4 branches, chain and every clock repair buffer 1.047 mW but 10 clock pins over 0.19 ns; ungated repair buffers only 1.015 mW (11510d9); AFE mux path at the old sizes 1.096 mW (762d671, figures in this row); SPI mux path too 1.112 mW (0c30c82)"
+release-1-1-first-attempt,2026-12-23,11510d9,6_final,0.006,0.000,-0.389,0,0,,"make signoff on a clean clone; ECO hold round left -0.485 ns shift hold at u_afe.sample_data[0]_reg/SCD (AFE clock mux path slower); stopped after the GDS; signoff --only drc with the kit's extra rules passed 3 of 3 in 5,487 s (851 Pad.fR markers noted, not counted); density deck 0 markers"
+release-1-1,2026-12-23,c9e7d16,6_final,0.236,0.000,0.020,0,0,860610,"make signoff on a clean clone of 762d671, fast-forwarded to c9e7d16 (sign-off configuration only) before the sign-off command; clocks failed (SPI port register 1.628 ns from the port mean in shift against 1.2; fix 0c30c82), routing open on the tool row, electrical 19/19, slack 42/42, drc 3/3, lvs 26/26; idle 15.1% (limit 15%); partial 27.0%; utilization 58.83%; CI passed on 11510d9 and 4b8aae9"
