@@ -182,19 +182,16 @@ on its longer nets. Those buffers' internal power (about 9 uW each for ``sg13g2_
 Trials on that run's placement, at the tree stage (placement parasitics, the same idle activity),
 idle cell power:
 
-==========================================================  ==========  ==================
-tree                                                        idle mW     clock pins > 0.19
-==========================================================  ==========  ==================
-release-1-1-signoff's tree                                  1.169       0
-buf_4 branches and chain, buf_8 far trunk, every clock       1.047       10 (gated trees'
-repair buffer buf_4                                                     repeaters)
-as above, only the ungated tree's repair buffers buf_4;     1.015       0
-pad buffer buf_8; no near trunk over one branch
-as above, the path from the pad to the AFE clock mux        1.096       0
-at release 1.0's sizes (commit 762d671)
-==========================================================  ==========  ==================
+- the tree of run ``release-1-1-signoff``: 1.169 mW, no clock pin over 0.19 ns;
+- ``sg13g2_buf_4`` branches and chain, an ``sg13g2_buf_8`` far trunk and every clock repair buffer
+  ``sg13g2_buf_4``: 1.047 mW, but ten clock pins over 0.19 ns (repeaters of the gated trees);
+- as above with only the ungated tree's repair buffers resized, the pad buffer ``sg13g2_buf_8`` and
+  no near trunk over a single branch (commit 11510d9): 1.015 mW, none over;
+- the path from the pad to the AFE clock mux at release 1.0's sizes (commit 762d671, this run):
+  1.096 mW, none over;
+- the SPI clock mux's path too (commit 0c30c82): 1.112 mW, none over.
 
-The third row was the first attempt of this run (commit 11510d9, clone ``rel11b``): its ECO hold
+The third was the first attempt of this run (commit 11510d9, clone ``rel11b``): its ECO hold
 round left -0.485 ns of shift hold at ``u_afe.sample_data[0]_reg/SCD``, the first flop of scan chain
 0, whose clock in shift comes through the AFE clock mux at the far west end of the ungated tree, with
 0.105 ns of func setup left for a delay cell::
