@@ -11,6 +11,46 @@ if {$step eq "global"} {
   set_routing_resources
   set_repair_dont_use
 
+  # ungated clock tree on double spacing
+  # The ungated tree toggles in every mode, idle too. On run release-1-1 its nets held 1.80 pF of
+  # wire against 0.67 pF of pins at the typical corner (51 nets from the clk pad through buffers
+  # to the flops and clock gates, 10.7 mm of Metal2 to Metal5 at about 0.17 fF/um), so most of its
+  # switched charge is coupling to neighbours at the minimum spacing. Twice the spacing on those
+  # nets alone leaves the gated trees and every signal net as they were.
+  set tech [[ord::get_db] getTech]
+  set spacing {}
+  set width {}
+  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    set layer [$tech findLayer $name]
+    set factor [expr {$name in {Metal1 TopMetal1 TopMetal2} ? 1.0 : 2.0}]
+    lappend spacing $name [expr {$factor * [$layer getSpacing] / [$tech getDbUnitsPerMicron]}]
+    lappend width $name [expr {[$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+  }
+  create_ndr -name clk_ungated_2s -spacing $spacing -width $width
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst u_pad_clk] findITerm p2c] getNet]]
+  set ungated_nets {}
+  while {$nets ne {}} {
+    set next {}
+    foreach net $nets {
+      lappend ungated_nets [$net getName]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $ungated_nets] < 20} {
+    error "the walk from u_pad_clk found only [llength $ungated_nets] ungated clock nets"
+  }
+  foreach name $ungated_nets {
+    assign_ndr -ndr clk_ungated_2s -net $name
+  }
+  puts "ungated tree: [llength $ungated_nets] nets on clk_ungated_2s ($spacing)"
+
   global_route -congestion_iterations 50 -verbose -congestion_report_file $build/reports/5_1_grt.congestion.rpt
   estimate_parasitics -global_routing
   corner_figures global
