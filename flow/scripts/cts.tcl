@@ -370,48 +370,6 @@ foreach name $gates {
     -location [list [expr {($x + [[$gate getMaster] getWidth]) / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_${unit}_root_buffer -net_name clk_${unit}_root
 }
-# register gates of the SPI clock
-# In shift the SPI clock mux passes clk, and the SPI port registers must come within 1.2 ns of the
-# mean of clk's port registers. With the tree above, u_spi.wdata[31]_reg came 1.381 ns after it at
-# the slow corner (run release-1-1b, commit cb40db3): its synthesised register gate, an
-# sg13g2_slgcp_1, drove the wire to its tree's first buffer (80 fF) in 0.518 ns and left that
-# buffer a slew of 0.507 ns, so the registers behind it came 1.35 ns after the other SPI
-# registers. Each register gate in the SPI mux's tree gets an sg13g2_buf_8 beside its output, as
-# the unit gates above get theirs; the rest of the SPI tree keeps its latency, so the hold of the
-# SPI registers into u_regs (+0.270 ns at the fast corner in that run) moves only for the
-# registers behind those gates.
-set spi_gates {}
-set nets [list [[[$block findInst u_spi_sck_mux.u_mux] findITerm X] getNet]]
-while {$nets ne {}} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master]} {
-        lappend next [[$inst findITerm X] getNet]
-      } elseif {$master eq "sg13g2_slgcp_1"} {
-        lappend spi_gates $inst
-      }
-    }
-  }
-  set nets $next
-}
-if {$spi_gates eq {}} {
-  error "no register gate found in the tree of u_spi_sck_mux.u_mux"
-}
-set index 0
-foreach gate $spi_gates {
-  lassign [$gate getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$gate findITerm GCLK] getNet] getName] \
-    -location [list [expr {($x + [[$gate getMaster] getWidth]) / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] \
-    -buffer_name clk_spi_gate_buffer_$index -net_name clk_spi_gate_$index
-  incr index
-}
-puts "SPI clock: buffers beside [llength $spi_gates] register gates: [join [lmap gate $spi_gates {$gate getName}] {, }]"
 # long clock wires
 # The ungated branches reach the FIFO read side 1.5 mm west of the column, and some register gates of a
 # unit hang straight on a branch buffer of the builder's tree. Their wires get repeaters.
