@@ -219,34 +219,31 @@ The core has one supply, so VDD and VSS each carry the whole core current and th
 same on both rails. Drop and power are solved at the typical corner on extracted wires, the drop at the
 power of the backprojection phase with each rail fed at its pads alone. Power figures that include the
 SRAMs rest on the kit's typical SRAM power tables and are estimates. The electromigration figures are
-at 1.25 times the backprojection power of sign-off's IR run. The power rows are release 1.1's (run
-``release-1-1``); the drop, pad and EM rows are still release 1.0's (run ``release-signoff``), since
-``make ir-check`` and ``make em-check`` read the sign-off command's report and the report of ``make signoff``'s
-sign-off run had not been written when the release landed (its rtl check was still running); the
-sign-off command's own IR check passed 2 of 2 items in that run.
+at 1.25 times the backprojection power of sign-off's IR run. Every row is release 1.1's, from run
+``release-1-1c`` (commit 29d172d, record ``runs/2026-12-23-release-1-1c.rst``).
 
 ==================================  ===================  ===================  =========  ===================
 figure                              VDD                  VSS                  limit      run
 ==================================  ===================  ===================  =========  ===================
-power in the drop solve             22.600 mW            22.600 mW                       ``release-signoff``
-worst static drop at that power     1.52 mV (0.127%)     1.94 mV (0.162%)     19.2 mV    ``release-signoff``
-average static drop at that power   0.99 mV              1.17 mV                         ``release-signoff``
-worst static drop at 1.25 times     1.90 mV              2.43 mV              24 mV      ``release-signoff``
-supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-signoff``
-worst drop fed from one pad alone   5.16 mV (west)       5.90 mV (west)                  ``release-signoff``
-instances off the grid              0                    0                    0          ``release-signoff``
-solve power against the workload    +0.24%               +0.24%               5%         ``release-signoff``
-EM, worst wire share at 1.25 times  14.0% (Metal1)       21.6% (Metal1)       100%       ``release-signoff``
-EM, worst via share at 1.25 times   1.4% (Via1)          1.4% (TopVia1)       100%       ``release-signoff``
-full load, core (cells 9.590 mW)    14.159 mW            14.159 mW                       ``release-1-1``
-idle, core (cells 1.449 mW)         1.453 mW             1.453 mW                        ``release-1-1``
-idle cells against full-load cells  15.1% (missed)       15.1% (missed)       15%        ``release-1-1``
-partial load, core                  3.825 mW (27.0%)     3.825 mW (27.0%)     35%        ``release-1-1``
-slot phase, core                    11.860 mW            11.860 mW                       ``release-1-1``
-readout phase, core                 30.174 mW            30.174 mW                       ``release-1-1``
-filter phase, core                  24.451 mW            24.451 mW                       ``release-1-1``
-backprojection phase, core          22.351 mW            22.351 mW                       ``release-1-1``
-peak finder phase, core             15.371 mW            15.371 mW                       ``release-1-1``
+power in the drop solve             22.300 mW            22.300 mW                       ``release-1-1c``
+worst static drop at that power     1.62 mV (0.135%)     1.77 mV (0.147%)     19.2 mV    ``release-1-1c``
+average static drop at that power   0.94 mV              1.12 mV                         ``release-1-1c``
+worst static drop at 1.25 times     2.02 mV              2.21 mV              24 mV      ``release-1-1c``
+supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-1-1c``
+worst drop fed from one pad alone   5.32 mV (west)       5.64 mV (west)                  ``release-1-1c``
+instances off the grid              0                    0                    0          ``release-1-1c``
+solve power against the workload    +0.23%               +0.23%               5%         ``release-1-1c``
+EM, worst wire share at 1.25 times  12.8% (Metal1)       13.8% (Metal1)       100%       ``release-1-1c``
+EM, worst via share at 1.25 times   1.1% (Via3)          1.4% (TopVia1)       100%       ``release-1-1c``
+full load, core (cells 9.493 mW)    14.062 mW            14.062 mW                       ``release-1-1c``
+idle, core (cells 1.351 mW)         1.355 mW             1.355 mW                        ``release-1-1c``
+idle cells against full-load cells  14.2%                14.2%                15%        ``release-1-1c``
+partial load, core                  3.727 mW (26.5%)     3.727 mW (26.5%)     35%        ``release-1-1c``
+slot phase, core                    11.765 mW            11.765 mW                       ``release-1-1c``
+readout phase, core                 30.084 mW            30.084 mW                       ``release-1-1c``
+filter phase, core                  24.347 mW            24.347 mW                       ``release-1-1c``
+backprojection phase, core          22.249 mW            22.249 mW                       ``release-1-1c``
+peak finder phase, core             15.254 mW            15.254 mW                       ``release-1-1c``
 ==================================  ===================  ===================  =========  ===================
 
-The pads draw 0.016 to 0.156 mW by phase on their own and are left out of every figure above.
+The pads draw 0.014 to 0.155 mW by phase on their own (run ``release-1-1c``) and are left out of every figure above.

@@ -626,7 +626,10 @@ The 640 flops of the ``UNMIX`` weights sit behind one clock gate of their own, a
 would instead add about 0.11 mW in idle and take idle from 13.9% to about 14.8% of full load (design
 review case U6). The new multipliers switch only in the gaps and the weights are static, so we expect
 full-load power to move by about 1% and idle power by nothing measurable, while partial load grows with
-the frame, which is about 1.5% longer. The sign-off run of release 1.1 gives the measured figures.
+the frame, which is about 1.5% longer. The sign-off run of release 1.1 measured idle at 14.2% of full
+load (cells, 1.351 of 9.493 mW) and partial load at 26.5% (SRAMs included, 3.727 of 14.062 mW; run
+``release-1-1c``), with the ungated tree's nets routed at twice the minimum spacing, which took a third
+off their wire capacitance.
 
 Electromigration
 ~~~~~~~~~~~~~~~~

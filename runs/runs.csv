@@ -25,3 +25,6 @@ eco-trial-1-1,2026-12-23,b205180,6_3_eco,0.329,0.000,0.019,0,,,"hold round of b2
 tree-idle-trials-1-1,2026-12-23,762d671,4_1_cts,0.097,0.000,0.092,,,,"ungated tree buffer sizes on release-1-1-signoff's placement, idle cells at the tree stage with placement parasitics: old tree 1.169 mW; buf_4 branches, chain and every clock repair buffer 1.047 mW but 10 clock pins over 0.19 ns; ungated repair buffers only 1.015 mW (11510d9); AFE mux path at the old sizes 1.096 mW (762d671, figures in this row); SPI mux path too 1.112 mW (0c30c82)"
 release-1-1-first-attempt,2026-12-23,11510d9,6_final,0.006,0.000,-0.389,0,0,,"make signoff on a clean clone; ECO hold round left -0.485 ns shift hold at u_afe.sample_data[0]_reg/SCD (AFE clock mux path slower); stopped after the GDS; signoff --only drc with the kit's extra rules passed 3 of 3 in 5,487 s (851 Pad.fR markers noted, not counted); density deck 0 markers"
 release-1-1,2026-12-23,c9e7d16,6_final,0.236,0.000,0.020,0,0,860610,"make signoff on a clean clone of 762d671, fast-forwarded to c9e7d16 (sign-off configuration only) before the sign-off command; clocks failed (SPI port register 1.628 ns from the port mean in shift against 1.2; fix 0c30c82), routing open on the tool row, electrical 19/19, slack 42/42, drc 3/3, lvs 26/26; idle 15.1% (limit 15%); partial 27.0%; utilization 58.83%; CI passed on 11510d9 and 4b8aae9"
+release-1-1b,2026-12-23,cb40db3,6_final,,,,0,0,860390,"make signoff on a clean clone; SIGNOFF FAIL on clocks alone (u_spi.wdata[31]_reg 1.381 ns from the port mean in shift against 1.2), routing open on its tool row; own checks: idle 15.3% (1.456 of 9.537 mW, missed), partial 27.1%, IR and EM pass; stopped at the clock check; no release run"
+spi-gate-buffers,2026-12-23,e044145,4_2_shift,1.033,0.000,0.016,,,,"trial: sg13g2_buf_8 beside the two register gates of the SPI clock mux's tree; tree stage on release-1-1b's placement moved u_spi.wdata[31]_reg's clock from 4.076 to 3.934 ns (placement parasitics, shift slow); full run stopped at global route once release-1-1c passed clocks; reverted in 167608b"
+release-1-1c,2026-12-23,29d172d,6_final,0.159,0.000,0.020,0,0,861787,"make signoff on a clean clone: SIGNOFF OPEN, open only on routing's tool row; --release: SIGNOFF FAIL on that row alone (29 passed, record 22 of 22); ungated clock tree on twice the minimum spacing: its wire 1,954 -> 1,266 fF, idle 14.2% (1.351 of 9.493 mW), partial 26.5%, clocks 16 of 16; all own checks pass; worst functional path +0.500 ns"

@@ -8,9 +8,9 @@ builds a 32 x 64 sinogram, reconstructs a 64 x 64 image by filtered backprojecti
 ten contacts, sized and classed as pen or finger, to a host over SPI. The core runs at 116 MHz, with
 about 39,000 cells and ten SRAMs.
 
-![otc_chip after routing](runs/2026-12-23-release-1-1.png)
+![otc_chip after routing](runs/2026-12-23-release-1-1c.png)
 
-The picture is the final layout of run `release-1-1`, with the legend naming each colour: the
+The picture is the final layout of run `release-1-1c`, with the legend naming each colour: the
 path memories along the north edge, the I/Q memories in the south-west with the unmixing beside them,
 the four sinogram banks around the centre channel that holds the reconstruction, and the image memory
 in the south-east, inside the ring of 64 pads.
@@ -24,107 +24,86 @@ report, a review or a failing test.
 | release | design | what changed | run of record | sign-off command | rebuild |
 |---|---|---|---|---|---|
 | 1.0 | commit f483b00 | first release | `release-signoff` (`runs/2026-12-22-release-signoff.rst`) | `SIGNOFF OPEN`, open only on the `tool:` row; `--release`: `SIGNOFF FAIL` on that row alone | `git checkout f483b00 && make signoff` |
-| 1.1 | commit c9e7d16 | tone unmixing (review case S3): drive held for a round with a pause, least-squares unmixing, `UNMIX` registers, `ID` version 2 | `release-1-1` (`runs/2026-12-23-release-1-1.rst`); the earlier `release-1-1-signoff` had no verdict | `--release`: `SIGNOFF FAIL` on routing (the `tool:` row), clocks (port skew in shift; fix 0c30c82 not yet run) and record; `make signoff`'s own run had no verdict line yet when the release landed; idle power 15.1% against 15% | `git checkout c9e7d16 && make signoff` |
+| 1.1 | commit 29d172d | tone unmixing (review case S3): drive held for a round with a pause, least-squares unmixing, `UNMIX` registers, `ID` version 2; the ungated clock tree on twice the minimum spacing | `release-1-1c` (`runs/2026-12-23-release-1-1c.rst`); earlier attempts `release-1-1-signoff`, `release-1-1`, `release-1-1b` | `SIGNOFF OPEN`, open only on the `tool:` row; `--release`: `SIGNOFF FAIL` on that row alone | `git checkout 29d172d && make signoff` |
 
 ## Targets
 
-Status of release 1.1: **not signed off**. Run `release-1-1` ran `make signoff` on a fresh clone of
-commit 762d671 with an empty build folder beside the repository, so that the lock is compared; during
-the ECO the clone was fast-forwarded to commit c9e7d16, which changes only the sign-off configuration
-(the kit's extra DRC rules left out, as at a release), before the sign-off command started. So
-c9e7d16 is the release commit (record `runs/2026-12-23-release-1-1.rst`).
-
-The sign-off command failed `clocks` (15 of 16: one SPI port register 1.628 ns from the mean of the
-port registers in shift, against 1.2 ns, after the ungated tree's buffers were made smaller for idle
-power) and left `routing` open on its `tool:` row; electrical (19 of 19), slack (42 of 42), drc
-(3 of 3, with the new metal fill), lvs (26 of 26), ir, power, gatesim and mutants passed. The release run (`--release`, the same build) ended `SIGNOFF FAIL otc_chip (not signed off):
-27 passed; failed: routing, clocks, record`: routing on the `tool:` row, clocks as above, and record
-because `runs/signoff.csv` still holds release 1.0's figures, which only `make signoff`'s `--record`
-renews. `make signoff`'s own sign-off run (with `--record`) had finished every check but rtl, with the
-same results, when the release landed; its rtl check was still running after two hours (6,789 s in
-the release run), so it has no verdict line and `runs/signoff.csv` is still release 1.0's.
-The own checks found idle power at 15.1% of full load against the specification's 15%. The fix for the
-port skew (commit 0c30c82) has been run to the clock tree stage only.
+Status of release 1.1: **not signed off by the sign-off command, on its `tool:` row alone**. Run
+`release-1-1c` ran `make signoff` on a fresh clone of commit 29d172d with an empty build folder beside
+the repository, so that the lock is compared, and `signoff run signoff/otc_chip.toml --release` on
+that build (record `runs/2026-12-23-release-1-1c.rst`). `make signoff`'s own run ended `SIGNOFF OPEN
+otc_chip (not signed off): 28 passed; open: routing`, and wrote `runs/signoff.csv` with `--record`; the
+release run ended `SIGNOFF FAIL otc_chip (not signed off): 29 passed; failed: routing`. Under the release
+bars nothing may be open, and the one item that fails is the `tool:` row `otc_chip:routing:top_layer`
+(see Open items); every other check passed, `record` included (22 of 22). Every own check of `make
+signoff` passed (`OWN CHECKS PASS`). Later commits change only records and documents, and revert one
+change (167608b) that no run of record carried.
 
 | target | limit | measured (1.1) | run |
 |---|---|---|---|
-| weak path's share of a touch on a stronger path of its detector, at 4 to 1 and 1 to 1 (review case S3) | +-1% | 0.00% on the model over every detector and ordered tone pair, sampled on time and a cycle late, and at full scale (1.0: -78.8% to +41.7%); 0.00% through the RTL in both groups with the sampling lag | `make coupling-unequal`; bench `soft_afe` |
+| weak path's share of a touch on a stronger path of its detector, at 4 to 1 and 1 to 1 (review case S3) | +-1% | 0.00% on the model over every detector and ordered tone pair, sampled on time and a cycle late, and at full scale (1.0: -78.8% to +41.7%); 0.00% through the RTL in both groups with the sampling lag | `release-1-1c`, `make coupling-unequal`; bench `soft_afe` |
 | coupling between the tones of a slot (table in `tests/cases/coupling.txt`) | 0.1% | 0.018% worst pair (1.0: 12.53%) | `model/coupling.py` |
 | tone at the ADC's full scale, no saturation | none saturates | largest \|I, Q >>> 10\| 86,329 and \|a\| 86,533 of 131,071 | `make coupling-unequal`; bench `soft_afe` |
-| core clock, slow corner 1.08 V 125 C, 3% uncertainty, 5% OCV, extracted | 8.62 ns | met, worst +0.236 ns (`scan_in[0]` into `u_afe.sample_data[0]_reg/SCD`, which `scan_en` at 0 never selects); worst functional path +0.444 ns (`u_regs.irq_reg` to `irq`) | `release-1-1`, `make functional-path` |
-| shift mode, 25 MHz | 40 ns | met, +1.409 ns in the flow's final report | `release-1-1` |
-| hold, every corner, func and shift | 0 with 50 ps uncertainty | met, worst +0.020 ns (sign-off figure); the flow's final report gives +0.026 slow, +0.021 typical, +0.020 fast in both modes | `release-1-1` |
-| AFE and SPI port budgets | 22.4 ns, min 2 ns; 45% | as the limits give them in the SDC; sdc and constrained checks pass | `release-1-1` |
-| irq out of its register within the cycle, into 10 pF | 0 ns output delay | met by 0.444 ns at the slow corner | `release-1-1`, `make functional-path` |
-| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.434 ns at the slow corner (`emit_tone[7]`) | `release-1-1`, `make afe-timing` |
-| AFE input hold at the fast corner | 0 | met by 2.849 ns (`afe_data[3]`) | `release-1-1`, `make afe-timing` |
-| clock insertion delay and skew | the specification's clock tree bounds | `clk` spread 3.654 ns (bound 6.5) over 5,909 sinks; `afe_clk` latest sink 2.075 ns (bound 2.55), skew 0.470; `spi_sck` skew 1.252 (bound 20), at the slow corner | `release-1-1`, `make clock-check` |
-| port skew, clock-pin slew | 0.5 ns (1.2 in shift); 150 ps typical | **missed**: clocks 15 of 16; in shift at the slow corner `u_spi.wdata[31]_reg` 1.628 ns after the mean of the port registers (fix 0c30c82, not yet run through the flow); clock-pin slew passed | `release-1-1` |
-| slew, capacitance and fanout | Liberty limits | met, electrical 19 of 19 (fix b205180 in the ECO's hold round) | `release-1-1` |
-| core utilization | at most 63% | 58.83% (1.0: 54.80%) | `release-1-1`, `make utilization-check` |
-| cells | about 38,500 by the plan (limit 64,000) | 39,211 at synthesis; 51,011 placed with the tree, repair, scan and diodes | `first-synthesis-1-1`, `release-1-1` |
-| contacts ready after the last sample | 93,000 cycles | 69,521 cycles | bench `workload` |
-| slot readout within its gap | 1,000 of 1,160 cycles | 789 cycles | bench `workload` |
-| idle standard-cell power | 15% of full load | **missed**: 15.1% (1.449 of 9.590 mW; run `release-1-1-signoff` 15.5%, 1.0: 13.9%) | `release-1-1`, `make power-check` |
-| partial-load power, SRAMs included | 35% of full load | 27.0% (3.825 of 14.159 mW) | `release-1-1`, `make power-check` |
-| memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone | gatesim 14 of 14, BIST included; fault runs on the final netlist: 11 of 11 fault runs, each stuck cell failing its own macro alone | `release-1-1` |
-| scan shift through every chain, four-state reset | pass | four chains of 1,594 flops; no control output unknown after reset | `release-1-1`, `make scan-check`, `make xcheck` |
-| LVS | clean | 26 of 26 items | `release-1-1` |
-| DRC, static IR drop and EM per rail | no marker; 2% at 1.25 x; LEF limits | DRC: main, wells and density decks pass (3 of 3; 851 `Pad.fR_*` markers of the kit's pad ring noted and not counted), the extra rules on the first attempt's layout (3 of 3); IR check 2 of 2; the own drop maps and EM did not run in this run (they read the sign-off report of `make signoff`) | `release-1-1` |
-| signal wiring above Metal5 | none | 0 of 51,393 signal and clock nets | `release-1-1`, `make layer-check` |
-| mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | mutants check 2 of 2 passed, survivor 16 (`u_cg_iq.enable_q` stuck at 1): 29 of 30 caught, control 20 of 20 (`mutants/mutants.csv` of the run) | `release-1-1` |
+| core clock, slow corner 1.08 V 125 C, 3% uncertainty, 5% OCV, extracted | 8.62 ns | met, worst +0.159 ns (`scan_in[0]` into `u_afe.sample_data[0]_reg/SCD`, which `scan_en` at 0 never selects); worst functional path +0.500 ns (`u_regs.irq_reg` to `irq`) | `release-1-1c`, `make functional-path` |
+| shift mode, 25 MHz | 40 ns | met, +2.310 ns in the flow's final report | `release-1-1c` |
+| hold, every corner, func and shift | 0 with 50 ps uncertainty | met, worst +0.020 ns (sign-off figure); the flow's final report gives +0.126 slow, +0.065 typical, +0.020 fast in both modes | `release-1-1c` |
+| AFE and SPI port budgets | 22.4 ns, min 2 ns; 45% | as the limits give them in the SDC; sdc and constrained checks pass | `release-1-1c` |
+| irq out of its register within the cycle, into 10 pF | 0 ns output delay | met by 0.500 ns at the slow corner | `release-1-1c`, `make functional-path` |
+| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.393 ns at the slow corner (`emit_tone[5]`) | `release-1-1c`, `make afe-timing` |
+| AFE input hold at the fast corner | 0 | met by 2.852 ns (`afe_data[3]`) | `release-1-1c`, `make afe-timing` |
+| clock insertion delay and skew | the specification's clock tree bounds | `clk` spread 3.392 ns (bound 6.5) over 5,909 sinks; `afe_clk` latest sink 2.067 ns (bound 2.55), skew 0.477; `spi_sck` skew 1.031 (bound 20), at the slow corner | `release-1-1c`, `make clock-check` |
+| port skew, clock-pin slew | 0.5 ns (1.2 in shift); 150 ps typical | met, clocks 16 of 16 (run `release-1-1b`, without the spacing rule: 1.381 ns in shift at `u_spi.wdata[31]_reg`) | `release-1-1c` |
+| slew, capacitance and fanout | Liberty limits | met, electrical 19 of 19 | `release-1-1c` |
+| core utilization | at most 63% | 58.87% (1.0: 54.80%) | `release-1-1c`, `make utilization-check` |
+| cells | about 38,500 by the plan (limit 64,000) | 39,211 at synthesis; 51,091 placed with the tree, repair, scan and diodes | `first-synthesis-1-1`, `release-1-1c` |
+| contacts ready after the last sample | 93,000 cycles | 69,521 cycles | bench `workload`, `release-1-1c` |
+| slot readout within its gap | 1,000 of 1,160 cycles | 789 cycles | bench `workload`, `release-1-1c` |
+| idle standard-cell power | 15% of full load | 14.2% (1.351 of 9.493 mW; run `release-1-1b` 15.3%, `release-1-1` 15.1%, 1.0: 13.9%) | `release-1-1c`, `make power-check` |
+| partial-load power, SRAMs included | 35% of full load | 26.5% (3.727 of 14.062 mW) | `release-1-1c`, `make power-check` |
+| memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone | gatesim 14 of 14, BIST included; fault runs on the final netlist: 11 of 11, each stuck cell failing its own macro alone | `release-1-1c` |
+| scan shift through every chain, four-state reset | pass | four chains of 1,594 flops; no control output unknown after reset | `release-1-1c`, `make scan-check`, `make xcheck` |
+| LVS | clean | 26 of 26 items | `release-1-1c` |
+| DRC, static IR drop and EM per rail | no marker; 2% at 1.25 x; LEF limits | DRC: main, wells and density decks pass (3 of 3; 851 `Pad.fR_*` markers of the kit's pad ring noted and not counted; the extra rules see Open items); IR check 2 of 2; own drop VDD 1.62 mV, VSS 1.77 mV (2.02 and 2.21 mV at 1.25 x, limit 24 mV); EM worst wire 12.8% VDD, 13.8% VSS of the LEF limit | `release-1-1c`, `make ir-check`, `make em-check` |
+| signal wiring above Metal5 | none | 0 of 51,477 signal and clock nets | `release-1-1c`, `make layer-check` |
+| mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | mutants check 2 of 2 passed, survivor 16 (`u_cg_iq.enable_q` stuck at 1): 29 of 30 caught, control 20 of 20 | `release-1-1c` |
 
 Power figures rest on the kit's typical SRAM power tables and are estimates.
 
 ## Open items
 
-- Clocks: in shift at the slow corner the SPI port registers came 1.628 ns after the mean of clk's
-  port registers, against 1.2 ns (`u_spi.wdata[31]_reg` at 4.681 ns, mean 3.053; clocks 15 of 16 in
-  run `release-1-1`). In shift the SPI clock mux takes clk from the far part of the ungated tree, whose
-  branches and repeaters became `sg13g2_buf_4` for idle power (commit 11510d9); commit 762d671 put back
-  the old sizes on the path to the AFE clock mux only. Commit 0c30c82 does the same for the SPI mux's
-  path; at the tree stage of run `release-1-1-signoff`'s placement it gave setup +0.094 ns, hold
-  +0.089 ns and a worst clock pin of 0.173 ns, and 1.112 mW of idle cell power against 1.169 mW with
-  release 1.0's tree sizes (placement parasitics). No full run has been made with it.
-- Idle power: 15.1% of full load against 15% in run `release-1-1` (1.449 of 9.590 mW; run
-  `release-1-1-signoff` 15.5%, release 1.0 13.9%). By cell, in `release-1-1-signoff`, the ungated tree
-  of clk and its repair buffers took 0.71 mW of the 1.49 mW and the flops clocked in idle 0.49 mW: 93
-  of its 105 sinks (control and status flops of `u_seq` and `u_regs`, synchronizers and the register
-  gates) stand in the west, up to 2.1 mm from the clk pad, beside the unmixing. Smaller buffers on that
-  tree (commits 11510d9, 762d671) took 0.04 mW off; with the SPI mux's path restored too (0c30c82) the
-  tree stage reads 0.015 mW more again. Reaching 15% needs those sinks nearer the pad or fewer of them
-  clocked in idle, which the placement region of release 1.0 could not give (run record
-  `runs/2026-12-21-ungated-tree.rst`). Listed in `signoff/pending` as `idle_power`.
 - `otc_chip:routing:top_layer` is a `tool:` row: the check counts each port's pin as signal wiring ('ports
   count too' in its help), and this chip's 46 signal ports are its bond pads on their own TopMetal2 (tried
-  again with signoff 1.6d in run `release-1-1`: the same 46 nets). `make layer-check` stands in
-  for it: 0 of 51,393 signal and clock nets of run `release-1-1` have a wire or via above Metal5.
+  again with signoff 1.6d in run `release-1-1c`: the same 46 nets). `make layer-check` stands in
+  for it: 0 of 51,477 signal and clock nets of run `release-1-1c` have a wire or via above Metal5. It is
+  the one item that keeps release 1.1 from `SIGNOFF PASS` under `--release`.
 - One mutant of the sign-off command's draw survives the port-level testbench: `u_cg_iq.enable_q` stuck at
-  1, which holds the I/Q memories' clock gate open (survivor 16 in run `release-1-1`). The idle-clock
+  1, which holds the I/Q memories' clock gate open (survivor 16 in run `release-1-1c`). The idle-clock
   testbench that catches it (`make idle-clock`) cannot stand as an extra bench of the sign-off run,
   because an extra bench may not reach inside the chip and the mutant run simulates a flattened
   netlist in which its probes do not exist.
-- The kit's extra DRC rules did not run on the release layout: `signoff/otc_chip.toml` sets
+- The kit's extra DRC rules do not run in the release run: `signoff/otc_chip.toml` sets
   `decks.extra_rules = false`, as a release run of over 10,000 cells does, since the first extra deck
-  alone ran over 80 minutes in run `release-1-1-signoff`. They ran on the layout of run `release-1-1`'s
-  first attempt (commit 11510d9: the same fill code and placement, a layout that differs from the
-release layout from the clock tree on, where one clock path's buffers were smaller):
-  `signoff run --only drc` with the extra rules passed 3 of 3 items in 5,487 s, with 851 `Pad.fR_*`
-  markers where the kit's bond pads meet their I/O cells, which the command notes and does not count.
-- The sign-off command's notes on what it left out: equiv compares only with `scan_en` and `test_mode` at
-  0 and does not compare `scan_out[3:0]`; antenna is not checked on the inputs of `sg13g2_IOPadOut30mA`
-  and `bondpad_70x70` for want of ANTENNAGATEAREA; power leaves out glitch power; the router's checker
-  skips some LEF58_ENCLOSURE rules; crossings takes Gray coding and data stability from the bench;
-  the IR check leaves out the pads' own current and solves with ideal supplies at the five pad points of
-  each rail; drc and lvs do not look inside the kit's SRAMs, pads and fillers. The rtl comparison of the RTL with the final netlist passed 7 of 7 items but is not a full
-  proof: in its own words (release run of `release-1-1`), '14 of 21594 compare points rest on 20000
-  random cycles (u_pathproc.power[14], u_pathproc.power[15], u_pathproc.power[16] and 11 more)', the
-  next-state functions of `u_pathproc.power[14]` to `power[27]`, the squarer's upper bits. Release
-  1.0's run had 9 of 18,822 such points (`u_pathproc.square[14]` and others), which its documents did
-  not state.
-- A dropped ECO round's output kept its input's file time (Tcl's `file copy`), so every later `make`
-  that needed `6_final.odb` ran the func round again with the same result; in run `release-1-1` the own
-  checks did so until it was seen. Fixed in commit 4b8aae9, after the run.
+  alone ran over 80 minutes in run `release-1-1-signoff`. On the layout of run `release-1-1`'s first
+  attempt (commit 11510d9) `signoff run --only drc` with the extra rules passed 3 of 3 items in
+  5,487 s. The same run on the release layout of run `release-1-1c` (a run-time copy of the
+  configuration with the extra rules on) had not ended when the release landed, so the extra rules
+  have not been judged on the release layout.
+- The ungated clock tree's rule of twice the minimum spacing is the project's own: the sign-off
+  command notes that 'nets with a non-default rule were held to the LEF's spacing, not to that
+  rule's', so it does not judge that rule. Its effect shows in the extraction (the tree's wire
+  capacitance 1,266 fF against 1,954 fF in run `release-1-1b`, record of run `release-1-1c`).
+- The sign-off command's notes on what it left out (run `release-1-1c`): equiv compares only with
+  `scan_en` and `test_mode` at 0 and does not compare `scan_out[3:0]`; antenna is not checked on the
+  inputs of `sg13g2_IOPadOut30mA` and `bondpad_70x70` for want of ANTENNAGATEAREA; power leaves out
+  glitch power; the extraction's rules are nominal only, max and min RC being its capacitance times 1.12
+  and 0.88; the router's checker skips some LEF58_ENCLOSURE rules; crossings takes Gray coding, pulse
+  widths and data stability from the bench; the IR check leaves out the pads' own current and solves
+  with ideal supplies at the five pad points of each rail; drc and lvs do not look inside the kit's
+  SRAMs, pads and fillers. The rtl comparison of the RTL with the final netlist passed 7 of 7 items but
+  is not a full proof: in its own words, '14 of 21594 compare points rest on 20000 random cycles
+  (u_pathproc.power[14], u_pathproc.power[15], u_pathproc.power[16] and 11 more)', the next-state
+  functions of `u_pathproc.power[14]` to `power[27]`, the squarer's upper bits. Release 1.0's run had 9
+  of 18,822 such points (`u_pathproc.square[14]` and others), which its documents did not state.
 
 ## Release 1.0
 
