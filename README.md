@@ -86,8 +86,9 @@ Power figures rest on the kit's typical SRAM power tables and are estimates.
   alone ran over 80 minutes in run `release-1-1-signoff`. On the layout of run `release-1-1`'s first
   attempt (commit 11510d9) `signoff run --only drc` with the extra rules passed 3 of 3 items in
   5,487 s. The same run on the release layout of run `release-1-1c` (a run-time copy of the
-  configuration with the extra rules on) had not ended when the release landed, so the extra rules
-  have not been judged on the release layout.
+  configuration with the extra rules on) was still in the kit's extra deck after 2 h 40 min and was
+  stopped unfinished when the release landed, so the extra rules have not been judged on the release
+  layout.
 - The ungated clock tree's rule of twice the minimum spacing is the project's own: the sign-off
   command notes that 'nets with a non-default rule were held to the LEF's spacing, not to that
   rule's', so it does not judge that rule. Its effect shows in the extraction (the tree's wire
