@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 # The bench passes, so coverage and the mutants run in CI too.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all synth floorplan place reports congestion-map ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
+.PHONY: extra-drc all synth floorplan place reports congestion-map ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
 
 all: reports
 
@@ -299,6 +299,12 @@ signoff:
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "sign-off run and own checks done; the verdict is the last line of build/signoff/otc_chip.log"
+
+# The kit's extra DRC rules on the final layout, on their own (hours, mostly one thread): start it
+# alone at the start of a session. Its verdict is the last line of build/signoff_extra_drc.log.
+extra-drc: $(BUILD)/6_final.gds
+	mkdir -p build
+	signoff run signoff/otc_chip_extra_drc.toml --only drc --out build/signoff_extra_drc -j 4 2>&1 | tee build/signoff_extra_drc.log
 
 # Global-route usage map of a placed stage, for run records
 CONGESTION_STAGE ?= 3_3_place
