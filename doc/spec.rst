@@ -565,7 +565,7 @@ The RTL is frozen from the commit that adds this section. The die outline is 2,6
 core at (361.92, 359.10) um, 1,879.2 x 1,882.4 um, which gives 52% utilization once repair and scan have
 grown the cells. A later change to the RTL needs a reason from a report, a review or a failing test,
 and its run record names that reason. Release 1.1 changes ``u_afe``, ``u_pathproc``, ``u_regs``,
-``u_seq`` and their wiring in ``otc_chip`` for design review case S3.
+``u_seq`` and their wiring in ``otc_chip`` for design review case S3. Release 1.2 changes no RTL.
 
 Macros are placed R0 (pins on the south edge) or MX (pins north) only, so that their Metal2 pins are
 reached straight, and every pin edge faces the logic that uses it across a channel of at least 180 um.
@@ -620,6 +620,42 @@ or a pop. This brought the idle power from 19.5% to 10.9% of full load at the cl
 partial load from 28.3% to 23.9% (run ``register-gating``). On the routed layout, with extracted
 wires, idle reads 15.1% and partial load 26.7% (run ``clean-signoff``), since the repeaters on the long
 branches of the ungated tree and its root wires toggle in idle too.
+
+In idle the ungated root of ``clk`` drives 114 sinks. They stay on it because each must see every
+cycle or loads too rarely in too small a group for a gate of its own to pay:
+
+=================================  =====  ===========================================================
+sinks                              count  reason
+=================================  =====  ===========================================================
+unit gates and their enable flops     18  they open the gated trees
+``u_regs.u_cg_unmix``                  2  as the unit gates, for the ``UNMIX`` weights
+register gates from synthesis         20  one per group of four or more flops of ``u_seq`` and
+                                          ``u_regs`` that share a load enable
+``u_seq`` flops                       34  synchronizers of ``vsync``, AFE busy and error, edge
+                                          detectors, and control bits that load in every cycle or
+                                          in groups of fewer than four
+``u_regs`` flops                      22  the ``spi_cs_n`` and SPI request synchronizers, the
+                                          interrupt and BIST handshake bits, the soft reset bits
+``u_clk_rst``, ``u_units_rst``         4  reset synchronizers
+FIFO read side                        12  the write pointer's Gray synchronizers and ``u_fifo_rd_rst``
+clock muxes                            2  ``clk`` in ``shift`` for the AFE and SPI domains
+=================================  =====  ===========================================================
+
+Every sink but the FIFO's read side and the clock muxes is placed in a region at the east end of
+the centre channel, beside the clock pad and root (x 1,900 to 2,241 um, y 940 to 1,370 um), so the
+ungated tree is short. The region holds these sinks and lets other cells in. The wires that leave
+it are gated branches, and data and enables that are quiet in idle. The FIFO's read side stays with
+the FIFO in the west, so the ungated tree has one long branch, to 12 sinks. The clock muxes stay with
+their domains. In release 1.1 the placer drew 83 of these sinks 0.9 to 1.3 mm west of the root,
+towards the logic they drive, and the ungated tree held 1,266 fF of wire against 683 fF of pins. Its
+buffers took 0.46 mW of the 1.35 mW of idle power, and the repeaters that repair put on its branches
+0.17 mW more (run ``release-1-1c``, idle window 1 with sign-off's typical extraction).
+
+Release 1.2 changes only where these sinks are placed. The RTL, the gates, their enables and every
+crossing are those of release 1.1, so nothing is gated in idle that was not gated before. The unit
+gates' enable paths get shorter, since the ``u_seq`` registers that compute the enables sit beside
+the gates. The paths that get longer run from the region to the units (``u_seq`` start pulses and
+enables, ``u_regs`` configuration) and are timed as before in both modes.
 
 The 640 flops of the ``UNMIX`` weights sit behind one clock gate of their own, an ``otc_clock_gate`` in
 ``u_regs`` that only an accepted ``UNMIX`` write opens. Per-word gates on the ungated clock of ``u_regs``

@@ -3,6 +3,75 @@ source [file dirname [info script]]/load.tcl
 
 set step $::env(PLACE_STEP)
 
+# ungated clock sinks in the east
+# In idle only the sinks of the ungated root of clk see edges. On release 1.1's final layout (run
+# release-1-1c) the placer drew 83 of them, the flops and register gates of u_seq and u_regs and two
+# reset synchronizers, 0.9 to 1.3 mm west of the root, and the tree to them took 0.63 mW of the
+# 1.35 mW idle power. They are held in a region beside the clock pad instead; the FIFO's read side
+# stays with the FIFO and the clock muxes with their domains. The global placer ignores regions, so
+# the sinks are moved in after its first pass and fixed for a second, incremental one. Box in um.
+set ungated_region {1900 940 2241 1370}
+proc place_ungated_sinks_east {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pad [$block findInst u_pad_clk]
+  set net [[$pad findITerm p2c] getNet]
+  set region [odb::dbRegion_create $block ungated_east]
+  lassign $::ungated_region x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set held {}
+  set left {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $pad || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match u_fifo.* $name] || [string match u_fifo_rd_rst.* $name] || [string match u_*_clk_mux.* $name]
+        || [string match u_spi_sck_mux.* $name] || [[$inst getMaster] isBlock]} {
+      lappend left $name
+      continue
+    }
+    $region addInst $inst
+    lappend held $inst
+  }
+  puts "ungated sinks held in the east region: [llength $held]; left with their units: [llength $left]"
+  if {[llength $held] < 50} {
+    error "only [llength $held] sinks of clk_core found for the east region; the clock net was not read right"
+  }
+  return $held
+}
+
+# Maps the box of the sinks' places onto the region, 10 um inside its edges.
+proc move_into_region {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $::ungated_region rx1 ry1 rx2 ry2
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]; set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]; set y1 [tcl::mathfunc::max {*}$ys]
+  set ax [expr {($rx2 - $rx1 - 20.0) * $dbu / max(1, $x1 - $x0)}]
+  set ay [expr {($ry2 - $ry1 - 20.0) * $dbu / max(1, $y1 - $y0)}]
+  foreach inst $insts x $xs y $ys {
+    $inst setLocation [expr {round(($rx1 + 10.0) * $dbu + ($x - $x0) * $ax)}] [expr {round(($ry1 + 10.0) * $dbu + ($y - $y0) * $ay)}]
+  }
+}
+
+proc report_region {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $::ungated_region rx1 ry1 rx2 ry2
+  set outside 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if {$x < $rx1 * $dbu || $x > $rx2 * $dbu || $y < $ry1 * $dbu || $y > $ry2 * $dbu} {
+      incr outside
+    }
+  }
+  puts "ungated sinks outside the east region: $outside of [llength $insts]"
+}
+
 if {$step eq "global"} {
   read_stage 2_4_pdn
   read_sdc flow/constraints/func.sdc
@@ -12,7 +81,20 @@ if {$step eq "global"} {
   # Timing-driven placement keeps the buffers of its repair, 3,295 on the last run, so the same cells
   # are barred as in the repair after it.
   set_repair_dont_use
+  set held [place_ungated_sinks_east]
   global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+  # The global placer does not read the region, so its sinks are moved into it here, their relative
+  # places kept, and held there while the placer settles the rest around them once more.
+  move_into_region $held
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -incremental -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  report_region $held
   global_connect
   write_stage 3_1_gplace
   exit
@@ -41,6 +123,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+set region [[ord::get_db_block] findRegion ungated_east]
+if {$region eq "NULL"} {
+  error "the database has no region ungated_east"
+}
+report_region [$region getRegionInsts]
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
