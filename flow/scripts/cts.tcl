@@ -249,11 +249,20 @@ foreach iterm [$pad_net getITerms] {
 # Sinks within 500 um of the root, the east control region among them, get a tree of their own
 # with its trunk there. A tree over all sinks put its trunk at their centre, 850 um west of the
 # pad, and ran branches back east; the repeaters on those wires were a third of the idle power.
+# Every sink that placement held in the east region counts as near as well.
 set root_x [expr {[$core xMax] - round(12.0 * $dbu)}]
+set east_region [$block findRegion ungated_east]
+if {$east_region eq "NULL"} {
+  error "the placed database has no region ungated_east"
+}
+set east_box [lindex [$east_region getBoundaries] 0]
 set near {}
 set far {}
 foreach sink $ungated {
-  if {abs([lindex $sink 1] - $root_x) + abs([lindex $sink 2] - $pad_y) <= 500 * $dbu} {
+  set x [lindex $sink 1]
+  set y [lindex $sink 2]
+  if {abs($x - $root_x) + abs($y - $pad_y) <= 500 * $dbu
+      || ($x >= [$east_box xMin] && $x <= [$east_box xMax] && $y >= [$east_box yMin] && $y <= [$east_box yMax])} {
     lappend near $sink
   } else {
     lappend far $sink
@@ -350,9 +359,34 @@ foreach inst [$block getInsts] {
 foreach mux {u_afe_clk_mux.u_mux u_spi_sck_mux.u_mux} {
   lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
 }
+# The tree builder moves each register gate to the middle of its flops. The gates that placement
+# held in the east region stay there, so that their ungated clock wire is short and the long wire
+# to their flops is gated: in a trial (run region-trial-1-2) the builder drew the 20 of them back up
+# to 1.4 mm west, and the repeaters on their ungated wires took 0.52 mW in idle.
+set held_gates {}
+foreach inst [$east_region getRegionInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_cg_* [$inst getName]]} {
+    lappend held_gates [list $inst {*}[$inst getLocation] [$inst getOrient]]
+    $inst setPlacementStatus FIRM
+  }
+}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 80 -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+set returned 0
+foreach held $held_gates {
+  lassign $held inst x y orient
+  if {[$inst getLocation] ne [list $x $y]} {
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    incr returned
+  }
+  $inst setPlacementStatus PLACED
+}
+puts "register gates held in the east region: [llength $held_gates], [expr {$returned}] returned after the tree builder"
+if {[llength $held_gates] < 10} {
+  error "only [llength $held_gates] register gates found in the east region"
+}
 
 # drivers of the long root nets
 # The pad and the gates are weak drivers, and the first buffer below each sits at the middle of its

@@ -7,9 +7,10 @@ set step $::env(PLACE_STEP)
 # In idle only the sinks of the ungated root of clk see edges. On release 1.1's final layout (run
 # release-1-1c) the placer drew 83 of them, the flops and register gates of u_seq and u_regs and two
 # reset synchronizers, 0.9 to 1.3 mm west of the root, and the tree to them took 0.63 mW of the
-# 1.35 mW idle power. They are held in a region beside the clock pad instead; the FIFO's read side
-# stays with the FIFO and the clock muxes with their domains. The global placer ignores regions, so
-# the sinks are moved in after its first pass and fixed for a second, incremental one. Box in um.
+# 1.35 mW idle power. They are held in a region beside the clock pad instead. The FIFO's read side,
+# its register gate included, stays with the FIFO, and the clock muxes stay with their domains.
+# Neither placer keeps a cell in a region without a fence, so the sinks are moved in after global
+# placement and legalized where they land. The region names them for the clock tree stage. Box in um.
 set ungated_region {1900 940 2241 1370}
 proc place_ungated_sinks_east {} {
   set block [ord::get_db_block]
@@ -29,8 +30,13 @@ proc place_ungated_sinks_east {} {
       continue
     }
     set name [$inst getName]
+    set loads {}
+    set gclk [$inst findITerm GCLK]
+    if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+      set loads [lmap load [[$gclk getNet] getITerms] {[$load getInst] getName}]
+    }
     if {[string match u_fifo.* $name] || [string match u_fifo_rd_rst.* $name] || [string match u_*_clk_mux.* $name]
-        || [string match u_spi_sck_mux.* $name] || [[$inst getMaster] isBlock]} {
+        || [string match u_spi_sck_mux.* $name] || [[$inst getMaster] isBlock] || [lsearch -glob $loads u_fifo.*] >= 0} {
       lappend left $name
       continue
     }
@@ -44,7 +50,8 @@ proc place_ungated_sinks_east {} {
   return $held
 }
 
-# Maps the box of the sinks' places onto the region, 10 um inside its edges.
+# Maps the box of the sinks' places onto the region, 10 um inside its edges and each cell's width
+# inside its east edge.
 proc move_into_region {insts} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign $::ungated_region rx1 ry1 rx2 ry2
@@ -55,7 +62,9 @@ proc move_into_region {insts} {
   set ax [expr {($rx2 - $rx1 - 20.0) * $dbu / max(1, $x1 - $x0)}]
   set ay [expr {($ry2 - $ry1 - 20.0) * $dbu / max(1, $y1 - $y0)}]
   foreach inst $insts x $xs y $ys {
-    $inst setLocation [expr {round(($rx1 + 10.0) * $dbu + ($x - $x0) * $ax)}] [expr {round(($ry1 + 10.0) * $dbu + ($y - $y0) * $ay)}]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(round(($rx1 + 10.0) * $dbu + ($x - $x0) * $ax), round(($rx2 - 10.0) * $dbu) - $width)}]
+    $inst setLocation $x [expr {round(($ry1 + 10.0) * $dbu + ($y - $y0) * $ay)}]
   }
 }
 
@@ -84,16 +93,7 @@ if {$step eq "global"} {
   set held [place_ungated_sinks_east]
   global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
-  # The global placer does not read the region, so its sinks are moved into it here, their relative
-  # places kept, and held there while the placer settles the rest around them once more.
   move_into_region $held
-  foreach inst $held {
-    $inst setPlacementStatus FIRM
-  }
-  global_placement -incremental -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
   report_region $held
   global_connect
   write_stage 3_1_gplace
