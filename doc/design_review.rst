@@ -6,7 +6,13 @@ concrete cases through it: normal operation, limits, errors and mode changes, an
 review of the plan followed with six more cases (S1 to S6). Release 1.1, which holds the tone drive for a
 round and unmixes the tones in the path processor to close case S3, was reviewed in the same way from the
 requirements, its plan and the release 1.0 specification, by working cases through a small model of the
-changed arithmetic and through trial syntheses (U1 to U6). Each row gives the failing case, its
+changed arithmetic and through trial syntheses (U1 to U6). Release 1.2, which places the sinks of the
+ungated clock root beside the clock root to lower idle power, was reviewed from the requirements, the
+specification and the flow change, by working through it a ``vsync`` edge in the first cycle after
+idle, a FIFO push as a gate closes, an ``afe_error`` in idle, each soft reset and ``rst_n`` in idle, a
+window access in idle, scan shift with every gate open, a root gate's enable timing at the slow
+corner, the paths that get longer and the port registers (V1 to V6). Those cases held, since the RTL
+does not change; the faults were in the flow change and in what the specification said of it. Each row gives the failing case, its
 severity, the fix (or the reason for none) and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -193,3 +199,49 @@ their ``+test=`` argument.
      - medium
      - One clock gate over the whole weight file, opened only by an accepted ``UNMIX`` write.
      - idle power of the 1.1 sign-off run against release 1.0's 13.9%
+   * - V1
+     - The clock tree stage gives the short ungated tree only to sinks within 500 um of the root, and
+       one west corner of the region lies over 500 um away, so a held sink there joins the far tree.
+       A far trunk then sits between the FIFO and that sink, near the middle of the die, and its
+       clock runs 1 mm west and back on wires that toggle in idle.
+     - medium
+     - Every sink inside the region counts as near as well.
+     - tree stage log of run ``release-1-2``: ``ungated tree: N near and M far sinks``
+   * - V2
+     - The region keeps no cell in it: neither placer reads a region without a group, and with a group
+       it becomes a fence that keeps other cells out. The plan said that the region holds the sinks.
+     - low
+     - The flow moves the sinks in after global placement and the legalizer leaves them where they
+       land; the specification and the script say so. The count of held sinks outside the box is
+       printed after global and detailed placement, and no check fails on it (listed).
+     - placement logs of run ``release-1-2``
+   * - V3
+     - The move into the region ignored cell width, so a wide flop at the east end could be set past
+       the core's east edge.
+     - low
+     - Each cell is placed its width inside the region's east edge.
+     - placement log of run ``release-1-2``; ``check_placement``
+   * - V4
+     - The table of sinks left out the FIFO read pointer's register gate, which is on the ungated root,
+       and the long branch also feeds the AFE clock mux.
+     - low
+     - The gate stays with the FIFO (left out of the region by the flops that it clocks) and the table
+       counts it with the FIFO's read side, 13 sinks. The placement step checks only that at least 50
+       sinks are held, not the exact count (listed).
+     - placement log: 99 held, 15 left with their units
+   * - V5
+     - The plan holds the register gates, not the registers behind them, so the enable and
+       configuration registers and the 640 ``UNMIX`` weights stay by their loads, and their gated
+       clock now runs from the region to them. The weights feed the multipliers in one cycle, so their
+       later clock costs setup there.
+     - low
+     - The specification lists these gated branches among the paths that change. They are timed and
+       repaired as every other path.
+     - setup and hold of run ``release-1-2`` in both modes at every corner
+   * - V6
+     - The plan gave two figures for release 1.1's ungated tree, 0.56 mW in the script and 0.46 mW
+       with 0.17 mW of repeaters in the specification.
+     - low
+     - One figure, 0.46 mW for the tree's buffers and 0.17 mW for the repair's repeaters on it, from
+       the per-instance idle power of run ``release-1-1c``.
+     - run record of ``region-trial-1-2``

@@ -629,7 +629,7 @@ sinks                              count  reason
 =================================  =====  ===========================================================
 unit gates and their enable flops     18  they open the gated trees
 ``u_regs.u_cg_unmix``                  2  as the unit gates, for the ``UNMIX`` weights
-register gates from synthesis         20  one per group of four or more flops of ``u_seq`` and
+register gates from synthesis         19  one per group of four or more flops of ``u_seq`` and
                                           ``u_regs`` that share a load enable
 ``u_seq`` flops                       34  synchronizers of ``vsync``, AFE busy and error, edge
                                           detectors, and control bits that load in every cycle or
@@ -637,25 +637,30 @@ register gates from synthesis         20  one per group of four or more flops of
 ``u_regs`` flops                      22  the ``spi_cs_n`` and SPI request synchronizers, the
                                           interrupt and BIST handshake bits, the soft reset bits
 ``u_clk_rst``, ``u_units_rst``         4  reset synchronizers
-FIFO read side                        12  the write pointer's Gray synchronizers and ``u_fifo_rd_rst``
+FIFO read side                        13  the write pointer's Gray synchronizers, ``u_fifo_rd_rst``
+                                          and the read pointer's register gate
 clock muxes                            2  ``clk`` in ``shift`` for the AFE and SPI domains
 =================================  =====  ===========================================================
 
-Every sink but the FIFO's read side and the clock muxes is placed in a region at the east end of
-the centre channel, beside the clock pad and root (x 1,900 to 2,241 um, y 940 to 1,370 um), so the
-ungated tree is short. The region holds these sinks and lets other cells in. The wires that leave
+Every sink but the FIFO's read side and the clock muxes, 99 in all, is placed in a region at the
+east end of the centre channel, beside the clock pad and root (x 1,900 to 2,241 um, y 940 to
+1,370 um), so the ungated tree is short. The flow moves them there after global placement, and the
+clock tree stage keeps the register gates there while the tree builder runs, since it would move
+each gate to the middle of its flops. Other cells may be placed in the region. The wires that leave
 it are gated branches, and data and enables that are quiet in idle. The FIFO's read side stays with
-the FIFO in the west, so the ungated tree has one long branch, to 12 sinks. The clock muxes stay with
-their domains. In release 1.1 the placer drew 83 of these sinks 0.9 to 1.3 mm west of the root,
+the FIFO in the west, so the ungated tree has one long branch, to its 13 sinks and the AFE clock mux.
+The SPI clock mux stays with its domain. In release 1.1 the placer drew 83 of these sinks 0.9 to 1.3 mm west of the root,
 towards the logic they drive, and the ungated tree held 1,266 fF of wire against 683 fF of pins. Its
 buffers took 0.46 mW of the 1.35 mW of idle power, and the repeaters that repair put on its branches
 0.17 mW more (run ``release-1-1c``, idle window 1 with sign-off's typical extraction).
 
 Release 1.2 changes only where these sinks are placed. The RTL, the gates, their enables and every
-crossing are those of release 1.1, so nothing is gated in idle that was not gated before. The unit
-gates' enable paths get shorter, since the ``u_seq`` registers that compute the enables sit beside
-the gates. The paths that get longer run from the region to the units (``u_seq`` start pulses and
-enables, ``u_regs`` configuration) and are timed as before in both modes.
+crossing are those of release 1.1, so nothing is gated in idle that was not gated before. The
+registers behind the held register gates (the enables and hold counts of ``u_seq``, the control
+pulses, the configuration and the 640 ``UNMIX`` weights) are placed by their loads as before, so
+their gated clock now runs from the region to them. Their clock arrives later, which costs setup on
+the paths that they launch, and the paths from the ungated flops of the region to the units get
+longer. All of them are timed as before in both modes.
 
 The 640 flops of the ``UNMIX`` weights sit behind one clock gate of their own, an ``otc_clock_gate`` in
 ``u_regs`` that only an accepted ``UNMIX`` write opens. Per-word gates on the ungated clock of ``u_regs``
