@@ -115,8 +115,11 @@ The sign-off command's notes on what it left out, in its own words where quoted:
 - drc: 'the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000
   cells'; 851 ``Pad.fR_*`` markers where a bond pad meets its I/O cell, not counted; the kit's SRAMs,
   pads and fillers are black boxes to drc and lvs. ``signoff run --only drc`` with a run-time copy of
-  the configuration that turns the extra rules on started on this run's GDS at 13:32; it was still in
-  the kit's extra deck at 16:20 and was stopped unfinished.
+  the configuration that turns the extra rules on started on this run's GDS at 13:32. This record
+  first said that it was stopped unfinished; its log, read in the next session, shows that it had
+  ended at 16:07 with ``PASS drc 3 of 3 items passed, 9578 s`` and 0 markers. The committed
+  configuration ``signoff/otc_chip_extra_drc.toml`` then ran on the same GDS (sha256 7db8fc6c...)
+  and passed 3 of 3 items in 5,472 s (run ``extra-drc-1-1``).
 - mutants: survivor 16, ``u_cg_iq.enable_q`` stuck at 1 (29 of 30 caught, control 20 of 20).
 - power: glitch power left out; ir: the pads' own current left out, ideal supplies at the five
   points of each rail; routing: the router's checker skips some LEF58_ENCLOSURE rules.

@@ -83,12 +83,11 @@ Power figures rest on the kit's typical SRAM power tables and are estimates.
   netlist in which its probes do not exist.
 - The kit's extra DRC rules do not run in the release run: `signoff/otc_chip.toml` sets
   `decks.extra_rules = false`, as a release run of over 10,000 cells does, since the first extra deck
-  alone ran over 80 minutes in run `release-1-1-signoff`. On the layout of run `release-1-1`'s first
-  attempt (commit 11510d9) `signoff run --only drc` with the extra rules passed 3 of 3 items in
-  5,487 s. The same run on the release layout of run `release-1-1c` (a run-time copy of the
-  configuration with the extra rules on) was still in the kit's extra deck after 2 h 40 min and was
-  stopped unfinished when the release landed, so the extra rules have not been judged on the release
-  layout.
+  alone ran over 80 minutes in run `release-1-1-signoff`. They run on their own with
+  `signoff/otc_chip_extra_drc.toml` (`make extra-drc`), which shares every other setting through
+  `signoff/otc_chip.common.toml`. On release 1.1's layout (the build of run `release-1-1c`) it passed
+  3 of 3 items with 0 markers in 5,472 s (run `extra-drc-1-1`); the earlier run there with a run-time
+  copy of the configuration had passed too, in 9,578 s, and was wrongly recorded as stopped.
 - The ungated clock tree's rule of twice the minimum spacing is the project's own: the sign-off
   command notes that 'nets with a non-default rule were held to the LEF's spacing, not to that
   rule's', so it does not judge that rule. Its effect shows in the extraction (the tree's wire
