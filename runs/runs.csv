@@ -30,3 +30,4 @@ spi-gate-buffers,2026-12-23,e044145,4_2_shift,1.033,0.000,0.016,,,,"trial: sg13g
 release-1-1c,2026-12-23,29d172d,6_final,0.159,0.000,0.020,0,0,861787,"make signoff on a clean clone: SIGNOFF OPEN, open only on routing's tool row; --release: SIGNOFF FAIL on that row alone (29 passed, record 22 of 22); ungated clock tree on twice the minimum spacing: its wire 1,954 -> 1,266 fF, idle 14.2% (1.351 of 9.493 mW), partial 26.5%, clocks 16 of 16; all own checks pass; worst functional path +0.500 ns"
 region-trial-1-2,2026-12-23,ab6bf50,5_1_grt,-0.091,-0.106,0.025,0,,,"first run of the ungated-sink region: the tree builder drew 20 held register gates back west and the repair hung 39 repeaters on their ungated wires; idle cells at global route 2.028 mW against 1.486 for release-1-1c (global-route parasitics, release 1.1 idle activity); stopped in detailed routing; fix 2a55af5"
 extra-drc-1-1,2026-12-23,b6dd953,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml --only drc -j 4 on release 1.1 layout (build of release-1-1c, GDS sha256 7db8fc6c...): PASS drc 3 of 3 in 5,472 s, 0 markers, 851 Pad.fR markers of the pad ring noted and not counted"
+compact-region-trial,2026-12-23,f88f707,5_1_grt,-0.115,-0.539,0.015,0,,,"region cut to x 2040-2241, y 960-1260 um (local edit, not committed) on release-1-2 synthesis: idle cells at global route 1.369 mW against 1.421 for release-1-2 and 1.486 for release-1-1c (global-route parasitics, release 1.1 idle activity); 17 near leaves instead of 21; setup worse"
