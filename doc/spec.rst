@@ -660,7 +660,10 @@ registers behind the held register gates (the enables and hold counts of ``u_seq
 pulses, the configuration and the 640 ``UNMIX`` weights) are placed by their loads as before, so
 their gated clock now runs from the region to them. Their clock arrives later, which costs setup on
 the paths that they launch, and the paths from the ungated flops of the region to the units get
-longer. All of them are timed as before in both modes.
+longer. All of them are timed as before in both modes. The first run of this plan measured idle
+at 13.7% of full load (cells, 1.311 of 9.582 mW) and partial load at 26.2% (run ``release-1-2``):
+the tree's wire fell by a fifth, while its buffers near the root and the chain that carries clk to the
+FIFO's read side and the AFE clock mux in the west remain.
 
 The 640 flops of the ``UNMIX`` weights sit behind one clock gate of their own, an ``otc_clock_gate`` in
 ``u_regs`` that only an accepted ``UNMIX`` write opens. Per-word gates on the ungated clock of ``u_regs``

@@ -25,6 +25,7 @@ report, a review or a failing test.
 |---|---|---|---|---|---|
 | 1.0 | commit f483b00 | first release | `release-signoff` (`runs/2026-12-22-release-signoff.rst`) | `SIGNOFF OPEN`, open only on the `tool:` row; `--release`: `SIGNOFF FAIL` on that row alone | `git checkout f483b00 && make signoff` |
 | 1.1 | commit 29d172d | tone unmixing (review case S3): drive held for a round with a pause, least-squares unmixing, `UNMIX` registers, `ID` version 2; the ungated clock tree on twice the minimum spacing | `release-1-1c` (`runs/2026-12-23-release-1-1c.rst`); earlier attempts `release-1-1-signoff`, `release-1-1`, `release-1-1b` | `SIGNOFF OPEN`, open only on the `tool:` row; `--release`: `SIGNOFF FAIL` on that row alone | `git checkout 29d172d && make signoff` |
+| 1.2 (not cut) | attempt 1: commit 2a55af5 | ungated clock sinks in a region beside the clock pad, their register gates held there through the tree stage; no RTL change | `release-1-2` (`runs/2026-12-23-release-1-2.rst`): idle 13.7% against the goal of 13.0%, missed | `SIGNOFF OPEN`, open only on the `tool:` row; no release run | `git checkout 2a55af5 && make signoff` |
 
 ## Targets
 
@@ -54,12 +55,12 @@ change (167608b) that no run of record carried.
 | clock insertion delay and skew | the specification's clock tree bounds | `clk` spread 3.392 ns (bound 6.5) over 5,909 sinks; `afe_clk` latest sink 2.067 ns (bound 2.55), skew 0.477; `spi_sck` skew 1.031 (bound 20), at the slow corner | `release-1-1c`, `make clock-check` |
 | port skew, clock-pin slew | 0.5 ns (1.2 in shift); 150 ps typical | met, clocks 16 of 16 (run `release-1-1b`, without the spacing rule: 1.381 ns in shift at `u_spi.wdata[31]_reg`) | `release-1-1c` |
 | slew, capacitance and fanout | Liberty limits | met, electrical 19 of 19 | `release-1-1c` |
-| core utilization | at most 63% | 58.87% (1.0: 54.80%) | `release-1-1c`, `make utilization-check` |
+| core utilization | 52% (specification; the core sized by the synthesized cells and the macros), at most 63% after placement and ECO (derived bound) | floorplan 51.8% (synthesized cells), placed 56.47%, final 58.87% (1.0: 54.80% final); release 1.2 attempt: placed 56.60%, final 59.09% | `release-1-1c`, `release-1-2`, `make utilization-check` |
 | cells | about 38,500 by the plan (limit 64,000) | 39,211 at synthesis; 51,091 placed with the tree, repair, scan and diodes | `first-synthesis-1-1`, `release-1-1c` |
 | contacts ready after the last sample | 93,000 cycles | 69,521 cycles | bench `workload`, `release-1-1c` |
 | slot readout within its gap | 1,000 of 1,160 cycles | 789 cycles | bench `workload`, `release-1-1c` |
-| idle standard-cell power | 15% of full load | 14.2% (1.351 of 9.493 mW; run `release-1-1b` 15.3%, `release-1-1` 15.1%, 1.0: 13.9%) | `release-1-1c`, `make power-check` |
-| partial-load power, SRAMs included | 35% of full load | 26.5% (3.727 of 14.062 mW) | `release-1-1c`, `make power-check` |
+| idle standard-cell power | 15% of full load (release 1.2's goal: 13.0% and 1.234 mW) | 14.2% (1.351 of 9.493 mW; run `release-1-1b` 15.3%, `release-1-1` 15.1%, 1.0: 13.9%); release 1.2 attempt 13.7% (1.311 of 9.582 mW), goal missed | `release-1-1c`, `release-1-2`, `make power-check` |
+| partial-load power, SRAMs included | 35% of full load | 26.5% (3.727 of 14.062 mW); release 1.2 attempt 26.2% (3.710 of 14.151 mW) | `release-1-1c`, `release-1-2`, `make power-check` |
 | memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone | gatesim 14 of 14, BIST included; fault runs on the final netlist: 11 of 11, each stuck cell failing its own macro alone | `release-1-1c` |
 | scan shift through every chain, four-state reset | pass | four chains of 1,594 flops; no control output unknown after reset | `release-1-1c`, `make scan-check`, `make xcheck` |
 | LVS | clean | 26 of 26 items | `release-1-1c` |
@@ -68,6 +69,19 @@ change (167608b) that no run of record carried.
 | mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | mutants check 2 of 2 passed, survivor 16 (`u_cg_iq.enable_q` stuck at 1): 29 of 30 caught, control 20 of 20 | `release-1-1c` |
 
 Power figures rest on the kit's typical SRAM power tables and are estimates.
+
+### Release 1.2, in progress
+
+Release 1.2 lowers idle power at the ungated clock tree (the specification's Power section). Its
+first attempt, run `release-1-2` on a fresh clone of commit 2a55af5, ended `SIGNOFF OPEN otc_chip (not
+signed off): 28 passed; open: routing`, open only on the `tool:` row as release 1.1, with setup
++0.203 ns, hold +0.021 ns, clocks 16 of 16 and slack 42 of 42. Idle cell power read 13.7% of full
+load (1.311 of 9.582 mW) in a copy of `make power-check` on that build, under the 15% limit and over
+release 1.2's goal of 13.0% and 1.234 mW; partial load 26.2%. The run's remaining own checks and the
+release run were not made in its session. What limits idle power now is in the records of runs
+`release-1-2` and `compact-region-trial`: the clock pins of the 114 ungated sinks, the tree near the
+root, and the chain that carries clk 1.7 mm west to the FIFO's read side and the AFE clock mux (about
+0.29 mW). The kit's extra DRC rules passed on release 1.1's layout (run `extra-drc-1-1`).
 
 ## Open items
 
