@@ -108,4 +108,4 @@ Not run or not finished
   session's end stops them; xcheck, scan (its line is in the run's log), lanes and model checks had
   passed. The utilization check was run by hand on the final database: 59.09%.
 - The release run was not made.
-- ``extra-drc-1-2`` was still running when this record was written.
+- ``extra-drc-1-2`` passed 3 of 3 items with 0 markers in 6,218 s (its own record).

@@ -81,7 +81,8 @@ release 1.2's goal of 13.0% and 1.234 mW; partial load 26.2%. The run's remainin
 release run were not made in its session. What limits idle power now is in the records of runs
 `release-1-2` and `compact-region-trial`: the clock pins of the 114 ungated sinks, the tree near the
 root, and the chain that carries clk 1.7 mm west to the FIFO's read side and the AFE clock mux (about
-0.29 mW). The kit's extra DRC rules passed on release 1.1's layout (run `extra-drc-1-1`).
+0.29 mW). The kit's extra DRC rules passed, 0 markers, on release 1.1's layout (run `extra-drc-1-1`,
+5,472 s) and on this attempt's layout (run `extra-drc-1-2`, 6,218 s).
 
 ## Open items
 
