@@ -392,7 +392,10 @@ effect of each reset is given in the interface specification.
 
 The modes are ``func`` and ``shift``. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both
 are 1, ``rst_n`` is held high, ``clk`` runs at 25 MHz and the ``afe_clk`` and ``spi_sck`` domains are
-clocked from ``clk`` through ``otc_clock_mux`` wrappers. Under ``test_mode`` every reset synchronizer and
+clocked from ``clk`` through ``otc_clock_mux`` wrappers. Each wrapper gates its ``clk`` input with
+``test_mode`` at an ``sg13g2_slgcp_1`` of its own (``u_test_gate``, both enables on ``test_mode``), placed
+by the ``clk`` root, so in ``func`` the wire that carries ``clk`` to the mux has no edge (Power). Under
+``test_mode`` every reset synchronizer and
 the SPI reset are bypassed by the raw ``rst_n``, so shifting never resets a domain. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. Scan outputs are ANDed with ``scan_en``, so they
 are constant in ``func``. No chain ends on a synchronizer's first stage.
@@ -565,7 +568,8 @@ The RTL is frozen from the commit that adds this section. The die outline is 2,6
 core at (361.92, 359.10) um, 1,879.2 x 1,882.4 um, which gives 52% utilization once repair and scan have
 grown the cells. A later change to the RTL needs a reason from a report, a review or a failing test,
 and its run record names that reason. Release 1.1 changes ``u_afe``, ``u_pathproc``, ``u_regs``,
-``u_seq`` and their wiring in ``otc_chip`` for design review case S3. Release 1.2 changes no RTL.
+``u_seq`` and their wiring in ``otc_chip`` for design review case S3. Release 1.2 changes
+``otc_clock_mux`` alone, for idle power (Power): each wrapper gates its test clock with ``test_mode``.
 
 Macros are placed R0 (pins on the south edge) or MX (pins north) only, so that their Metal2 pins are
 reached straight, and every pin edge faces the logic that uses it across a channel of at least 180 um.
@@ -639,31 +643,47 @@ register gates from synthesis         19  one per group of four or more flops of
 ``u_clk_rst``, ``u_units_rst``         4  reset synchronizers
 FIFO read side                        13  the write pointer's Gray synchronizers, ``u_fifo_rd_rst``
                                           and the read pointer's register gate
-clock muxes                            2  ``clk`` in ``shift`` for the AFE and SPI domains
+test gates of the clock muxes          2  ``clk`` in ``shift`` for the AFE and SPI domains, passed
+                                          only under ``test_mode``
 =================================  =====  ===========================================================
 
-Every sink but the FIFO's read side and the clock muxes, 99 in all, is placed in a region at the
-east end of the centre channel, beside the clock pad and root (x 1,900 to 2,241 um, y 940 to
-1,370 um), so the ungated tree is short. The flow moves them there after global placement, and the
-clock tree stage keeps the register gates there while the tree builder runs, since it would move
-each gate to the middle of its flops. Other cells may be placed in the region. The wires that leave
-it are gated branches, and data and enables that are quiet in idle. The FIFO's read side stays with
-the FIFO in the west, so the ungated tree has one long branch, to its 13 sinks and the AFE clock mux.
-The SPI clock mux stays with its domain. In release 1.1 the placer drew 83 of these sinks 0.9 to 1.3 mm west of the root,
+Every one of these sinks is placed in a region at the east end of the centre channel, beside the
+clock pad and root (x 1,900 to 2,241 um, y 940 to 1,370 um), so the ungated tree is short and no
+ungated wire leaves the region. The flow moves them there after global placement, and the clock
+tree stage keeps the register gates there while the tree builder runs, since it would move each gate
+to the middle of its flops. Other cells may be placed in the region. The wires that leave it are
+gated branches, and data and enables that are quiet in idle.
+
+The FIFO's read side in the region is its ten write-pointer synchronizer flops, ``u_fifo_rd_rst`` and
+the read pointer's register gate; the FIFO's words, its read and write pointers and its write side
+stay with ``u_afe`` in the west. The write pointer's Gray bits then cross about 1.7 mm to their
+synchronizers, inside the crossing's bound of one core period, and a late bit is caught a cycle later
+as before, since only one bit changes per push. The synchronized pointer, the released read reset
+and the read pointer's gated clock come back west on wires that are quiet while nothing is pushed or
+popped. Each clock mux stays with its domain, and its test gate stays in the region: in ``func`` the
+gate is closed, so the 1.7 mm wire to the AFE clock mux has no edge, while in ``shift`` it passes
+``clk`` with whole pulses, since its latch takes the static ``test_mode`` while ``clk`` is low. The
+gate adds its delay to the ``shift`` clock of the AFE and SPI domains, and the tree stage and the
+repair balance and time those paths as before.
+
+In release 1.1 the placer drew 83 of these sinks 0.9 to 1.3 mm west of the root,
 towards the logic they drive, and the ungated tree held 1,266 fF of wire against 683 fF of pins. Its
 buffers took 0.46 mW of the 1.35 mW of idle power, and the repeaters that repair put on its branches
 0.17 mW more (run ``release-1-1c``, idle window 1 with sign-off's typical extraction).
 
-Release 1.2 changes only where these sinks are placed. The RTL, the gates, their enables and every
-crossing are those of release 1.1, so nothing is gated in idle that was not gated before. The
+Release 1.2 changes where these sinks are placed, and adds the two test gates. The other gates, their
+enables and every crossing are those of release 1.1, so nothing else is gated in idle that was not
+gated before. The
 registers behind the held register gates (the enables and hold counts of ``u_seq``, the control
 pulses, the configuration and the 640 ``UNMIX`` weights) are placed by their loads as before, so
 their gated clock now runs from the region to them. Their clock arrives later, which costs setup on
 the paths that they launch, and the paths from the ungated flops of the region to the units get
 longer. All of them are timed as before in both modes. The first run of this plan measured idle
 at 13.7% of full load (cells, 1.311 of 9.582 mW) and partial load at 26.2% (run ``release-1-2``):
-the tree's wire fell by a fifth, while its buffers near the root and the chain that carries clk to the
-FIFO's read side and the AFE clock mux in the west remain.
+the tree's wire fell by a fifth, while its buffers near the root and the chain that carried clk to the
+FIFO's read side and the AFE clock mux in the west remained, about 0.29 mW of idle power. The second
+attempt holds the FIFO's read side in the region and gates the muxes' test clocks, which removes that
+chain in ``func``.
 
 The 640 flops of the ``UNMIX`` weights sit behind one clock gate of their own, an ``otc_clock_gate`` in
 ``u_regs`` that only an accepted ``UNMIX`` write opens. Per-word gates on the ungated clock of ``u_regs``
@@ -739,8 +759,9 @@ the testbench at the ports of ``otc_chip``, so no run of it can see it. The idle
 stand as an extra bench of the sign-off run either: an extra bench may not reach inside the chip, and the
 mutant run simulates a flattened netlist in which the probed names do not exist. Our own check ``make
 idle-clock`` covers the rule with a testbench that reads the phase in ``u_seq`` and counts the edges out
-of ``u_cg_iq`` and ``u_cg_path`` inside the chip, and ``make idle-clock-test`` shows it failing on this
-mutant and on a gate request held high in ``u_seq``.
+of ``u_cg_iq`` and ``u_cg_path`` inside the chip, and the edges of both clock muxes' gated test clocks,
+which must have none in ``func``. ``make idle-clock-test`` shows it failing on this mutant, on a gate
+request held high in ``u_seq`` and on the muxes' test gates held open by their test enable.
 
 Open points
 -----------

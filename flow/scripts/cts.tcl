@@ -277,8 +277,9 @@ foreach input [concat $trunk $gate_drivers] {
   [lindex $input 0] connect $pad_net
 }
 
-# The far sinks (the sample FIFO's read side by the west pads) get leaves and branches where they
-# are, and a trunk of their own where there are several branches, fed from the root by a chain of
+# Since release 1.2 placement holds every ungated sink in the east region, so no sink is far on its
+# layouts. Far sinks (in release 1.1 the sample FIFO's read side by the west pads) get leaves and
+# branches where they are, and a trunk of their own where there are several branches, fed from the root by a chain of
 # repeaters every 280 um at most, below the 300 um at which repair_clock_nets would put its own
 # buffers there. All of it toggles in idle, so above the leaves it uses the smallest buffer that
 # keeps the clock pins' slew: on the first 1.1 layout (run release-1-1-signoff) the ungated tree
@@ -405,8 +406,9 @@ foreach name $gates {
     -buffer_name clk_${unit}_root_buffer -net_name clk_${unit}_root
 }
 # long clock wires
-# The ungated branches reach the FIFO read side 1.5 mm west of the column, and some register gates of a
-# unit hang straight on a branch buffer of the builder's tree. Their wires get repeaters.
+# The clock muxes' test gates drive wires of up to 1.7 mm to the muxes (quiet in func), and some
+# register gates of a unit hang straight on a branch buffer of the builder's tree. Their wires get
+# repeaters.
 # sg13g2_buf_8 serves as a repeater every 300 um; the repair would take sg13g2_buf_16, which on
 # the ungated branches toggles in idle at about 1.5 times the power.
 set_dont_use [get_lib_cells sg13g2_buf_16]
@@ -442,13 +444,14 @@ while {$nets ne {}} {
 }
 puts "ungated tree: $ungated_repair repair buffers resized to sg13g2_buf_4"
 
-# In shift the AFE and SPI clock muxes take clk from the far part of the ungated tree. With the
-# smaller buffers all the way, the ECO's hold round left -0.485 ns of shift hold at
-# u_afe.sample_data[0]_reg/SCD, the first flop of scan chain 0, with 0.105 ns of func setup for a
-# delay cell (run release-1-1, first attempt, commit 11510d9). With the AFE mux's path restored
-# alone, the SPI port registers came 1.628 ns after the mean of clk's port registers in shift at
-# the slow corner, against 1.2 (u_spi.wdata[31]_reg, run release-1-1, commit c9e7d16). The buffers
-# from the pad to both muxes keep the sizes of release 1.0's tree, so their latency is release 1.0's.
+# In shift the AFE and SPI clock muxes take clk through their test gates, which sit in the east
+# region on the ungated tree, and the gates' own trees carry it to the muxes. In release 1.1 they
+# took it from the far part of the ungated tree, and with the smaller buffers all the way, the ECO's
+# hold round left -0.485 ns of shift hold at u_afe.sample_data[0]_reg/SCD, the first flop of scan
+# chain 0, with 0.105 ns of func setup for a delay cell (run release-1-1, first attempt, commit
+# 11510d9). The repair's repeaters on the paths from the pad to both muxes are therefore
+# sg13g2_buf_8, the size of release 1.0's tree, ahead of the test gate as well as behind it. The
+# walk must pass each mux's test gate and reach u_pad_clk.
 proc clock_driver {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -462,37 +465,40 @@ proc clock_driver {iterm} {
   return NULL
 }
 set restored {}
-foreach {mux pin} [concat {*}[lmap name {u_afe_clk_mux.u_mux u_spi_sck_mux.u_mux} {list [$block findInst $name] A0 [$block findInst $name] A1}]] {
-  set path {}
-  set driver [clock_driver [$mux findITerm $pin]]
-  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    lappend path [$driver getInst]
-    set driver [clock_driver [[$driver getInst] findITerm A]]
+foreach name {u_afe_clk_mux u_spi_sck_mux} {
+  set mux [$block findInst $name.u_mux]
+  set gate [$block findInst $name.u_test_gate]
+  if {$mux eq "NULL" || $gate eq "NULL"} {
+    error "$name has no u_mux or u_test_gate in the database"
   }
-  if {$driver eq "NULL" || [[$driver getInst] getName] ne "u_pad_clk"} {
-    continue
+  set path {}
+  set passed 0
+  set driver [clock_driver [$mux findITerm A1]]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {$inst eq $gate} {
+      set passed 1
+      set driver [clock_driver [$inst findITerm CLK]]
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend path $inst
+      set driver [clock_driver [$inst findITerm A]]
+    } else {
+      break
+    }
+  }
+  if {!$passed || $driver eq "NULL" || [[$driver getInst] getName] ne "u_pad_clk"} {
+    error "the clk path to $name.u_mux/A1 does not pass its test gate to u_pad_clk"
   }
   foreach inst $path {
-    set name [$inst getName]
-    if {[string match clkbuf_ungated_far_trunk* $name] || [string match clk_root_buffer* $name]} {
-      set master sg13g2_buf_16
-    } elseif {[string match clkbuf_ungated_* $name] && ![string match clkbuf_ungated_*leaf* $name]} {
-      set master sg13g2_buf_8
-    } elseif {[string match wire* $name] || [string match max_length* $name]} {
-      set master sg13g2_buf_8
-    } else {
-      continue
-    }
-    if {[[$inst getMaster] getName] ne $master} {
-      $inst swapMaster [$db findMaster $master]
-      lappend restored "$name $master"
+    set master [[$inst getMaster] getName]
+    if {([string match wire* [$inst getName]] || [string match max_length* [$inst getName]]) && $master ne "sg13g2_buf_8"} {
+      $inst swapMaster [$db findMaster sg13g2_buf_8]
+      lappend restored "[$inst getName] sg13g2_buf_8"
     }
   }
+  puts "clk path to $name.u_mux/A1: [llength $path] buffers, through $name.u_test_gate"
 }
-if {$restored eq {}} {
-  error "no buffer on the clk paths to the clock muxes was resized back: the walk did not reach u_pad_clk"
-}
-puts "ungated tree, clk paths to the clock muxes: [join $restored {, }]"
+puts "ungated tree, repeaters on the clk paths to the clock muxes resized to sg13g2_buf_8: [expr {$restored eq {} ? {none} : [join $restored {, }]}]"
 
 # leaf buffers across a macro
 # On run clean-signoff the worst clock pins at the typical corner (up to 204.5 ps against 150) were

@@ -7,8 +7,11 @@ set step $::env(PLACE_STEP)
 # In idle only the sinks of the ungated root of clk see edges. On release 1.1's final layout (run
 # release-1-1c) the placer drew 83 of them, the flops and register gates of u_seq and u_regs and two
 # reset synchronizers, 0.9 to 1.3 mm west of the root, and the tree to them took 0.63 mW of the
-# 1.35 mW idle power. They are held in a region beside the clock pad instead. The FIFO's read side,
-# its register gate included, stays with the FIFO, and the clock muxes stay with their domains.
+# 1.35 mW idle power. They are held in a region beside the clock pad instead, and so are the FIFO's
+# read side (the write pointer's synchronizers, u_fifo_rd_rst and the read pointer's register gate)
+# and the clock muxes' test gates, so that no ungated wire leaves the region: in release 1.2's first
+# attempt (run release-1-2) the chain that carried clk west to them took about 0.29 mW in idle. The
+# FIFO's words and pointers and the muxes themselves stay in their domains. Only macros are left out.
 # Neither placer keeps a cell in a region without a fence, so the sinks are moved in after global
 # placement and legalized where they land. The region names them for the clock tree stage. Box in um.
 set ungated_region {1900 940 2241 1370}
@@ -30,21 +33,18 @@ proc place_ungated_sinks_east {} {
       continue
     }
     set name [$inst getName]
-    set loads {}
-    set gclk [$inst findITerm GCLK]
-    if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
-      set loads [lmap load [[$gclk getNet] getITerms] {[$load getInst] getName}]
-    }
-    if {[string match u_fifo.* $name] || [string match u_fifo_rd_rst.* $name] || [string match u_*_clk_mux.* $name]
-        || [string match u_spi_sck_mux.* $name] || [[$inst getMaster] isBlock] || [lsearch -glob $loads u_fifo.*] >= 0} {
+    if {[[$inst getMaster] isBlock]} {
       lappend left $name
       continue
+    }
+    if {[string match u_*_mux.u_mux $name]} {
+      error "$name takes clk_core straight: the clock muxes' test gates are missing"
     }
     $region addInst $inst
     lappend held $inst
   }
-  puts "ungated sinks held in the east region: [llength $held]; left with their units: [llength $left]"
-  if {[llength $held] < 50} {
+  puts "ungated sinks held in the east region: [llength $held]; macros left where they are: [llength $left]"
+  if {[llength $held] < 100} {
     error "only [llength $held] sinks of clk_core found for the east region; the clock net was not read right"
   }
   return $held

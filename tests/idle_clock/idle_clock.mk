@@ -1,4 +1,5 @@
-# Gated clocks of the I/Q and path memories in idle, probed inside otc_chip on the RTL
+# Gated clocks of the I/Q and path memories in idle and the clock muxes' test clocks in func, probed
+# inside otc_chip on the RTL
 
 IDLE_CLOCK_BUILD ?= build/tests/idle_clock
 IDLE_CLOCK_CASES := tests/cases/idle_clock
@@ -19,4 +20,9 @@ idle-clock-test:
 	  --build $(IDLE_CLOCK_BUILD)/path_want_stuck > $(IDLE_CLOCK_BUILD)/path_want_stuck.log 2>&1
 	grep -q "IDLE CLOCK FAIL: clk_path rose" $(IDLE_CLOCK_BUILD)/path_want_stuck.log
 	! grep -q "IDLE CLOCK FAIL: clk_iq" $(IDLE_CLOCK_BUILD)/path_want_stuck.log
-	@echo "PASS the idle clock check fails on $(IDLE_CLOCK_CASES)/iq_gate_stuck.patch and path_want_stuck.patch ($(IDLE_CLOCK_BUILD))"
+	! python3 tests/idle_clock/run_idle_clock.py --patch $(IDLE_CLOCK_CASES)/test_gate_open.patch \
+	  --build $(IDLE_CLOCK_BUILD)/test_gate_open > $(IDLE_CLOCK_BUILD)/test_gate_open.log 2>&1
+	grep -q "IDLE CLOCK FAIL: the AFE clock mux's test clock rose" $(IDLE_CLOCK_BUILD)/test_gate_open.log
+	grep -q "IDLE CLOCK FAIL: the SPI clock mux's test clock rose" $(IDLE_CLOCK_BUILD)/test_gate_open.log
+	! grep -q "IDLE CLOCK FAIL: clk_" $(IDLE_CLOCK_BUILD)/test_gate_open.log
+	@echo "PASS the idle clock check fails on $(IDLE_CLOCK_CASES)/iq_gate_stuck.patch, path_want_stuck.patch and test_gate_open.patch ($(IDLE_CLOCK_BUILD))"

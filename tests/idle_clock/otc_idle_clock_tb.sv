@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Gated clock edges of the I/Q and path groups of otc_chip while STATUS.phase is 0
+// Gated clock edges of the I/Q and path groups of otc_chip while STATUS.phase is 0, and of the clock
+// muxes' gated test clocks, which have no edge in func
 
 module otc_idle_clock_tb;
 
@@ -145,6 +146,9 @@ module otc_idle_clock_tb;
   int         path_busy_edges = 0;
   realtime    iq_first_ns = -1.0;
   realtime    path_first_ns = -1.0;
+  int         afe_test_edges = 0;
+  int         spi_test_edges = 0;
+  int         clk_edges = 0;
 
   always @(negedge dut.clk_core) begin
     if (watching) begin
@@ -192,6 +196,23 @@ module otc_idle_clock_tb;
           path_first_ns = $realtime;
       end
     end
+  end
+
+  // The bench holds test_mode low, so the test clocks that the muxes' gates pass must stay still in
+  // every phase.
+  always @(posedge dut.u_afe_clk_mux.clk_test_gated) begin
+    if (watching)
+      afe_test_edges++;
+  end
+
+  always @(posedge dut.u_spi_sck_mux.clk_test_gated) begin
+    if (watching)
+      spi_test_edges++;
+  end
+
+  always @(posedge dut.clk_core) begin
+    if (watching)
+      clk_edges++;
   end
 
   // Records keep bits 31:29 at 0, as the host writes them.
@@ -290,6 +311,8 @@ module otc_idle_clock_tb;
     $display("idle cycles %0d, slot cycles %0d, window accesses %0d", idle_cycles, slot_cycles,
              window_accesses);
     $display("clk_iq edges: %0d in idle, %0d in other phases", iq_idle_edges, iq_busy_edges);
+    $display("test clock edges: AFE mux %0d, SPI mux %0d, in %0d clk cycles", afe_test_edges, spi_test_edges,
+             clk_edges);
     $display("clk_path edges: %0d in window accesses, %0d within %0d cycles after one, %0d elsewhere in idle, %0d in %s",
              path_window_edges, path_tail_edges, WINDOW_TAIL, path_idle_edges, path_busy_edges, "other phases");
     begin
@@ -297,6 +320,14 @@ module otc_idle_clock_tb;
       failures = 0;
       if (iq_idle_edges != 0) begin
         $display("IDLE CLOCK FAIL: clk_iq rose %0d times in idle, first at %0.1f ns", iq_idle_edges, iq_first_ns);
+        failures++;
+      end
+      if (afe_test_edges != 0) begin
+        $display("IDLE CLOCK FAIL: the AFE clock mux's test clock rose %0d times in func", afe_test_edges);
+        failures++;
+      end
+      if (spi_test_edges != 0) begin
+        $display("IDLE CLOCK FAIL: the SPI clock mux's test clock rose %0d times in func", spi_test_edges);
         failures++;
       end
       if (path_idle_edges != 0) begin
@@ -325,8 +356,8 @@ module otc_idle_clock_tb;
         failures++;
       end
       if (failures == 0)
-        $display("IDLE CLOCK PASS: no clk_iq edge in %0d idle cycles, every clk_path edge in idle within %0d %s",
-                 idle_cycles, WINDOW_TAIL, "cycles of a window access");
+        $display("IDLE CLOCK PASS: no clk_iq edge in %0d idle cycles, every clk_path edge in idle within %0d %s, %s",
+                 idle_cycles, WINDOW_TAIL, "cycles of a window access", "no test clock edge in func");
     end
     $finish;
   end

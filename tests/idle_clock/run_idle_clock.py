@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Seen to fail (exit 1) on the RTL patched with tests/cases/idle_clock/iq_gate_open.patch or path_want_open.patch.
+# Seen to fail (exit 1) on the RTL patched with tests/cases/idle_clock/iq_gate_stuck.patch, path_want_stuck.patch or
+# test_gate_open.patch.
 import argparse
 import json
 import os
@@ -37,7 +38,7 @@ def patched_copy(design, patch, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Gated clock edges of the I/Q and path groups in idle")
+    parser = argparse.ArgumentParser(description="Gated clock edges of the I/Q and path groups in idle and of the test clocks in func")
     parser.add_argument("--patch", help="run on a copy of the RTL with this patch applied")
     parser.add_argument("--build", default=str(ROOT / "build/tests/idle_clock/rtl"))
     args = parser.parse_args()
@@ -100,7 +101,7 @@ def main():
         fail(f"the simulation ran past {SECONDS} s, log in {log}")
     lines = log.read_text(errors="replace").splitlines()
     for line in lines:
-        if line.startswith(("idle cycles", "clk_iq", "clk_path", "IDLE CLOCK", "BENCH FAIL")):
+        if line.startswith(("idle cycles", "clk_iq", "clk_path", "test clock", "IDLE CLOCK", "BENCH FAIL")):
             print(line)
     print(f"simulated in {time.time() - start:.0f} s, log in {log}")
     if status != 0:
