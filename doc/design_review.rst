@@ -12,7 +12,12 @@ specification and the flow change, by working through it a ``vsync`` edge in the
 idle, a FIFO push as a gate closes, an ``afe_error`` in idle, each soft reset and ``rst_n`` in idle, a
 window access in idle, scan shift with every gate open, a root gate's enable timing at the slow
 corner, the paths that get longer and the port registers (V1 to V6). Those cases held, since the RTL
-does not change; the faults were in the flow change and in what the specification said of it. Each row gives the failing case, its
+does not change; the faults were in the flow change and in what the specification said of it. Its
+second attempt, which holds the FIFO's read side in the same region and gates the clock muxes' test
+clocks with ``test_mode``, was reviewed from the requirements, the specification and the change, with
+the same cases and the Gray pointer's crossing over 1.7 mm, the read reset's recovery and removal,
+mode changes with ``clk`` running, the gated test clock in the timer and stuck-at faults on the new
+gates, measured on the tree stage of the first attempt and of the change (W1 and W2). Each row gives the failing case, its
 severity, the fix (or the reason for none) and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -245,3 +250,24 @@ their ``+test=`` argument.
      - One figure, 0.46 mW for the tree's buffers and 0.17 mW for the repair's repeaters on it, from
        the per-instance idle power of run ``release-1-1c``.
      - run record of ``region-trial-1-2``
+   * - W1
+     - The scan stitch ties the test enable of every ``sg13g2_slgcp_1`` that is not on ``scan_en`` to
+       ``scan_en``, so the two new test gates of the clock muxes leave it with ``SCE`` on ``scan_en``
+       where the RTL has ``test_mode`` (stitch report: ``clock_gates_joined 162`` against 160). In the
+       legal modes the gate behaves the same, since its own enable is ``test_mode``, and equivalence
+       runs with ``scan_en`` at 0, so no check sees the difference.
+     - low
+     - None in release 1.2, since a change of the stitch would need a new layout. The specification
+       says where the pin ends. The stitch's loop should take only the gates whose test enable
+       synthesis tied low.
+     - ``make idle-clock`` (closed in ``func``, on the RTL), ``make scan-check`` (chains through the
+       AFE and SPI domains shift on the final netlist)
+   * - W2
+     - The plan said that the test gate adds its delay to the ``shift`` clock of the AFE and SPI
+       domains. The gate takes the place of the far trunk's detour, so at the tree stage both muxes'
+       test inputs see ``clk`` earlier than in the first attempt (2.693 against 2.856 ns and 2.002
+       against 2.362 ns at the slow corner), and the shift port skew falls from about 0.81 to 0.65 ns.
+     - low
+     - The specification gives the measured arrivals.
+     - tree stage of the run of the second attempt against that of ``release-1-2``, placement
+       parasitics; port skew of the sign-off run

@@ -393,7 +393,7 @@ effect of each reset is given in the interface specification.
 The modes are ``func`` and ``shift``. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both
 are 1, ``rst_n`` is held high, ``clk`` runs at 25 MHz and the ``afe_clk`` and ``spi_sck`` domains are
 clocked from ``clk`` through ``otc_clock_mux`` wrappers. Each wrapper gates its ``clk`` input with
-``test_mode`` at an ``sg13g2_slgcp_1`` of its own (``u_test_gate``, both enables on ``test_mode``), placed
+``test_mode`` at an ``sg13g2_slgcp_1`` of its own (``u_test_gate``, enabled by ``test_mode``), placed
 by the ``clk`` root, so in ``func`` the wire that carries ``clk`` to the mux has no edge (Power). Under
 ``test_mode`` every reset synchronizer and
 the SPI reset are bypassed by the raw ``rst_n``, so shifting never resets a domain. Clock gates are
@@ -663,8 +663,12 @@ and the read pointer's gated clock come back west on wires that are quiet while 
 popped. Each clock mux stays with its domain, and its test gate stays in the region: in ``func`` the
 gate is closed, so the 1.7 mm wire to the AFE clock mux has no edge, while in ``shift`` it passes
 ``clk`` with whole pulses, since its latch takes the static ``test_mode`` while ``clk`` is low. The
-gate adds its delay to the ``shift`` clock of the AFE and SPI domains, and the tree stage and the
-repair balance and time those paths as before.
+gate takes the place of the far branch that carried ``clk`` to the muxes before, so the ``shift``
+clock of the AFE and SPI domains comes no later than in the first attempt (at the tree stage the AFE
+mux's test input at 2.693 ns against 2.856 ns at the slow corner, design review case W2). When the
+scan chains are stitched, the gate's test enable moves from ``test_mode`` to ``scan_en``, as on every
+clock gate (case W1). Its own enable stays on ``test_mode``, so it is closed in ``func`` and open in
+``shift`` and in capture.
 
 In release 1.1 the placer drew 83 of these sinks 0.9 to 1.3 mm west of the root,
 towards the logic they drive, and the ungated tree held 1,266 fF of wire against 683 fF of pins. Its
@@ -761,7 +765,10 @@ mutant run simulates a flattened netlist in which the probed names do not exist.
 idle-clock`` covers the rule with a testbench that reads the phase in ``u_seq`` and counts the edges out
 of ``u_cg_iq`` and ``u_cg_path`` inside the chip, and the edges of both clock muxes' gated test clocks,
 which must have none in ``func``. ``make idle-clock-test`` shows it failing on this mutant, on a gate
-request held high in ``u_seq`` and on the muxes' test gates held open by their test enable.
+request held high in ``u_seq``, on both muxes' test gates held open by their test enable and on the
+AFE mux's gate alone held open. That last case is the second survivor of the draw of release 1.2
+(mutant 21, ``u_afe_clk_mux.test_mode`` stuck at 1 at the gate's ``SCE``), which changes nothing at
+the ports in ``func`` and costs only idle power.
 
 Open points
 -----------

@@ -25,4 +25,9 @@ idle-clock-test:
 	grep -q "IDLE CLOCK FAIL: the AFE clock mux's test clock rose" $(IDLE_CLOCK_BUILD)/test_gate_open.log
 	grep -q "IDLE CLOCK FAIL: the SPI clock mux's test clock rose" $(IDLE_CLOCK_BUILD)/test_gate_open.log
 	! grep -q "IDLE CLOCK FAIL: clk_" $(IDLE_CLOCK_BUILD)/test_gate_open.log
-	@echo "PASS the idle clock check fails on $(IDLE_CLOCK_CASES)/iq_gate_stuck.patch, path_want_stuck.patch and test_gate_open.patch ($(IDLE_CLOCK_BUILD))"
+	! python3 tests/idle_clock/run_idle_clock.py --patch $(IDLE_CLOCK_CASES)/afe_test_enable_stuck.patch \
+	  --build $(IDLE_CLOCK_BUILD)/afe_test_enable_stuck > $(IDLE_CLOCK_BUILD)/afe_test_enable_stuck.log 2>&1
+	grep -q "IDLE CLOCK FAIL: the AFE clock mux's test clock rose" $(IDLE_CLOCK_BUILD)/afe_test_enable_stuck.log
+	! grep -q "IDLE CLOCK FAIL: the SPI" $(IDLE_CLOCK_BUILD)/afe_test_enable_stuck.log
+	! grep -q "IDLE CLOCK FAIL: clk_" $(IDLE_CLOCK_BUILD)/afe_test_enable_stuck.log
+	@echo "PASS the idle clock check fails on $(IDLE_CLOCK_CASES)/iq_gate_stuck.patch, path_want_stuck.patch, test_gate_open.patch and afe_test_enable_stuck.patch ($(IDLE_CLOCK_BUILD))"
