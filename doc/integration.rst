@@ -150,7 +150,7 @@ A host brings the chip up as follows.
    low for 417 ns, about twelve ``afe_clk`` periods.
 3. Release ``rst_n`` and wait at least 200 ns before the first SPI frame. The chip then clears its
    sinogram, and ``STATUS`` bit 7 is set when the clear ends.
-4. Read ``ID`` (0x0000). It holds 0x07C1 in bits 31:16, the version in bits 15:8 (2 for release 1.1,
+4. Read ``ID`` (0x0000). It holds 0x07C1 in bits 31:16, the version in bits 15:8 (2 for releases 1.1 and 1.2,
    1 for release 1.0) and the lane count in bits 7:0, which is 2 in this build.
 5. Run memory BIST as described under Memory BIST and check that ``pass`` is 1.
 6. Load all 3,072 path records through the path window, with ``valid`` at 0, because the path memory is
@@ -219,31 +219,31 @@ The core has one supply, so VDD and VSS each carry the whole core current and th
 same on both rails. Drop and power are solved at the typical corner on extracted wires, the drop at the
 power of the backprojection phase with each rail fed at its pads alone. Power figures that include the
 SRAMs rest on the kit's typical SRAM power tables and are estimates. The electromigration figures are
-at 1.25 times the backprojection power of sign-off's IR run. Every row is release 1.1's, from run
-``release-1-1c`` (commit 29d172d, record ``runs/2026-12-23-release-1-1c.rst``).
+at 1.25 times the backprojection power of sign-off's IR run. Every row is release 1.2's, from run
+``release-1-2b`` (commit 9fca972, record ``runs/2026-12-24-release-1-2b.rst``).
 
 ==================================  ===================  ===================  =========  ===================
 figure                              VDD                  VSS                  limit      run
 ==================================  ===================  ===================  =========  ===================
-power in the drop solve             22.300 mW            22.300 mW                       ``release-1-1c``
-worst static drop at that power     1.62 mV (0.135%)     1.77 mV (0.147%)     19.2 mV    ``release-1-1c``
-average static drop at that power   0.94 mV              1.12 mV                         ``release-1-1c``
-worst static drop at 1.25 times     2.02 mV              2.21 mV              24 mV      ``release-1-1c``
-supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-1-1c``
-worst drop fed from one pad alone   5.32 mV (west)       5.64 mV (west)                  ``release-1-1c``
-instances off the grid              0                    0                    0          ``release-1-1c``
-solve power against the workload    +0.23%               +0.23%               5%         ``release-1-1c``
-EM, worst wire share at 1.25 times  12.8% (Metal1)       13.8% (Metal1)       100%       ``release-1-1c``
-EM, worst via share at 1.25 times   1.1% (Via3)          1.4% (TopVia1)       100%       ``release-1-1c``
-full load, core (cells 9.493 mW)    14.062 mW            14.062 mW                       ``release-1-1c``
-idle, core (cells 1.351 mW)         1.355 mW             1.355 mW                        ``release-1-1c``
-idle cells against full-load cells  14.2%                14.2%                15%        ``release-1-1c``
-partial load, core                  3.727 mW (26.5%)     3.727 mW (26.5%)     35%        ``release-1-1c``
-slot phase, core                    11.765 mW            11.765 mW                       ``release-1-1c``
-readout phase, core                 30.084 mW            30.084 mW                       ``release-1-1c``
-filter phase, core                  24.347 mW            24.347 mW                       ``release-1-1c``
-backprojection phase, core          22.249 mW            22.249 mW                       ``release-1-1c``
-peak finder phase, core             15.254 mW            15.254 mW                       ``release-1-1c``
+power in the drop solve             22.400 mW            22.400 mW                       ``release-1-2b``
+worst static drop at that power     1.47 mV (0.122%)     1.98 mV (0.165%)     19.2 mV    ``release-1-2b``
+average static drop at that power   0.94 mV              1.12 mV                         ``release-1-2b``
+worst static drop at 1.25 times     1.84 mV              2.48 mV              24 mV      ``release-1-2b``
+supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-1-2b``
+worst drop fed from one pad alone   5.22 mV (west)       5.89 mV (west)                  ``release-1-2b``
+instances off the grid              0                    0                    0          ``release-1-2b``
+solve power against the workload    +0.05%               +0.05%               5%         ``release-1-2b``
+EM, worst wire share at 1.25 times  12.9% (Metal1)       24.7% (Metal1)       100%       ``release-1-2b``
+EM, worst via share at 1.25 times   1.1% (Via1)          1.4% (Via3)          100%       ``release-1-2b``
+full load, core (cells 9.202 mW)    13.771 mW            13.771 mW                       ``release-1-2b``
+idle, core (cells 1.135 mW)         1.139 mW             1.139 mW                        ``release-1-2b``
+idle cells against full-load cells  12.3%                12.3%                15%        ``release-1-2b``
+partial load, core                  3.497 mW (25.4%)     3.497 mW (25.4%)     35%        ``release-1-2b``
+slot phase, core                    11.369 mW            11.369 mW                       ``release-1-2b``
+readout phase, core                 29.888 mW            29.888 mW                       ``release-1-2b``
+filter phase, core                  24.456 mW            24.456 mW                       ``release-1-2b``
+backprojection phase, core          22.389 mW            22.389 mW                       ``release-1-2b``
+peak finder phase, core             15.238 mW            15.238 mW                       ``release-1-2b``
 ==================================  ===================  ===================  =========  ===================
 
-The pads draw 0.014 to 0.155 mW by phase on their own (run ``release-1-1c``) and are left out of every figure above.
+The pads draw 0.014 to 0.155 mW by phase on their own (run ``release-1-2b``) and are left out of every figure above.

@@ -687,7 +687,9 @@ at 13.7% of full load (cells, 1.311 of 9.582 mW) and partial load at 26.2% (run 
 the tree's wire fell by a fifth, while its buffers near the root and the chain that carried clk to the
 FIFO's read side and the AFE clock mux in the west remained, about 0.29 mW of idle power. The second
 attempt holds the FIFO's read side in the region and gates the muxes' test clocks, which removes that
-chain in ``func``.
+chain in ``func``. It measured idle at 12.3% of full load (cells, 1.135 of 9.202 mW) and partial load
+at 25.4% (SRAMs included, 3.497 of 13.771 mW), with 520 fF of wire on the ungated tree (run
+``release-1-2b``).
 
 The 640 flops of the ``UNMIX`` weights sit behind one clock gate of their own, an ``otc_clock_gate`` in
 ``u_regs`` that only an accepted ``UNMIX`` write opens. Per-word gates on the ungated clock of ``u_regs``

@@ -33,3 +33,5 @@ extra-drc-1-1,2026-12-23,b6dd953,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml
 compact-region-trial,2026-12-23,f88f707,5_1_grt,-0.115,-0.539,0.015,0,,,"region cut to x 2040-2241, y 960-1260 um (local edit, not committed) on release-1-2 synthesis: idle cells at global route 1.369 mW against 1.421 for release-1-2 and 1.486 for release-1-1c (global-route parasitics, release 1.1 idle activity); 17 near leaves instead of 21; setup worse"
 release-1-2,2026-12-23,2a55af5,6_final,0.203,0.000,0.021,0,0,869633,"make signoff on a clean clone: SIGNOFF OPEN, open only on routing tool row; ungated sinks in the east region: idle 13.7% (1.311 of 9.582 mW, copy of power-check on the build), goal 13.0% missed; partial 26.2%; clocks 16/16, slack 42/42; own checks after power-check and the release run not made in the session"
 extra-drc-1-2,2026-12-23,2a55af5,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml --only drc -j 4 on release-1-2 layout (GDS sha256 538322a3...): PASS drc 3 of 3 in 6,218 s, 0 markers, beside the sign-off run"
+release-1-2b,2026-12-24,9fca972,6_final,0.142,0.000,0.022,0,0,868198,"make signoff on a clean clone, release commit of 1.2: SIGNOFF OPEN, open only on routing tool row; FIFO read side and clock muxes' test gates in the east region, test clocks gated by test_mode: idle 12.3% (1.135 of 9.202 mW), goal 13.0% met; partial 25.4%; port skew 0.463 ns in shift; ungated tree wire 520 fF; 1.199 mW idle at global route; OWN CHECKS PASS"
+extra-drc-1-2b,2026-12-24,9fca972,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml --only drc -j 4 on release-1-2b layout (GDS sha256 fe410d60...): PASS drc 3 of 3 (863 rules) in 2,965 s, 0 markers, beside the sign-off run"

@@ -8,16 +8,16 @@ builds a 32 x 64 sinogram, reconstructs a 64 x 64 image by filtered backprojecti
 ten contacts, sized and classed as pen or finger, to a host over SPI. The core runs at 116 MHz, with
 about 39,000 cells and ten SRAMs.
 
-![otc_chip after routing](runs/2026-12-23-release-1-1c.png)
+![otc_chip after routing](runs/2026-12-24-release-1-2b.png)
 
-The picture is the final layout of run `release-1-1c`, with the legend naming each colour: the
+The picture is the final layout of run `release-1-2b` (release 1.2), with the legend naming each colour: the
 path memories along the north edge, the I/Q memories in the south-west with the unmixing beside them,
 the four sinogram banks around the centre channel that holds the reconstruction, and the image memory
 in the south-east, inside the ring of 64 pads.
 
-The RTL is frozen again at release 1.1 (the specification's section on the RTL freeze): the die is
-2,603 um square with a core of 1,879.2 x 1,882.4 um, and a later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at release 1.2 (the specification's section on the RTL freeze): the die is 2,603 um
+square with a core of 1,879.2 x 1,882.4 um, and a later RTL change needs a reason from a report, a
+review or a failing test. Release 1.2 changed only `otc_clock_mux`, for idle power.
 
 ## Releases
 
@@ -25,89 +25,101 @@ report, a review or a failing test.
 |---|---|---|---|---|---|
 | 1.0 | commit f483b00 | first release | `release-signoff` (`runs/2026-12-22-release-signoff.rst`) | `SIGNOFF OPEN`, open only on the `tool:` row; `--release`: `SIGNOFF FAIL` on that row alone | `git checkout f483b00 && make signoff` |
 | 1.1 | commit 29d172d | tone unmixing (review case S3): drive held for a round with a pause, least-squares unmixing, `UNMIX` registers, `ID` version 2; the ungated clock tree on twice the minimum spacing | `release-1-1c` (`runs/2026-12-23-release-1-1c.rst`); earlier attempts `release-1-1-signoff`, `release-1-1`, `release-1-1b` | `SIGNOFF OPEN`, open only on the `tool:` row; `--release`: `SIGNOFF FAIL` on that row alone | `git checkout 29d172d && make signoff` |
-| 1.2 (not cut) | attempt 1: commit 2a55af5 | ungated clock sinks in a region beside the clock pad, their register gates held there through the tree stage; no RTL change | `release-1-2` (`runs/2026-12-23-release-1-2.rst`): idle 13.7% against the goal of 13.0%, missed | `SIGNOFF OPEN`, open only on the `tool:` row; no release run | `git checkout 2a55af5 && make signoff` |
+| 1.2 | commit 9fca972 | idle power: every sink of the ungated clock root in a region beside the clock pad, their register gates held there through the tree stage, and the clock muxes' test clocks gated by `test_mode` at the root (`otc_clock_mux`) | `release-1-2b` (`runs/2026-12-24-release-1-2b.rst`); first attempt `release-1-2` (commit 2a55af5, idle 13.7%, goal missed) | `SIGNOFF OPEN`, open only on the `tool:` row; `--release`: `SIGNOFF FAIL` on that row alone | `git checkout 9fca972 && make signoff` |
 
 ## Targets
 
-Status of release 1.1: **not signed off by the sign-off command, on its `tool:` row alone**. Run
-`release-1-1c` ran `make signoff` on a fresh clone of commit 29d172d with an empty build folder beside
-the repository, so that the lock is compared, and `signoff run signoff/otc_chip.toml --release` on
-that build (record `runs/2026-12-23-release-1-1c.rst`). `make signoff`'s own run ended `SIGNOFF OPEN
-otc_chip (not signed off): 28 passed; open: routing`, and wrote `runs/signoff.csv` with `--record`; the
-release run ended `SIGNOFF FAIL otc_chip (not signed off): 29 passed; failed: routing`. Under the release
-bars nothing may be open, and the one item that fails is the `tool:` row `otc_chip:routing:top_layer`
-(see Open items); every other check passed, `record` included (22 of 22). Every own check of `make
-signoff` passed (`OWN CHECKS PASS`). Later commits change only records and documents, and revert one
-change (167608b) that no run of record carried.
+Status of release 1.2: **not signed off by the sign-off command, on its `tool:` row alone**, as
+releases 1.0 and 1.1. Run `release-1-2b` ran `make signoff` on a fresh clone of commit 9fca972 with an
+empty build folder beside the repository, so that the lock is compared, and `signoff run
+signoff/otc_chip.toml --release` on that build (record `runs/2026-12-24-release-1-2b.rst`). `make
+signoff`'s own run ended `SIGNOFF OPEN otc_chip (not signed off): 28 passed; open: routing`, and wrote
+`runs/signoff.csv` with `--record`; the release run
+ended `SIGNOFF FAIL otc_chip (not signed off): 29 passed; failed: routing`. Under the release bars nothing may be open, and the one item that fails is the `tool:` row `otc_chip:routing:top_layer`
+(see Open items); every other check passed, `record` included (22 of 22). Every own check of `make signoff` passed (`OWN CHECKS
+PASS`). Later commits change only records, documents and the idle clock check's cases.
 
-| target | limit | measured (1.1) | run |
+| target | limit | measured (1.2) | run |
 |---|---|---|---|
-| weak path's share of a touch on a stronger path of its detector, at 4 to 1 and 1 to 1 (review case S3) | +-1% | 0.00% on the model over every detector and ordered tone pair, sampled on time and a cycle late, and at full scale (1.0: -78.8% to +41.7%); 0.00% through the RTL in both groups with the sampling lag | `release-1-1c`, `make coupling-unequal`; bench `soft_afe` |
+| weak path's share of a touch on a stronger path of its detector, at 4 to 1 and 1 to 1 (review case S3) | +-1% | 0.00% on the model over every detector and ordered tone pair, sampled on time and a cycle late, and at full scale (1.0: -78.8% to +41.7%); 0.00% through the RTL in both groups with the sampling lag | `release-1-2b`, `make coupling-unequal`; bench `soft_afe` |
 | coupling between the tones of a slot (table in `tests/cases/coupling.txt`) | 0.1% | 0.018% worst pair (1.0: 12.53%) | `model/coupling.py` |
 | tone at the ADC's full scale, no saturation | none saturates | largest \|I, Q >>> 10\| 86,329 and \|a\| 86,533 of 131,071 | `make coupling-unequal`; bench `soft_afe` |
-| core clock, slow corner 1.08 V 125 C, 3% uncertainty, 5% OCV, extracted | 8.62 ns | met, worst +0.159 ns (`scan_in[0]` into `u_afe.sample_data[0]_reg/SCD`, which `scan_en` at 0 never selects); worst functional path +0.500 ns (`u_regs.irq_reg` to `irq`) | `release-1-1c`, `make functional-path` |
-| shift mode, 25 MHz | 40 ns | met, +2.310 ns in the flow's final report | `release-1-1c` |
-| hold, every corner, func and shift | 0 with 50 ps uncertainty | met, worst +0.020 ns (sign-off figure); the flow's final report gives +0.126 slow, +0.065 typical, +0.020 fast in both modes | `release-1-1c` |
-| AFE and SPI port budgets | 22.4 ns, min 2 ns; 45% | as the limits give them in the SDC; sdc and constrained checks pass | `release-1-1c` |
-| irq out of its register within the cycle, into 10 pF | 0 ns output delay | met by 0.500 ns at the slow corner | `release-1-1c`, `make functional-path` |
-| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.393 ns at the slow corner (`emit_tone[5]`) | `release-1-1c`, `make afe-timing` |
-| AFE input hold at the fast corner | 0 | met by 2.852 ns (`afe_data[3]`) | `release-1-1c`, `make afe-timing` |
-| clock insertion delay and skew | the specification's clock tree bounds | `clk` spread 3.392 ns (bound 6.5) over 5,909 sinks; `afe_clk` latest sink 2.067 ns (bound 2.55), skew 0.477; `spi_sck` skew 1.031 (bound 20), at the slow corner | `release-1-1c`, `make clock-check` |
-| port skew, clock-pin slew | 0.5 ns (1.2 in shift); 150 ps typical | met, clocks 16 of 16 (run `release-1-1b`, without the spacing rule: 1.381 ns in shift at `u_spi.wdata[31]_reg`) | `release-1-1c` |
-| slew, capacitance and fanout | Liberty limits | met, electrical 19 of 19 | `release-1-1c` |
-| core utilization | 52% (specification; the core sized by the synthesized cells and the macros), at most 63% after placement and ECO (derived bound) | floorplan 51.8% (synthesized cells), placed 56.47%, final 58.87% (1.0: 54.80% final); release 1.2 attempt: placed 56.60%, final 59.09% | `release-1-1c`, `release-1-2`, `make utilization-check` |
-| cells | about 38,500 by the plan (limit 64,000) | 39,211 at synthesis; 51,091 placed with the tree, repair, scan and diodes | `first-synthesis-1-1`, `release-1-1c` |
-| contacts ready after the last sample | 93,000 cycles | 69,521 cycles | bench `workload`, `release-1-1c` |
-| slot readout within its gap | 1,000 of 1,160 cycles | 789 cycles | bench `workload`, `release-1-1c` |
-| idle standard-cell power | 15% of full load (release 1.2's goal: 13.0% and 1.234 mW) | 14.2% (1.351 of 9.493 mW; run `release-1-1b` 15.3%, `release-1-1` 15.1%, 1.0: 13.9%); release 1.2 attempt 13.7% (1.311 of 9.582 mW), goal missed | `release-1-1c`, `release-1-2`, `make power-check` |
-| partial-load power, SRAMs included | 35% of full load | 26.5% (3.727 of 14.062 mW); release 1.2 attempt 26.2% (3.710 of 14.151 mW) | `release-1-1c`, `release-1-2`, `make power-check` |
-| memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone | gatesim 14 of 14, BIST included; fault runs on the final netlist: 11 of 11, each stuck cell failing its own macro alone | `release-1-1c` |
-| scan shift through every chain, four-state reset | pass | four chains of 1,594 flops; no control output unknown after reset | `release-1-1c`, `make scan-check`, `make xcheck` |
-| LVS | clean | 26 of 26 items | `release-1-1c` |
-| DRC, static IR drop and EM per rail | no marker; 2% at 1.25 x; LEF limits | DRC: main, wells and density decks pass (3 of 3; 851 `Pad.fR_*` markers of the kit's pad ring noted and not counted; the extra rules see Open items); IR check 2 of 2; own drop VDD 1.62 mV, VSS 1.77 mV (2.02 and 2.21 mV at 1.25 x, limit 24 mV); EM worst wire 12.8% VDD, 13.8% VSS of the LEF limit | `release-1-1c`, `make ir-check`, `make em-check` |
-| signal wiring above Metal5 | none | 0 of 51,477 signal and clock nets | `release-1-1c`, `make layer-check` |
-| mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | mutants check 2 of 2 passed, survivor 16 (`u_cg_iq.enable_q` stuck at 1): 29 of 30 caught, control 20 of 20 | `release-1-1c` |
+| core clock, slow corner 1.08 V 125 C, 3% uncertainty, 5% OCV, extracted | 8.62 ns | met, worst +0.142 ns (`u_seq.state[1]_reg` to `u_seq.peak_busy_reg`, a functional path; 1.1: +0.159 ns) | `release-1-2b`, `make functional-path` |
+| shift mode, 25 MHz | 40 ns | met, +1.142 ns in the flow's final report (1.1: +2.310 ns) | `release-1-2b` |
+| hold, every corner, func and shift | 0 with 50 ps uncertainty | met, worst +0.022 ns (sign-off figure); the flow's final report gives +0.087 slow, +0.053 typical, +0.022 fast in func and +0.062, +0.035, +0.022 in shift | `release-1-2b` |
+| AFE and SPI port budgets | 22.4 ns, min 2 ns; 45% | as the limits give them in the SDC; sdc and constrained checks pass | `release-1-2b` |
+| irq out of its register within the cycle, into 10 pF | 0 ns output delay | met by 0.484 ns at the slow corner (flow's final report; 1.1: 0.500 ns) | `release-1-2b` |
+| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.623 ns at the slow corner (`emit_slot[2]`) | `release-1-2b`, `make afe-timing` |
+| AFE input hold at the fast corner | 0 | met by 2.850 ns (`afe_data[3]`) | `release-1-2b`, `make afe-timing` |
+| clock insertion delay and skew | the specification's clock tree bounds | `clk` spread 3.412 ns (bound 6.5) over 5,909 sinks; `afe_clk` latest sink 2.145 ns (bound 2.55), skew 0.522; `spi_sck` skew 0.455 (bound 20), at the slow corner | `release-1-2b`, `make clock-check` |
+| port skew, clock-pin slew | 0.5 ns (1.2 in shift); 150 ps typical | met, clocks 16 of 16: 0.318 ns in func, 0.463 ns in shift (first attempt 1.047 ns), 123.19 ps | `release-1-2b` |
+| slew, capacitance and fanout | Liberty limits | met, electrical 19 of 19 | `release-1-2b` |
+| core utilization | 52% (specification; the core sized by the synthesized cells and the macros), at most 63% after placement and ECO (derived bound) | placed 56.64%, final 59.05% (1.1: 56.47% and 58.87%) | `release-1-2b`, `make utilization-check` |
+| cells | about 38,500 by the plan (limit 64,000) | 39,224 at synthesis; 51,342 with the tree, repair, scan and diodes | `release-1-2b` |
+| contacts ready after the last sample | 93,000 cycles | 69,521 cycles | bench `workload`, `release-1-2b` |
+| slot readout within its gap | 1,000 of 1,160 cycles | 789 cycles | bench `workload`, `release-1-2b` |
+| idle standard-cell power | 15% of full load (release 1.2's goal: 13.0% and 1.234 mW) | 12.3% (1.135 of 9.202 mW), goal met (1.1: 14.2%, 1.351 of 9.493 mW; first attempt 13.7%) | `release-1-2b`, `make power-check` |
+| partial-load power, SRAMs included | 35% of full load, and for release 1.2 not above 1.1's 26.5% | 25.4% (3.497 of 13.771 mW; 1.1: 26.5%, 3.727 of 14.062 mW) | `release-1-2b`, `make power-check` |
+| memory BIST on the final netlist, and with one stuck cell a macro | pass; the faulty macro alone | gatesim 14 of 14, BIST included; fault runs on the final netlist: 11 of 11, each stuck cell failing its own macro alone | `release-1-2b` |
+| scan shift through every chain, four-state reset | pass | four chains of 1,594 flops; no control output unknown after reset | `release-1-2b`, `make scan-check`, `make xcheck` |
+| LVS | clean | 26 of 26 items | `release-1-2b` |
+| DRC, static IR drop and EM per rail | no marker; 2% at 1.25 x; LEF limits | DRC: main, wells and density decks pass (3 of 3; 851 `Pad.fR_*` markers of the kit's pad ring noted and not counted), and the kit's extra rules pass on the same GDS, 0 markers (run `extra-drc-1-2b`); IR check 2 of 2; own drop VDD 1.47 mV, VSS 1.98 mV (1.84 and 2.48 mV at 1.25 x, limit 24 mV); EM worst wire 12.9% VDD, 24.7% VSS of the LEF limit (37.2% on a cell pin's Metal1) | `release-1-2b`, `extra-drc-1-2b`, `make ir-check`, `make em-check` |
+| signal wiring above Metal5 | none | 0 of 51,725 signal and clock nets | `release-1-2b`, `make layer-check` |
+| mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | mutants check 2 of 2 passed, 28 of 30 caught, control 20 of 20; survivors 16 (`u_cg_iq.enable_q` stuck at 1) and 21 (the AFE clock mux's test gate enable stuck at 1), both caught by `make idle-clock` | `release-1-2b` |
 
 Power figures rest on the kit's typical SRAM power tables and are estimates.
 
-### Release 1.2, in progress
+### Release 1.2
 
-Release 1.2 lowers idle power at the ungated clock tree (the specification's Power section). Its
-first attempt, run `release-1-2` on a fresh clone of commit 2a55af5, ended `SIGNOFF OPEN otc_chip (not
-signed off): 28 passed; open: routing`, open only on the `tool:` row as release 1.1, with setup
-+0.203 ns, hold +0.021 ns, clocks 16 of 16 and slack 42 of 42. Idle cell power read 13.7% of full
-load (1.311 of 9.582 mW) in a copy of `make power-check` on that build, under the 15% limit and over
-release 1.2's goal of 13.0% and 1.234 mW; partial load 26.2%. The run's remaining own checks and the
-release run were not made in its session. What limits idle power now is in the records of runs
-`release-1-2` and `compact-region-trial`: the clock pins of the 114 ungated sinks, the tree near the
-root, and the chain that carries clk 1.7 mm west to the FIFO's read side and the AFE clock mux (about
-0.29 mW). The kit's extra DRC rules passed, 0 markers, on release 1.1's layout (run `extra-drc-1-1`,
-5,472 s) and on this attempt's layout (run `extra-drc-1-2`, 6,218 s).
+Release 1.2 lowers idle power at the ungated clock tree (the specification's Power section), with every
+other target of release 1.1 held. Its goal was idle cell power at most 13.0% of full load and at most
+1.234 mW (13% of release 1.1's full load). The first attempt, run `release-1-2` (commit 2a55af5),
+held 99 of the ungated root's 114 sinks in a region beside the clock pad and read 13.7% (1.311 mW). The
+chain of repeaters that still carried `clk` 1.7 mm west to the FIFO's read side and to the AFE clock
+mux's test input took about 0.29 mW. The second attempt, run `release-1-2b` (commit 9fca972), holds
+the FIFO's read side in the region too and gates the clock muxes' test clocks with `test_mode` beside
+the root, so no ungated wire leaves the region. It reads 12.3% (1.135 of 9.202 mW), which meets the
+goal, with partial load at 25.4%. The ungated tree's wire fell from 1,147 fF in release 1.1 to 520 fF.
+The kit's extra DRC rules passed, 0 markers, on release 1.1's layout (run `extra-drc-1-1`, 5,472 s),
+on the first attempt's (run `extra-drc-1-2`, 6,218 s) and on release 1.2's (run `extra-drc-1-2b`,
+2,965 s, on a faster machine, started while the sign-off command ran rather than alone at the start
+of a session).
 
 ## Open items
 
 - `otc_chip:routing:top_layer` is a `tool:` row: the check counts each port's pin as signal wiring ('ports
   count too' in its help), and this chip's 46 signal ports are its bond pads on their own TopMetal2 (tried
-  again with signoff 1.6d in run `release-1-1c`: the same 46 nets). `make layer-check` stands in
-  for it: 0 of 51,477 signal and clock nets of run `release-1-1c` have a wire or via above Metal5. It is
-  the one item that keeps release 1.1 from `SIGNOFF PASS` under `--release`.
-- One mutant of the sign-off command's draw survives the port-level testbench: `u_cg_iq.enable_q` stuck at
-  1, which holds the I/Q memories' clock gate open (survivor 16 in run `release-1-1c`). The idle-clock
-  testbench that catches it (`make idle-clock`) cannot stand as an extra bench of the sign-off run,
-  because an extra bench may not reach inside the chip and the mutant run simulates a flattened
-  netlist in which its probes do not exist.
+  again with signoff 1.6d in run `release-1-2b`: the same 46 nets). `make layer-check` stands in
+  for it: 0 of 51,725 signal and clock nets of run `release-1-2b` have a wire or via above Metal5. It is
+  the one item that keeps releases 1.1 and 1.2 from `SIGNOFF PASS` under `--release`.
+- Two mutants of the sign-off command's draw survive the port-level testbench, and neither changes
+  anything at the ports in `func`: survivor 16, `u_cg_iq.enable_q` stuck at 1, which holds the I/Q
+  memories' clock gate open, and survivor 21 (new in release 1.2), `test_mode` stuck at 1 at the test
+  enable of the AFE clock mux's test gate, which clocks the wire to that mux in `func` (run
+  `release-1-2b`). `make idle-clock` catches both on the RTL (`make idle-clock-test`), but it cannot
+  stand as an extra bench of the sign-off run, because an extra bench may not reach inside the chip
+  and the mutant run simulates a flattened netlist in which its probes do not exist.
+- The scan stitch moves the test enable of the clock muxes' test gates from `test_mode`, as the RTL
+  has it, to `scan_en`, as on every clock gate (design review W1). The gates behave the same in every
+  legal mode, and no check compares that pin, so the final netlist differs there from the RTL. The
+  stitch should take only the gates whose test enable synthesis tied low; that change waits for a
+  layout that is rebuilt anyway.
 - The kit's extra DRC rules do not run in the release run: `signoff/otc_chip.toml` sets
   `decks.extra_rules = false`, as a release run of over 10,000 cells does, since the first extra deck
   alone ran over 80 minutes in run `release-1-1-signoff`. They run on their own with
   `signoff/otc_chip_extra_drc.toml` (`make extra-drc`), which shares every other setting through
   `signoff/otc_chip.common.toml`. On release 1.1's layout (the build of run `release-1-1c`) it passed
   3 of 3 items with 0 markers in 5,472 s (run `extra-drc-1-1`); the earlier run there with a run-time
-  copy of the configuration had passed too, in 9,578 s, and was wrongly recorded as stopped.
+  copy of the configuration had passed too, in 9,578 s, and was wrongly recorded as stopped. On release
+  1.2's layout it passed 3 of 3 items (863 rules) with 0 markers in 2,965 s (run `extra-drc-1-2b`).
 - The ungated clock tree's rule of twice the minimum spacing is the project's own: the sign-off
   command notes that 'nets with a non-default rule were held to the LEF's spacing, not to that
   rule's', so it does not judge that rule. Its effect shows in the extraction (the tree's wire
   capacitance 1,266 fF against 1,954 fF in run `release-1-1b`, record of run `release-1-1c`).
-- The sign-off command's notes on what it left out (run `release-1-1c`): equiv compares only with
+- The idle figure of run `release-1-2b` counts 18.5 uW in the five wire repeaters from the `spi_sck`
+  pad to the SPI clock mux, although the idle activity has no `spi_sck` edge; their pins appear to
+  take the clock's own activity in the power report. It was not examined further and errs high.
+- The sign-off command's notes on what it left out (run `release-1-2b`, the same as release 1.1's): equiv compares only with
   `scan_en` and `test_mode` at 0 and does not compare `scan_out[3:0]`; antenna is not checked on the
   inputs of `sg13g2_IOPadOut30mA` and `bondpad_70x70` for want of ANTENNAGATEAREA; power leaves out
   glitch power; the extraction's rules are nominal only, max and min RC being its capacitance times 1.12
@@ -150,7 +162,7 @@ the per-rail figures. None of them is committed.
 | `tests/` | own tests (lanes, four-state reset, scan shift, BIST faults, idle clock) and their cases |
 | `flow/` | constraints by mode, one script per flow stage, checks |
 | `signoff/` | sign-off configuration, locked limits, pending items, own power and IR scripts |
-| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run `release-signoff` |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run `release-1-2b` |
 
 ## Building and testing
 
@@ -177,7 +189,7 @@ read-ahead test. Other targets:
 | `make functional-path` | the worst func setup path at the slow corner beside the worst one that scan neither starts nor ends |
 | `make early` | `signoff run --early` on the placed database |
 | `make bist-fault`, `make bist-fault-netlist` | memory BIST with one stuck SRAM cell a run, on the RTL or the final netlist |
-| `make idle-clock` | the gated clocks of the I/Q and path memories in idle, probed inside the chip |
+| `make idle-clock` | the gated clocks of the I/Q and path memories in idle and the clock muxes' test clocks in func, probed inside the chip |
 | `make coupling-unequal` | the weak path's share of a touch on a stronger path of its detector, on the model, within +-1% over every detector and ordered tone pair at 4 to 1 and 1 to 1, sampled on time and a cycle late, and at full scale; `make coupling-unequal-test` requires it to fail with the release 1.0 drive, without the pause and with identity weights |
 | `make spi-readahead` | the words that an SPI read fetches ahead, on the RTL of `otc_spi`, against the interface specification |
 | `python3 model/otc_model.py --check tests/cases` | the committed cases equal the model's output |
