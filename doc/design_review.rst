@@ -232,8 +232,9 @@ their ``+test=`` argument.
      - low
      - The gate stays with the FIFO (left out of the region by the flops that it clocks) and the table
        counts it with the FIFO's read side, 13 sinks. The placement step checks only that at least 50
-       sinks are held, not the exact count (listed).
-     - placement log: 99 held, 15 left with their units
+       sinks are held, not the exact count (listed). Since the second attempt every sink but a macro
+       is held, the step stops on a clock mux that takes ``clk`` straight, and it needs 100 held.
+     - placement log: 99 held, 15 left with their units; run ``release-1-2b``: 114 held, 0 left
    * - V5
      - The plan holds the register gates, not the registers behind them, so the enable and
        configuration registers and the 640 ``UNMIX`` weights stay by their loads, and their gated

@@ -71,7 +71,10 @@ placement, bench (12 of 12), equiv, parasitics, electrical (19 of 19), slack (42
 (16 of 16), corners, antenna, coverage, clocks (16 of 16), exceptions, constrained, sdc, grid, macros,
 gatesim (14 of 14), power (5 of 5), mutants (2 of 2), lvs (26 of 26), ir (2 of 2), drc (3 of 3), rtl
 (7 of 7) and goals. Figures: setup +0.142 ns, hold +0.022 ns, power 22.524 mW (first attempt 22.518,
-1.1 22.387), synth_cells 39,224, wire length 3.604 m.
+1.1 22.387), synth_cells 39,224, wire length 3.604 m. The worst clock pin's slew at the typical corner
+is 123.19 ps (``u_pathproc.path_men[1]_reg``, limit 150), and port skew is 0.318 ns in ``func`` and
+0.463 ns in ``shift`` (first attempt 1.047 ns, bound 1.2), where the SPI port registers now come
+earlier, as the review of the plan found at the tree stage (design review W2).
 
 The mutants check passed with two survivors. Survivor 16 (``u_cg_iq.enable_q`` stuck at 1) is release
 1.1's. Survivor 21 is new: ``u_afe_clk_mux.test_mode`` stuck at 1 at pin ``SCE`` of the new test gate,

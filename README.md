@@ -112,6 +112,9 @@ of a session).
   3 of 3 items with 0 markers in 5,472 s (run `extra-drc-1-1`); the earlier run there with a run-time
   copy of the configuration had passed too, in 9,578 s, and was wrongly recorded as stopped. On release
   1.2's layout it passed 3 of 3 items (863 rules) with 0 markers in 2,965 s (run `extra-drc-1-2b`).
+- The east region is not a fence (design review V2): placement moves the held sinks in after global
+  placement and prints how many lie outside it after each placement step, and no check fails on that
+  count. In run `release-1-2b` it read 0 of 114 after both steps.
 - The ungated clock tree's rule of twice the minimum spacing is the project's own: the sign-off
   command notes that 'nets with a non-default rule were held to the LEF's spacing, not to that
   rule's', so it does not judge that rule. Its effect shows in the extraction (the tree's wire
