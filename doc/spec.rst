@@ -570,6 +570,7 @@ grown the cells. A later change to the RTL needs a reason from a report, a revie
 and its run record names that reason. Release 1.1 changes ``u_afe``, ``u_pathproc``, ``u_regs``,
 ``u_seq`` and their wiring in ``otc_chip`` for design review case S3. Release 1.2 changes
 ``otc_clock_mux`` alone, for idle power (Power): each wrapper gates its test clock with ``test_mode``.
+With the testbench passing on it, the RTL is frozen again at release 1.2's commit (9fca972).
 
 Macros are placed R0 (pins on the south edge) or MX (pins north) only, so that their Metal2 pins are
 reached straight, and every pin edge faces the logic that uses it across a channel of at least 180 um.
