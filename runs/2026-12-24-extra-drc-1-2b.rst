@@ -16,3 +16,11 @@ which leaves the extra rules out. 0 markers of any rule beyond the kit's 851 ``P
 the pad ring, which the command notes and does not count. The kit's SRAMs, pads and fillers are black
 boxes. The run took under half the time of ``extra-drc-1-2`` (6,218 s) on this session's machine,
 whose flow also ran faster.
+
+Run ``extra-drc-1-2b-alone`` repeated it on the same GDS with nothing else running on the machine,
+from 02:24 to 03:08, with ``--out build/signoff_extra_drc_alone``::
+
+    PASS  drc          3 of 3 items passed, 2630 s
+
+again 863 rules and 0 markers. It came two hours and a half into the session, after the run of
+record had ended, not at its start.

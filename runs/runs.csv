@@ -35,3 +35,4 @@ release-1-2,2026-12-23,2a55af5,6_final,0.203,0.000,0.021,0,0,869633,"make signof
 extra-drc-1-2,2026-12-23,2a55af5,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml --only drc -j 4 on release-1-2 layout (GDS sha256 538322a3...): PASS drc 3 of 3 in 6,218 s, 0 markers, beside the sign-off run"
 release-1-2b,2026-12-24,9fca972,6_final,0.142,0.000,0.022,0,0,868198,"make signoff on a clean clone, release commit of 1.2: SIGNOFF OPEN, open only on routing tool row; FIFO read side and clock muxes' test gates in the east region, test clocks gated by test_mode: idle 12.3% (1.135 of 9.202 mW), goal 13.0% met; partial 25.4%; port skew 0.463 ns in shift; ungated tree wire 520 fF; 1.199 mW idle at global route; OWN CHECKS PASS"
 extra-drc-1-2b,2026-12-24,9fca972,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml --only drc -j 4 on release-1-2b layout (GDS sha256 fe410d60...): PASS drc 3 of 3 (863 rules) in 2,965 s, 0 markers, beside the sign-off run"
+extra-drc-1-2b-alone,2026-12-24,9fca972,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml --only drc -j 4 on release-1-2b layout (GDS sha256 fe410d60...), alone on the machine: PASS drc 3 of 3 (863 rules) in 2,630 s, 0 markers"

@@ -81,9 +81,9 @@ the FIFO's read side in the region too and gates the clock muxes' test clocks wi
 the root, so no ungated wire leaves the region. It reads 12.3% (1.135 of 9.202 mW), which meets the
 goal, with partial load at 25.4%. The ungated tree's wire fell from 1,147 fF in release 1.1 to 520 fF.
 The kit's extra DRC rules passed, 0 markers, on release 1.1's layout (run `extra-drc-1-1`, 5,472 s),
-on the first attempt's (run `extra-drc-1-2`, 6,218 s) and on release 1.2's (run `extra-drc-1-2b`,
-2,965 s, on a faster machine, started while the sign-off command ran rather than alone at the start
-of a session).
+on the first attempt's (run `extra-drc-1-2`, 6,218 s) and on release 1.2's, once beside the sign-off
+command (run `extra-drc-1-2b`, 2,965 s, on a faster machine) and once alone on the machine after the
+run of record had ended (run `extra-drc-1-2b-alone`, 2,630 s), not at the start of a session.
 
 ## Open items
 
@@ -111,7 +111,8 @@ of a session).
   `signoff/otc_chip.common.toml`. On release 1.1's layout (the build of run `release-1-1c`) it passed
   3 of 3 items with 0 markers in 5,472 s (run `extra-drc-1-1`); the earlier run there with a run-time
   copy of the configuration had passed too, in 9,578 s, and was wrongly recorded as stopped. On release
-  1.2's layout it passed 3 of 3 items (863 rules) with 0 markers in 2,965 s (run `extra-drc-1-2b`).
+  1.2's layout it passed 3 of 3 items (863 rules) with 0 markers in 2,965 s (run `extra-drc-1-2b`)
+  and, alone on the machine, in 2,630 s (run `extra-drc-1-2b-alone`).
 - The east region is not a fence (design review V2): placement moves the held sinks in after global
   placement and prints how many lie outside it after each placement step, and no check fails on that
   count. In run `release-1-2b` it read 0 of 114 after both steps.
