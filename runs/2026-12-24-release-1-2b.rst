@@ -45,9 +45,12 @@ ungated tree pins, typical      714 fF               570 fF
 
 The ungated tree's capacitances are summed over the nets from the clk pad through buffers and delay
 cells to the 114 sinks (48 nets), on the ECO's typical extraction of the final database. The sign-off
-extraction gives the same sums. The read pointer's register gate now sits on the early clock, with its
-enable 1.7 mm away at the lock-in, and the setup after the tree fell, but the shift repair and the
-ECO closed it.
+extraction gives the same sums. After the shift repair the worst func paths at the slow corner were
+``scan_in[0]`` into ``u_afe.sample_data[1]_reg`` (-0.446 ns), the chain head's squeeze that release
+1.1's ECO also closed, and paths inside ``u_recon``'s first engine (-0.362 ns), in the flow's report
+of that stage. The ECO closed them. The read pointer's register gate now sits on the early clock, with
+its enable 1.7 mm away at the lock-in, and its setup at the tree stage was +0.705 ns (review of the
+plan).
 
 ECO, final rounds (``build/otc_chip/6_3_eco.log``)::
 
@@ -106,8 +109,8 @@ idle cells 1.135 mW, 12.3% of the full-load cells' 9.202 mW, with the SRAMs 0.3%
 power.
 
 Release 1.2's goal is at most 13.0% and at most 1.234 mW, so this attempt meets it, with 0.7 points
-and 0.099 mW to spare. Full load fell from 9.582 to 9.202 mW, since the chain toggled under load too,
-so the percentage falls less than the milliwatts. By unit in idle (window 1):
+and 0.099 mW to spare. Full load fell too, from 9.582 to 9.202 mW, so the percentage falls less than
+the milliwatts. By unit in idle (window 1):
 
 ==============  ==========  ==============  ==========
 unit            1.1 (mW)    1.2, first (mW) this (mW)
@@ -125,7 +128,8 @@ partial load    26.5%       26.2%           25.4%
 At global route the same change read 1.199 mW (global-route parasitics, the activity of that stage's
 own netlist). The idle map (``2026-12-24-release-1-2b-idle.png``, window 1 of this run's idle
 activity, typical extraction) shows the region and, in the west, the ``afe_clk`` tree of the AFE
-domain, whose clock runs in idle. No ungated ``clk`` cell lies outside the region. Of the 0.239 mW
+domain, whose clock runs in idle. Of the 161 cells of the ungated ``clk`` tree and its sinks, all
+lie in the region but two leaf buffers, 1 and 3 um past its edge. Of the 0.239 mW
 west of x 1,890 um, most is the ``afe_clk`` tree and ``u_afe``. The five wire repeaters from the
 ``spi_sck`` pad to the SPI clock mux read 18.5 uW, although the idle activity has no ``spi_sck``
 edge and the mux itself reads 0. Their input pins appear to take the clock's own activity from the
@@ -166,6 +170,6 @@ Not run or not finished
 
 - The flow's stitch moves the test gates' test enable to ``scan_en`` (design review W1). No check
   compares that pin, and it is listed in the README.
-- The extra DRC rules ran beside the sign-off command, not alone at the start of a session (run
-  ``extra-drc-1-2b``).
+- The extra DRC rules ran beside the sign-off command (run ``extra-drc-1-2b``) and again alone on
+  the machine after it (run ``extra-drc-1-2b-alone``), but not at the start of a session.
 - The idle figure's 18.5 uW on the repeaters from the ``spi_sck`` pad was not examined further.
