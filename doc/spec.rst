@@ -397,7 +397,8 @@ clocked from ``clk`` through ``otc_clock_mux`` wrappers. Each wrapper gates its 
 by the ``clk`` root, so in ``func`` the wire that carries ``clk`` to the mux has no edge (Power). Under
 ``test_mode`` every reset synchronizer and
 the SPI reset are bypassed by the raw ``rst_n``, so shifting never resets a domain. Clock gates are
-``sg13g2_slgcp_1`` with the test enable on ``scan_en``. Scan outputs are ANDed with ``scan_en``, so they
+``sg13g2_slgcp_1`` with the test enable on ``scan_en``, except the two test gates, whose test enable is
+``test_mode`` (from release 1.2.1). Scan outputs are ANDed with ``scan_en``, so they
 are constant in ``func``. No chain ends on a synchronizer's first stage.
 
 Clock gating is hierarchical. One gate per unit sits near the root of ``clk`` (``u_lockin``,
@@ -743,6 +744,59 @@ The narrower pin metal of the cells next to the rails reaches 13.5% (VDD) and 22
 TopMetal wire stays under 3%. The LEF gives no unit for the cut layers. We read their values per cut,
 and read per um2 of cut area instead they would put the worst via at 31%. With every limit cut to a
 tenth the check fails, at 128% and 214% on Metal1 (``make em-check-test``).
+
+Metal-only ECO of release 1.2.1
+-------------------------------
+
+Release 1.2's final netlist differs from its RTL at two pins. The scan stitch joins the test enable
+(``SCE``) of every ``sg13g2_slgcp_1`` to the ``scan_en`` tree, and that includes the test gates of
+``u_afe_clk_mux`` and ``u_spi_sck_mux``, whose ``SCE`` the RTL ties to ``test_mode`` like their
+``GATE`` (design review W1). In ``func`` and in ``shift`` both nets carry the same value, so no mode
+of the chip behaves differently. With ``scan_en`` high and ``test_mode`` low, which no mode allows,
+the netlist clocks both test wires where the RTL keeps them stopped. Integration must receive a netlist
+that matches the RTL handed over with it.
+
+Release 1.2.1 moves each of the two ``SCE`` pins onto the net of its own cell's ``GATE`` pin, in a
+metal-only ECO on release 1.2's final database (``flow/scripts/eco_test_gates.tcl``). A rebuild would
+reopen the timing closure and idle power that took release 1.2 two attempts. What stays is:
+
+- the RTL, the testbench, the synthesis netlist and the constraints,
+- the die, the pads, every cell with its master and place, fill cells included, the clock tree and the
+  power grid,
+- release 1.2's flow scripts, so that ``make`` still builds release 1.2's final database, which is the
+  ECO's start.
+
+Only wires and vias on the signal layers change, with the metal fill that the new wires push aside in
+the GDS. The two nets at each gate lose their wires and are routed again: the ``scan_en`` branch that
+fed ``SCE`` and the ``test_mode`` net on ``GATE``. If the router cannot reach a pin without moving a
+cell, the ECO stops, and no placement step runs. The scan stitch's own fix, which takes only the gates
+whose test enable synthesis tied low, waits for the next full layout.
+
+The hazards of the change, and how each is covered, are:
+
+==========================================  ===============================================================
+hazard                                      coverage
+==========================================  ===============================================================
+load of the ``test_mode`` net's new         one ``SCE`` pin (2.3 fF) and a short wire on each net; slew,
+branch                                      capacitance and fanout limits at every corner (sign-off's
+                                            electrical check)
+case analysis in each mode                  ``test_mode`` and ``scan_en`` are constant and equal in ``func``
+                                            (0) and in ``shift`` (1), so both gates see the same ``SCE`` as
+                                            before; timing of both modes at every corner
+the router touching neighbouring nets       the frozen check's rerouted nets and its layer list, the mask
+                                            comparison below, the DRC decks
+fill and antennas around the new wires      the GDS fill is run again; antenna check of the flow and of
+                                            sign-off, the density deck
+==========================================  ===============================================================
+
+The ECO's sign-off configuration (``signoff/otc_chip_eco.toml``) holds the same locked limits and
+starts its frozen check from release 1.2's final database. It keeps ports, placement, base layers,
+pins, their order, the outline and the clock tree, and lets wires change only on Metal1 to Metal3 and
+Via1 and Via2. Two checks of our own compare the results with release 1.2's. ``make netlist-diff``
+requires the two netlists to differ in exactly the two ``SCE`` connections. ``make mask-xor`` XORs the
+two GDS files layer by layer, requires every front-end layer (wells, active, poly, implants, contacts
+and their fill) to be identical, and lists the metal and via layers that differ. Every target of
+release 1.2 is read again from the ECO's database.
 
 Verification
 ------------
