@@ -112,3 +112,13 @@ Pictures
 
 ``2026-12-22-release-signoff.png`` is this run's final layout (``make stage-reports``), and ``-ir-vdd.png``
 and ``-ir-vss.png`` its drop maps (``make ir-check``), each on its rail's own scale with the limit marked.
+
+Release notes
+-------------
+
+Release 1.0 is the design of commit f483b00, and the commits that followed it within release 1.0
+changed only records and documents. The release is not signed off by the sign-off command, on the
+``tool:`` row of the routing check alone, and ``make layer-check`` stands in for that row. Its
+hand-off views are rebuilt from a clean checkout by ``make signoff`` (or ``make gds handoff
+stage-reports``). The rtl check of this run rested 9 of 18,822 compare points on random cycles
+(``u_pathproc.square[14]`` and others), which the documents of release 1.0 did not state.

@@ -206,3 +206,14 @@ Picture
 
 The final layout of this run, from ``make stage-reports`` (``build/otc_chip/6_final.png``, reduced to
 64 colours).
+
+Release notes
+-------------
+
+Release 1.1 is commit 29d172d, and this run is its run of record. Against release 1.0 it removes the
+coupling between the tones of a slot (design review case S3). Each tone's drive is held for a round
+with a pause at the round's start, the path processor unmixes the tones of each group by least squares
+with weights from the ``UNMIX`` registers, and ``ID`` reads version 2. The ungated clock tree is routed
+at twice the minimum spacing (commit 29d172d). The earlier attempts were runs ``release-1-1-signoff``
+and ``release-1-1``, each with its own record, and ``release-1-1b`` above. The kit's extra DRC rules
+passed on this run's layout in run ``extra-drc-1-1``.

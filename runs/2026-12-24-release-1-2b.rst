@@ -25,23 +25,23 @@ that chain in ``func``:
 Flow
 ----
 
-==============================  ===================  ===================
-figure                          release-1-2          this run
-==============================  ===================  ===================
-cells at synthesis              39,211               39,224
-sinks held in the region        99 of 114, 0 outside 114 of 114, 0 outside
-ungated tree, tree stage        90 near, 15 far      105 near, 0 far
-                                                     (22 leaves, 3 branches)
-setup after the tree, slow      +0.047 ns            -0.339 ns
-setup at global route           -1.095, -0.067 ns    -2.335, -0.054 ns
-                                before and after     before and after
-                                repair               repair
-router violations               0                    0
-utilization after placement     56.60%               56.64%
-utilization, final              59.09%               59.05%
-ungated tree wire, typical      889 fF               520 fF
-ungated tree pins, typical      714 fF               570 fF
-==============================  ===================  ===================
+==============================  =====================  ===================
+figure                          release-1-2            this run
+==============================  =====================  ===================
+cells at synthesis              39,211                 39,224
+sinks held in the region        99 of 114, 0 outside   114 of 114, 0 outside
+ungated tree, tree stage        90 near, 15 far        105 near, 0 far
+                                                       (22 leaves, 3 branches)
+setup after the tree, slow      +0.047 ns              -0.339 ns
+setup at global route           -1.095, -0.067 ns      -2.335, -0.054 ns
+                                before and after       before and after
+                                repair                 repair
+router violations               0                      0
+utilization after placement     56.60%                 56.64%
+utilization, final              59.09%                 59.05%
+ungated tree wire, typical      889 fF                 520 fF
+ungated tree pins, typical      714 fF                 570 fF
+==============================  =====================  ===================
 
 The ungated tree's capacitances are summed over the nets from the clk pad through buffers and delay
 cells to the 114 sinks (48 nets), on the ECO's typical extraction of the final database. The sign-off
@@ -112,18 +112,18 @@ Release 1.2's goal is at most 13.0% and at most 1.234 mW, so this attempt meets 
 and 0.099 mW to spare. Full load fell too, from 9.582 to 9.202 mW, so the percentage falls less than
 the milliwatts. By unit in idle (window 1):
 
-==============  ==========  ==============  ==========
-unit            1.1 (mW)    1.2, first (mW) this (mW)
-==============  ==========  ==============  ==========
-clock tree      0.557       0.576           0.419
-top             0.285       0.226           0.205
-``u_seq``       0.173       0.173           0.173
-``u_regs``      0.119       0.119           0.120
-``u_fifo``      0.064       0.064           0.064
-idle cells      1.351       1.311           1.135
-full load       9.493       9.582           9.202
-partial load    26.5%       26.2%           25.4%
-==============  ==========  ==============  ==========
+==============  ==========  ================  ==========
+unit            1.1 (mW)    1.2, first (mW)   this (mW)
+==============  ==========  ================  ==========
+clock tree      0.557       0.576             0.419
+top             0.285       0.226             0.205
+``u_seq``       0.173       0.173             0.173
+``u_regs``      0.119       0.119             0.120
+``u_fifo``      0.064       0.064             0.064
+idle cells      1.351       1.311             1.135
+full load       9.493       9.582             9.202
+partial load    26.5%       26.2%             25.4%
+==============  ==========  ================  ==========
 
 At global route the same change read 1.199 mW (global-route parasitics, the activity of that stage's
 own netlist). The idle map (``2026-12-24-release-1-2b-idle.png``, window 1 of this run's idle
@@ -173,3 +173,29 @@ Not run or not finished
 - The extra DRC rules ran beside the sign-off command (run ``extra-drc-1-2b``) and again alone on
   the machine after it (run ``extra-drc-1-2b-alone``), but not at the start of a session.
 - The idle figure's 18.5 uW on the repeaters from the ``spi_sck`` pad was not examined further.
+
+Release notes
+-------------
+
+Release 1.2 lowers idle power at the ungated clock tree (the specification's Power section) and holds
+every other target of release 1.1. Its goals were idle cell power at most 13.0% of full load and at
+most 1.234 mW (13% of release 1.1's full load), and partial load not above release 1.1's 26.5% (run
+``release-1-1c``).
+
+The first attempt, run ``release-1-2`` (commit 2a55af5), held 99 of the ungated root's 114 sinks in a
+region beside the clock pad and read 13.7% (1.311 mW), which missed the goal. The chain of repeaters
+that still carried ``clk`` 1.7 mm west to the FIFO's read side and the AFE clock mux's test input took
+about 0.29 mW. This run, the second attempt on commit 9fca972, holds the FIFO's read side in the region
+too and gates the clock muxes' test clocks with ``test_mode`` beside the root, so no ungated wire
+leaves the region. It reads 12.3% (1.135 of 9.202 mW), which meets the goal, and partial load is 25.4%.
+The ungated tree's wire fell from 1,147 fF in release 1.1 (run ``release-1-1c``) to 520 fF.
+
+The kit's extra DRC rules passed with 0 markers on release 1.1's layout (run ``extra-drc-1-1``,
+5,472 s), on the first attempt's (run ``extra-drc-1-2``, 6,218 s) and twice on this run's (run
+``extra-drc-1-2b``, 2,965 s beside the sign-off command on a faster machine, and run
+``extra-drc-1-2b-alone``, 2,630 s alone on the machine after the run of record had ended). Neither of
+the two was made at the start of a session.
+
+The commits that followed 9fca972 up to this record change only records, documents and the idle clock
+check's test cases. Release 1.2 is not signed off by the sign-off command, on its ``tool:`` row alone,
+as releases 1.0 and 1.1.
