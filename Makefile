@@ -11,13 +11,18 @@ SCRIPTS := flow/scripts
 CONSTRAINTS := flow/constraints/func.sdc flow/constraints/shift.sdc
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_init -exit
+
+# The layout under judgement: release 1.2.1, the metal-only ECO on release 1.2's final database
+FINAL := 6_final_eco
+SIGNOFF_NAME := otc_chip_eco
+SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 export BUILD_DIR := $(BUILD)
 export TMPDIR := /tmp
 
 # The bench passes, so coverage and the mutants run in CI too.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: extra-drc all synth floorplan place reports congestion-map ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
+.PHONY: floorplan-region-test eco-final eco-gds netlist-diff netlist-diff-test mask-xor mask-xor-test extra-drc all synth floorplan place reports congestion-map ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
 
 all: reports
 
@@ -162,27 +167,50 @@ STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
   $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_TECH) klayout -n sg13g2 -zz
 
+# $(1) is the layout's name: its DEF in, its GDS out, with the intermediate files named after it.
+define stream_gds
+	klayout -zz -r $(SCRIPTS)/stream.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(STREAM_LEFS)" -rd def_file=$(BUILD)/$(1).def -rd gds_files="$(STREAM_GDS)" \
+	  -rd top=otc_chip -rd output=$(BUILD)/$(1).merged.gds > $(BUILD)/$(1).gds.log 2>&1
+	units=$$(awk '/^UNITS DISTANCE MICRONS/ {print $$4}' $(BUILD)/$(1).def); \
+	size=$$(awk '/^DIEAREA/ {printf "%.3f", ($$7 - $$3) / '$$units'}' $(BUILD)/$(1).def); \
+	$(KIT_KLAYOUT) -r $(KIT_TECH)/tech/scripts/sealring.py -rd width=$$size -rd height=$$size \
+	  -rd input=$(BUILD)/$(1).merged.gds -rd output=$(BUILD)/$(1).sealed.gds >> $(BUILD)/$(1).gds.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_TECH)/tech/scripts/filler.py -rd no_activ -rd output_file=$(BUILD)/$(1).metal_fill.gds \
+	  $(BUILD)/$(1).sealed.gds >> $(BUILD)/$(1).gds.log 2>&1
+	klayout -zz -r $(SCRIPTS)/fill.py -rd input=$(BUILD)/$(1).metal_fill.gds -rd output=$(BUILD)/$(1).gds >> $(BUILD)/$(1).gds.log 2>&1
+endef
+
 $(STAMPS)/6_gds: $(BUILD)/6_final.def $(SCRIPTS)/stream.py $(SCRIPTS)/fill.py FORCE
 	$(stamp)
 
 $(BUILD)/6_final.gds: $(STAMPS)/6_gds
-	klayout -zz -r $(SCRIPTS)/stream.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map \
-	  -rd lefs="$(STREAM_LEFS)" -rd def_file=$(BUILD)/6_final.def -rd gds_files="$(STREAM_GDS)" \
-	  -rd top=otc_chip -rd output=$(BUILD)/6_1_merged.gds > $(BUILD)/6_gds.log 2>&1
-	units=$$(awk '/^UNITS DISTANCE MICRONS/ {print $$4}' $(BUILD)/6_final.def); \
-	size=$$(awk '/^DIEAREA/ {printf "%.3f", ($$7 - $$3) / '$$units'}' $(BUILD)/6_final.def); \
-	$(KIT_KLAYOUT) -r $(KIT_TECH)/tech/scripts/sealring.py -rd width=$$size -rd height=$$size \
-	  -rd input=$(BUILD)/6_1_merged.gds -rd output=$(BUILD)/6_2_sealed.gds >> $(BUILD)/6_gds.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_TECH)/tech/scripts/filler.py -rd no_activ -rd output_file=$(BUILD)/6_3_metal_fill.gds \
-	  $(BUILD)/6_2_sealed.gds >> $(BUILD)/6_gds.log 2>&1
-	klayout -zz -r $(SCRIPTS)/fill.py -rd input=$(BUILD)/6_3_metal_fill.gds -rd output=$(BUILD)/6_final.gds >> $(BUILD)/6_gds.log 2>&1
+	$(call stream_gds,6_final)
 
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
+# release 1.2.1: a metal-only ECO on release 1.2's final database, with views and GDS of its own
+$(STAMPS)/6_final_eco: $(BUILD)/6_final.odb $(SCRIPTS)/eco_test_gates.py $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
+	$(stamp)
+
+$(BUILD)/6_final_eco.odb: $(STAMPS)/6_final_eco
+	$(OPENROAD) -python $(SCRIPTS)/eco_test_gates.py > $(BUILD)/6_final_eco.log 2>&1
+
+$(BUILD)/6_final_eco.def $(BUILD)/6_final_eco.v: $(BUILD)/6_final_eco.odb
+
+$(STAMPS)/6_eco_gds: $(BUILD)/6_final_eco.def $(SCRIPTS)/stream.py $(SCRIPTS)/fill.py FORCE
+	$(stamp)
+
+$(BUILD)/6_final_eco.gds: $(STAMPS)/6_eco_gds
+	$(call stream_gds,6_final_eco)
+
+eco-final: $(BUILD)/6_final_eco.odb
+eco-gds: $(BUILD)/6_final_eco.gds
+
 # reports of the tree and the final layout: each mode at each corner, design figures, a picture
-STAGE_REPORTS := $(foreach stage,4_2_shift 6_final,$(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/$(stage).$(mode).$(corner).txt))) \
-  $(REPORTS)/4_2_shift.design.txt $(REPORTS)/6_final.design.txt
+STAGE_REPORTS := $(foreach stage,4_2_shift 6_final 6_final_eco,$(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/$(stage).$(mode).$(corner).txt))) \
+  $(REPORTS)/4_2_shift.design.txt $(REPORTS)/6_final.design.txt $(REPORTS)/6_final_eco.design.txt
 
 $(REPORTS)/4_1_cts.%.txt: $(BUILD)/4_1_cts.odb $(SCRIPTS)/report.tcl $(LATE_SCRIPTS)
 	mode=$(word 1,$(subst ., ,$*)); corner=$(word 2,$(subst ., ,$*)); \
@@ -196,20 +224,26 @@ $(REPORTS)/6_final.%.txt: $(BUILD)/6_final.odb $(SCRIPTS)/report.tcl $(LATE_SCRI
 	mode=$(word 1,$(subst ., ,$*)); corner=$(word 2,$(subst ., ,$*)); \
 	env REPORT_STAGE=6_final REPORT_MODE=$$mode $${corner:+REPORT_CORNER=$$corner} $(OPENROAD) $(SCRIPTS)/report.tcl > $(BUILD)/report_6_final.$*.log 2>&1
 
-$(BUILD)/6_final.png: $(REPORTS)/6_final.design.txt
-	klayout -zz -r $(SCRIPTS)/picture.py -rd shapes=$(BUILD)/6_final.picture.txt -rd picture=$@ > $(BUILD)/picture.log 2>&1
+$(REPORTS)/6_final_eco.%.txt: $(BUILD)/6_final_eco.odb $(SCRIPTS)/report.tcl $(LATE_SCRIPTS)
+	mode=$(word 1,$(subst ., ,$*)); corner=$(word 2,$(subst ., ,$*)); \
+	env REPORT_STAGE=6_final_eco REPORT_MODE=$$mode $${corner:+REPORT_CORNER=$$corner} $(OPENROAD) $(SCRIPTS)/report.tcl > $(BUILD)/report_6_final_eco.$*.log 2>&1
 
-stage-reports: $(STAGE_REPORTS) $(BUILD)/6_final.png
+$(BUILD)/6_final.png $(BUILD)/6_final_eco.png: $(BUILD)/%.png: $(REPORTS)/%.design.txt
+	klayout -zz -r $(SCRIPTS)/picture.py -rd shapes=$(BUILD)/$*.picture.txt -rd picture=$@ > $(BUILD)/$*.picture.log 2>&1
 
-# hand-off views: GDS, abstract, timing models and parasitics a corner each, netlist, constraints by mode
+stage-reports: $(STAGE_REPORTS) $(BUILD)/6_final.png $(BUILD)/6_final_eco.png
+
+# hand-off views of the final layout: GDS, abstract, timing models and parasitics a corner each,
+# netlist, constraints by mode
 HANDOFF := $(BUILD)/handoff
+export HANDOFF_STAGE := $(FINAL)
 
-$(STAMPS)/handoff: $(BUILD)/6_final.odb $(SCRIPTS)/handoff.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
+$(STAMPS)/handoff: $(BUILD)/$(FINAL).odb $(SCRIPTS)/handoff.tcl $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
 	$(stamp)
 
-$(HANDOFF)/otc_chip.lef: $(STAMPS)/handoff $(BUILD)/6_final.gds
+$(HANDOFF)/otc_chip.lef: $(STAMPS)/handoff $(BUILD)/$(FINAL).gds
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/6_final.gds $(HANDOFF)/otc_chip.gds
+	cp $(BUILD)/$(FINAL).gds $(HANDOFF)/otc_chip.gds
 	HANDOFF_STEP=views $(OPENROAD) $(SCRIPTS)/handoff.tcl > $(BUILD)/handoff.log 2>&1
 	for corner in slow typ fast; do \
 	  HANDOFF_STEP=timing HANDOFF_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/handoff.tcl > $(BUILD)/handoff_$$corner.log 2>&1; \
@@ -250,16 +284,17 @@ eco: $(BUILD)/6_3_eco.odb
 OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check em-check em-check-test \
   layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test \
   afe-timing afe-timing-test functional-path functional-path-test bist-fault-netlist bist-fault-test \
-  idle-clock idle-clock-test coupling-unequal coupling-unequal-test
+  idle-clock idle-clock-test coupling-unequal coupling-unequal-test netlist-diff netlist-diff-test \
+  mask-xor mask-xor-test
 
 include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk tests/idle_clock/idle_clock.mk \
   tests/spi_readahead/spi_readahead.mk
 
-xcheck: $(BUILD)/6_final.v
-	tests/run_xcheck.sh $(BUILD)/6_final.v
+xcheck: $(BUILD)/$(FINAL).v
+	tests/run_xcheck.sh $(BUILD)/$(FINAL).v
 
-scan-check: $(BUILD)/6_final.odb
-	python3 tests/scan/run_scan.py $(BUILD)/6_final.odb
+scan-check: $(BUILD)/$(FINAL).odb
+	python3 tests/scan/run_scan.py $(BUILD)/$(FINAL).odb
 
 lanes:
 	tests/run_lanes.sh
@@ -269,20 +304,20 @@ model-check:
 
 # Power by phase, idle and partial load, then the drop maps, on sign-off's typical extraction
 POWER := build/power/final
-TYPICAL_SPEF := build/signoff/otc_chip/parasitics/typ_1p20V_25C.spef
+TYPICAL_SPEF := $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 
 # The reports name the run: a run record's name where given, else the commit.
 RUN_NAME ?= make signoff at commit $(shell git rev-parse --short HEAD 2>/dev/null)
 
-power-check: $(BUILD)/6_final.odb
-	python3 signoff/scripts/power_activity.py --odb $(BUILD)/6_final.odb --out $(POWER)/activity
-	RUN_NAME="$(RUN_NAME)" python3 signoff/scripts/power_phases.py --odb $(BUILD)/6_final.odb --activity $(POWER)/activity \
+power-check: $(BUILD)/$(FINAL).odb
+	python3 signoff/scripts/power_activity.py --odb $(BUILD)/$(FINAL).odb --out $(POWER)/activity
+	RUN_NAME="$(RUN_NAME)" python3 signoff/scripts/power_phases.py --odb $(BUILD)/$(FINAL).odb --activity $(POWER)/activity \
 	  --spef $(TYPICAL_SPEF) --out $(POWER)/phases --reports $(REPORTS)
 
-ir-check: $(BUILD)/6_final.odb
-	python3 signoff/scripts/ir_rails.py --odb $(BUILD)/6_final.odb --activity $(POWER)/activity \
+ir-check: $(BUILD)/$(FINAL).odb
+	python3 signoff/scripts/ir_rails.py --odb $(BUILD)/$(FINAL).odb --activity $(POWER)/activity \
 	  --spef $(TYPICAL_SPEF) --power-report $(REPORTS)/power_phases.json \
-	  --signoff-report build/signoff/otc_chip/report.json --out $(POWER)/ir --reports $(REPORTS)
+	  --signoff-report $(SIGNOFF_DIR)/report.json --out $(POWER)/ir --reports $(REPORTS)
 
 own-checks:
 	@failed=""; \
@@ -290,19 +325,21 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
+# Release 1.2's layout is built first, as the ECO's start and as the base of the netlist and mask
+# comparisons; the sign-off run and the own checks judge the ECO's layout.
 signoff:
 	rm -rf $(BUILD)
 	mkdir -p build/signoff
-	$(MAKE) gds handoff stage-reports
+	$(MAKE) gds eco-gds handoff stage-reports
 	@failed=""; \
-	signoff run signoff/otc_chip.toml --record --out build/signoff/otc_chip -j 8 2>&1 | tee build/signoff/otc_chip.log || failed="$$failed sign-off"; \
+	signoff run signoff/$(SIGNOFF_NAME).toml --record --out $(SIGNOFF_DIR) -j 8 2>&1 | tee $(SIGNOFF_DIR).log || failed="$$failed sign-off"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; \
-	echo "sign-off run and own checks done; the verdict is the last line of build/signoff/otc_chip.log"
+	echo "sign-off run and own checks done; the verdict is the last line of $(SIGNOFF_DIR).log"
 
 # The kit's extra DRC rules on the final layout, on their own (hours, mostly one thread): start it
 # alone at the start of a session. Its verdict is the last line of build/signoff_extra_drc.log.
-extra-drc: $(BUILD)/6_final.gds
+extra-drc: $(BUILD)/$(FINAL).gds
 	mkdir -p build
 	signoff run signoff/otc_chip_extra_drc.toml --only drc --out build/signoff_extra_drc -j 4 2>&1 | tee build/signoff_extra_drc.log
 
@@ -332,6 +369,15 @@ floorplan-check-test: $(BUILD)/3_3_place.odb
 	grep -q "FAIL east edge holds" $(BUILD)/floorplan_bad.log
 	@echo "PASS the floorplan check fails on the bad database ($(BUILD)/floorplan_bad.log)"
 
+# The check must fail on a placed database with one sink of the ungated clock root moved out of its region.
+floorplan-region-test: $(BUILD)/3_3_place.odb
+	openroad -no_init -exit -python tests/cases/region_bad.py $(BUILD)/3_3_place.odb $(BUILD)/region_bad.odb > $(BUILD)/region_bad.log 2>&1
+	! openroad -no_init -exit -python flow/checks/floorplan_check.py $(BUILD)/2_1_floorplan.odb $(BUILD)/region_bad.odb >> $(BUILD)/region_bad.log 2>&1
+	grep -q "FAIL ungated sinks: 1 of [0-9]* outside region ungated_east" $(BUILD)/region_bad.log
+	sink=$$(sed -n 's/^moved \([^ ]*\) from .*/\1/p' $(BUILD)/region_bad.log); \
+	test -n "$$sink" && grep -qF "outside: $$sink " $(BUILD)/region_bad.log
+	@echo "PASS the floorplan check fails on an ungated sink outside its region ($(BUILD)/region_bad.log)"
+
 # Every part runs, and the target fails if any part failed.
 ci:
 	@failed=""; \
@@ -340,6 +386,7 @@ ci:
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) floorplan-check || failed="$$failed floorplan-check"; \
 	$(MAKE) floorplan-check-test || failed="$$failed floorplan-check-test"; \
+	$(MAKE) floorplan-region-test || failed="$$failed floorplan-region-test"; \
 	$(MAKE) bist-fault || failed="$$failed bist-fault"; \
 	$(MAKE) bist-fault-test || failed="$$failed bist-fault-test"; \
 	$(MAKE) coupling-unequal || failed="$$failed coupling-unequal"; \
@@ -352,4 +399,4 @@ ci:
 	echo "CI PASS"
 
 clean:
-	rm -rf $(BUILD) build/signoff_early build/signoff_ci build/signoff/otc_chip
+	rm -rf $(BUILD) build/signoff_early build/signoff_ci build/signoff/otc_chip $(SIGNOFF_DIR)

@@ -757,7 +757,7 @@ the netlist clocks both test wires where the RTL keeps them stopped. Integration
 that matches the RTL handed over with it.
 
 Release 1.2.1 moves each of the two ``SCE`` pins onto the net of its own cell's ``GATE`` pin, in a
-metal-only ECO on release 1.2's final database (``flow/scripts/eco_test_gates.tcl``). A rebuild would
+metal-only ECO on release 1.2's final database (``flow/scripts/eco_test_gates.py``). A rebuild would
 reopen the timing closure and idle power that took release 1.2 two attempts. What stays is:
 
 - the RTL, the testbench, the synthesis netlist and the constraints,
@@ -766,11 +766,16 @@ reopen the timing closure and idle power that took release 1.2 two attempts. Wha
 - release 1.2's flow scripts, so that ``make`` still builds release 1.2's final database, which is the
   ECO's start.
 
-Only wires and vias on the signal layers change, with the metal fill that the new wires push aside in
-the GDS. The two nets at each gate lose their wires and are routed again: the ``scan_en`` branch that
-fed ``SCE`` and the ``test_mode`` net on ``GATE``. If the router cannot reach a pin without moving a
-cell, the ECO stops, and no placement step runs. The scan stitch's own fix, which takes only the gates
-whose test enable synthesis tied low, waits for the next full layout.
+The script draws the edit itself. In a trial on release 1.2's database the detailed router, given the
+three changed nets, routed the whole ``test_mode`` net again and moved three neighbours, two of them
+nets of the ungated clock tree, on Metal1 to Metal5 (run ``eco-router-trial``). At each gate the Via1 that lands the ``scan_en`` branch on ``SCE`` is cut, which
+leaves that net in one piece, and a Metal1 strap 0.16 um wide joins ``SCE`` to ``GATE`` across the
+0.205 um between the two pins, inside the cell and clear of its other Metal1 by at least 0.28 um. The
+``scan_en`` branch above the AFE gate's cut stays as a stub of its net (0.84 um of Metal2 and 3.4 um of
+Metal3). So only Metal1, Via1 and Metal2 (where the cut vias' landing pads go) change, on three nets,
+and no cell moves. The script compares every
+net's wiring before and after and stops if anything but the planned edit differs. The scan stitch's own
+fix, which takes only the gates whose test enable synthesis tied low, waits for the next full layout.
 
 The hazards of the change, and how each is covered, are:
 
@@ -783,19 +788,21 @@ branch                                      capacitance and fanout limits at eve
 case analysis in each mode                  ``test_mode`` and ``scan_en`` are constant and equal in ``func``
                                             (0) and in ``shift`` (1), so both gates see the same ``SCE`` as
                                             before; timing of both modes at every corner
-the router touching neighbouring nets       the frozen check's rerouted nets and its layer list, the mask
-                                            comparison below, the DRC decks
-fill and antennas around the new wires      the GDS fill is run again; antenna check of the flow and of
+Metal1 and Via1 next to the cells' own      the script's comparison of every net's wiring, the frozen
+metal, and the stub on the scan enable net  check's rerouted nets and its layer list, the mask comparison
+                                            below, the DRC decks, LVS
+fill and antennas around the new metal      the GDS fill is run again; antenna check of the flow and of
                                             sign-off, the density deck
 ==========================================  ===============================================================
 
 The ECO's sign-off configuration (``signoff/otc_chip_eco.toml``) holds the same locked limits and
 starts its frozen check from release 1.2's final database. It keeps ports, placement, base layers,
-pins, their order, the outline and the clock tree, and lets wires change only on Metal1 to Metal3 and
-Via1 and Via2. Two checks of our own compare the results with release 1.2's. ``make netlist-diff``
-requires the two netlists to differ in exactly the two ``SCE`` connections. ``make mask-xor`` XORs the
-two GDS files layer by layer, requires every front-end layer (wells, active, poly, implants, contacts
-and their fill) to be identical, and lists the metal and via layers that differ. Every target of
+pins, their order, the outline and the clock tree, and holds the wires of every layer from Via2 to
+TopMetal2 unchanged, so that they may change only on Metal1, Via1 and Metal2. Two
+checks of our own compare the results with release 1.2's. ``make netlist-diff`` requires the two
+netlists to differ in exactly the two ``SCE`` connections. ``make mask-xor`` XORs the two GDS files
+layer by layer, requires every front-end layer (wells, active, poly, implants, contacts and their fill)
+to be identical, and lists the metal and via layers that differ. Every target of
 release 1.2 is read again from the ECO's database.
 
 Verification

@@ -2,10 +2,8 @@
 # macros, crossings and scan. Read through signoff/otc_chip.toml (every run, the release) and
 # signoff/otc_chip_extra_drc.toml (the kit's extra DRC rules on their own); it is not run by itself.
 
-# The layout under judgement; early runs name a placed database instead.
-[vars]
-layout = "6_final"
-
+# $layout, the layout under judgement, is set by each top file; early runs name a placed database
+# instead.
 [files]
 synth = "build/otc_chip/synth.v"
 odb = "build/otc_chip/$layout.odb"

@@ -4,6 +4,10 @@ design = "design.json"
 # The die is 2.6 mm a side with 130,000 fill cells, so every tool gets twice its time.
 patience = 2
 
+# Release 1.2's final layout, the start of the release 1.2.1 ECO (signoff/otc_chip_eco.toml)
+[vars]
+layout = "6_final"
+
 # The kit's main, wells and density decks run on every run. Its extra rules run as at a release, that
 # is not at all at this size: on release 1.1's first layout the first extra deck (front-end rules,
 # flat, one thread) ran over 80 minutes and held the whole run past its session (run

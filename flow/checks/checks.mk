@@ -1,10 +1,10 @@
 # Own checks of the final layout, and the bad inputs that each must fail on
 
 BUILD ?= build/otc_chip
-SIGNOFF_DIR ?= build/signoff/otc_chip
+SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
 PARASITICS ?= $(SIGNOFF_DIR)/parasitics
 CHECKS_DIR ?= $(BUILD)/checks
-FINAL_ODB := $(BUILD)/6_final.odb
+FINAL_ODB := $(BUILD)/$(FINAL).odb
 
 CHECK_PYTHON := openroad -no_init -exit -python
 CHECK_TCL := env NUM_CORES=4 BUILD_DIR=$(CHECKS_DIR) openroad -no_init -exit
@@ -97,3 +97,52 @@ functional-path-test: $(FINAL_ODB)
 	  $(CHECK_TCL) flow/checks/functional_path.tcl > $(CHECKS_DIR)/functional_path_bad.log 2>&1
 	grep -q "FAIL functional path slow: .*missing.spef missing" $(CHECKS_DIR)/functional_path_bad.log
 	@echo "PASS the functional path report fails without its extraction ($(CHECKS_DIR)/functional_path_bad.log)"
+
+# The ECO's netlist against release 1.2's: exactly the two test enables move
+ECO_MOVED := --moved u_afe_clk_mux.u_test_gate/SCE:GATE --moved u_spi_sck_mux.u_test_gate/SCE:GATE
+
+.PHONY: netlist-diff netlist-diff-test
+
+netlist-diff: $(BUILD)/6_final.v $(BUILD)/$(FINAL).v
+	python3 flow/checks/netlist_diff.py $(BUILD)/6_final.v $(BUILD)/$(FINAL).v $(ECO_MOVED)
+
+# The check must fail on release 1.2's netlist and on the ECO's with one further pin moved.
+netlist-diff-test: $(BUILD)/6_final.v $(BUILD)/$(FINAL).v
+	@mkdir -p $(CHECKS_DIR)
+	! python3 flow/checks/netlist_diff.py $(BUILD)/6_final.v $(BUILD)/6_final.v $(ECO_MOVED) > $(CHECKS_DIR)/netlist_same.log 2>&1
+	grep -q "FAIL expected change pin u_afe_clk_mux.u_test_gate/SCE is missing" $(CHECKS_DIR)/netlist_same.log
+	grep -q "FAIL expected change pin u_spi_sck_mux.u_test_gate/SCE is missing" $(CHECKS_DIR)/netlist_same.log
+	python3 tests/cases/netlist_bad.py $(BUILD)/$(FINAL).v $(CHECKS_DIR)/netlist_bad.v u_afe_clk_mux.u_mux S A0 > $(CHECKS_DIR)/netlist_bad.log 2>&1
+	! python3 flow/checks/netlist_diff.py $(BUILD)/6_final.v $(CHECKS_DIR)/netlist_bad.v $(ECO_MOVED) >> $(CHECKS_DIR)/netlist_bad.log 2>&1
+	grep -q "FAIL pin u_afe_clk_mux.u_mux/S is not an expected change" $(CHECKS_DIR)/netlist_bad.log
+	grep -q "NETLIST DIFF FAIL: 1 unexpected or missing changes" $(CHECKS_DIR)/netlist_bad.log
+	@echo "PASS the netlist comparison fails on release 1.2's netlist and on one further moved pin ($(CHECKS_DIR)/netlist_same.log, netlist_bad.log)"
+
+# Release 1.2's layout against the ECO's: the front end must be identical, and only the masks that the
+# ECO draws on may change.
+BASE_GDS ?= $(BUILD)/6_final.gds
+ECO_GDS ?= $(BUILD)/$(FINAL).gds
+ECO_MASKS ?= Metal1,Via1,Metal2
+
+.PHONY: mask-xor mask-xor-test
+
+mask-xor: $(BASE_GDS) $(ECO_GDS)
+	@mkdir -p $(CHECKS_DIR)
+	klayout -zz -r flow/checks/mask_xor.py -rd base=$(BASE_GDS) -rd eco=$(ECO_GDS) -rd allowed=$(ECO_MASKS) \
+	  -rd report=$(CHECKS_DIR)/mask_xor.txt > $(CHECKS_DIR)/mask_xor.log 2>&1 || { tail -n 1 $(CHECKS_DIR)/mask_xor.log; exit 1; }
+	@tail -n 1 $(CHECKS_DIR)/mask_xor.log
+
+# A logic cell moved by 0.48 um must fail on its front-end layers, a missing input must fail, and
+# the base against itself must pass.
+mask-xor-test: $(BASE_GDS)
+	@mkdir -p $(CHECKS_DIR)
+	klayout -zz -r tests/cases/mask_bad.py -rd gds=$(BASE_GDS) -rd build=$(CHECKS_DIR) > $(CHECKS_DIR)/mask_bad.log 2>&1
+	! klayout -zz -r flow/checks/mask_xor.py -rd base=$(BASE_GDS) -rd eco=$(CHECKS_DIR)/mask_bad.gds \
+	  -rd report=$(CHECKS_DIR)/mask_bad.txt >> $(CHECKS_DIR)/mask_bad.log 2>&1
+	grep -q "^moved sg13g2_.* by 0.48 um" $(CHECKS_DIR)/mask_bad.log
+	grep -q "^MASK XOR FAIL: front-end differs on Activ.drawing GatPoly.drawing Cont.drawing.*; changed masks: Metal1$$" $(CHECKS_DIR)/mask_bad.log
+	! klayout -zz -r flow/checks/mask_xor.py -rd base=$(BASE_GDS) -rd eco=$(CHECKS_DIR)/missing.gds > $(CHECKS_DIR)/mask_missing.log 2>&1
+	grep -q "^MASK XOR FAIL: input .*missing.gds missing$$" $(CHECKS_DIR)/mask_missing.log
+	klayout -zz -r flow/checks/mask_xor.py -rd base=$(BASE_GDS) -rd eco=$(BASE_GDS) > $(CHECKS_DIR)/mask_same.log 2>&1
+	grep -q "^MASK XOR PASS: front-end identical; changed masks: none$$" $(CHECKS_DIR)/mask_same.log
+	@echo "PASS the mask XOR fails on a moved logic cell and a missing input, and passes on one layout twice ($(CHECKS_DIR)/mask_bad.log)"

@@ -1,11 +1,13 @@
 """Holds the floorplan and the placed design to the plan: core utilization, macro orientations and
-keep-outs, the pad ring's edges and order, four balanced scan chains and the routing layers.
+keep-outs, the pad ring's edges and order, four balanced scan chains, the routing layers and the
+ungated clock sinks inside their east region.
 
 openroad -no_init -exit -python flow/checks/floorplan_check.py FLOORPLAN.odb PLACED.odb
 
 The figures of the plan are the specification's (Floorplan and Power sections) and the interface
 specification's pad table, which is read from doc/interface.rst. Anything that cannot be read fails.
-Its own test is tests/cases/floorplan_bad.py, which turns a macro and moves a pad (make floorplan-check-test).
+Its own tests are tests/cases/floorplan_bad.py, which turns a macro and moves a pad (make floorplan-check-test),
+and tests/cases/region_bad.py, which moves an ungated sink out of its region.
 """
 
 import re
@@ -28,6 +30,9 @@ ORIENTATION = {"u_iq_i": "MX", "u_iq_q": "R0", "u_path0": "R0", "u_path1": "R0",
 
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}
+
+UNGATED_REGION = "ungated_east"
+CLOCK_PAD = "u_pad_clk"
 
 failures = []
 
@@ -338,6 +343,55 @@ def check_layers(block):
         passed(f"layers: signals {names.get(low)} to {names.get(high)}, grid on Metal1, Metal5, TopMetal1 and TopMetal2")
 
 
+def check_region(block):
+    before = len(failures)
+    region = block.findRegion(UNGATED_REGION)
+    if region is None:
+        fail(f"region {UNGATED_REGION} is missing")
+        return
+    boundaries = list(region.getBoundaries())
+    if len(boundaries) != 1:
+        fail(f"region {UNGATED_REGION} has {len(boundaries)} boxes, placement makes one")
+        return
+    edge = boundaries[0]
+    x1, y1, x2, y2 = box_um(block, edge)
+    members = list(region.getRegionInsts())
+    if edge.getDX() <= 0 or edge.getDY() <= 0 or not members:
+        fail(f"region {UNGATED_REGION} is empty: box ({x1:g}, {y1:g}) to ({x2:g}, {y2:g}) um, {len(members)} cells")
+        return
+
+    # sinks of the ungated root
+    pad = block.findInst(CLOCK_PAD)
+    root = pad.findITerm("p2c") if pad is not None else None
+    net = root.getNet() if root is not None else None
+    if net is None:
+        fail(f"no clock net leaves {CLOCK_PAD}")
+        return
+    loads = [iterm.getInst() for iterm in net.getITerms()
+             if iterm.isInputSignal() and not iterm.getInst().getMaster().isBlock()]
+    # Members and loads both, because a load that joined the clock net after global placement is in no region
+    sinks = {inst.getName(): inst for inst in members + loads}
+
+    # whole cell inside the box
+    outside = []
+    for name, inst in sorted(sinks.items()):
+        cell = inst.getBBox()
+        if (not inst.isPlaced() or cell.xMin() < edge.xMin() or cell.yMin() < edge.yMin()
+                or cell.xMax() > edge.xMax() or cell.yMax() > edge.yMax()):
+            outside.append(inst)
+    print(f"     ungated sinks of {net.getName()}: {len(sinks)} checked ({len(members)} in region {UNGATED_REGION}, "
+          f"{len(loads)} loads besides macros), {len(outside)} outside")
+    if outside:
+        fail(f"ungated sinks: {len(outside)} of {len(sinks)} outside region {UNGATED_REGION} "
+             f"({x1:g}, {y1:g}) to ({x2:g}, {y2:g}) um")
+    for inst in outside:
+        cx1, cy1, cx2, cy2 = box_um(block, inst.getBBox())
+        status = "" if inst.isPlaced() else ", not placed"
+        print(f"     outside: {inst.getName()} {inst.getMaster().getName()} at ({cx1:.2f}, {cy1:.2f}) to ({cx2:.2f}, {cy2:.2f}) um{status}")
+    if len(failures) == before:
+        passed(f"region {UNGATED_REGION}: all {len(sinks)} ungated sinks inside ({x1:g}, {y1:g}) to ({x2:g}, {y2:g}) um")
+
+
 def main(floorplan, placed):
     _, block = load(floorplan)
     value = utilization(block)
@@ -354,6 +408,7 @@ def main(floorplan, placed):
     check_pads(block)
     check_chains(block)
     check_layers(block)
+    check_region(block)
     if failures:
         raise SystemExit(f"FAIL floorplan check: {len(failures)} faults")
     print("PASS floorplan check")

@@ -7,7 +7,7 @@ file mkdir $handoff
 set ::clock_tree_built 1
 
 if {$step eq "views"} {
-  read_stage 6_final
+  read_stage $::env(HANDOFF_STAGE)
   write_abstract_lef -bloat_occupied_layers $handoff/otc_chip.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 bondpad_70x70} $handoff/otc_chip.v
   foreach mode {func shift} {
@@ -20,7 +20,7 @@ if {$step eq "views"} {
 # One corner a session: with several loaded, a model takes the slow corner's clock-to-output.
 # The board driver stays out of the models, since write_timing_model would count it into every arc.
 set corner $::env(HANDOFF_CORNER)
-read_stage_at 6_final $corner
+read_stage_at $::env(HANDOFF_STAGE) $corner
 set source [open flow/constraints/func.sdc]
 set views [open $handoff/func_views.sdc w]
 foreach line [split [read $source] \n] {

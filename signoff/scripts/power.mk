@@ -1,6 +1,6 @@
 # Electromigration on the segment currents of sign-off's IR run, at 1.25 times the backprojection power
-EM_ODB ?= $(BUILD)/6_final.odb
-EM_SIGNOFF ?= build/signoff/otc_chip
+EM_ODB ?= $(BUILD)/$(FINAL).odb
+EM_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 EM_REPORTS ?= $(REPORTS)
 EM_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 EM_CHECK = openroad -no_init -exit -python signoff/scripts/em_check.py --odb $(EM_ODB) \

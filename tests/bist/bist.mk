@@ -1,7 +1,7 @@
 # Memory BIST with one stuck SRAM cell a run, on the RTL and on a netlist
 
 BIST_BUILD ?= build/tests/bist
-BIST_NETLIST ?= build/otc_chip/6_final.v
+BIST_NETLIST ?= build/otc_chip/$(FINAL).v
 
 .PHONY: bist-fault bist-fault-netlist bist-fault-test
 
