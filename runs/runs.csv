@@ -36,3 +36,4 @@ extra-drc-1-2,2026-12-23,2a55af5,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml
 release-1-2b,2026-12-24,9fca972,6_final,0.142,0.000,0.022,0,0,868198,"make signoff on a clean clone, release commit of 1.2: SIGNOFF OPEN, open only on routing tool row; FIFO read side and clock muxes' test gates in the east region, test clocks gated by test_mode: idle 12.3% (1.135 of 9.202 mW), goal 13.0% met; partial 25.4%; port skew 0.463 ns in shift; ungated tree wire 520 fF; 1.199 mW idle at global route; OWN CHECKS PASS"
 extra-drc-1-2b,2026-12-24,9fca972,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml --only drc -j 4 on release-1-2b layout (GDS sha256 fe410d60...): PASS drc 3 of 3 (863 rules) in 2,965 s, 0 markers, beside the sign-off run"
 extra-drc-1-2b-alone,2026-12-24,9fca972,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml --only drc -j 4 on release-1-2b layout (GDS sha256 fe410d60...), alone on the machine: PASS drc 3 of 3 (863 rules) in 2,630 s, 0 markers"
+eco-router-trial,2026-12-24,b0630a0,6_final_eco,,,,,0,,"ECO by incremental global and detailed route on a fresh release 1.2 build: 0 violations, but six nets rerouted (test_mode net in full, two ungated clock tree nets, sino_rdata[5]) on Metal1 to Metal5; replaced by a drawn edit (via cut and Metal1 strap): three nets, frozen 17 of 17 with Via2 to TopMetal2 held"
