@@ -1,6 +1,11 @@
 # Power of each activity window at the typical corner, standard cells, SRAMs and pads apart
 source [file dirname [info script]]/power_setup.tcl
 
+# We drop the spi_sck clock so that its pad and repeaters up to the clock mux take the simulation's
+# toggles. The timer gives a clock's full rate to every pin of its network that activity propagation
+# does not reach, and it starts none at a clock's port, so SPI would run at 20 MHz in idle.
+delete_clock [get_clocks spi_sck]
+
 set result [open $::env(POWER_RESULT) w]
 puts $result "run\twindow\tphase\tcycles\tannotated_pct\tstd_internal_mw\tstd_switching_mw\tstd_leakage_mw\tstd_mw\tsram_mw\tpad_mw"
 
