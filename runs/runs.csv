@@ -37,3 +37,4 @@ release-1-2b,2026-12-24,9fca972,6_final,0.142,0.000,0.022,0,0,868198,"make signo
 extra-drc-1-2b,2026-12-24,9fca972,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml --only drc -j 4 on release-1-2b layout (GDS sha256 fe410d60...): PASS drc 3 of 3 (863 rules) in 2,965 s, 0 markers, beside the sign-off run"
 extra-drc-1-2b-alone,2026-12-24,9fca972,6_final,,,,,0,,"signoff/otc_chip_extra_drc.toml --only drc -j 4 on release-1-2b layout (GDS sha256 fe410d60...), alone on the machine: PASS drc 3 of 3 (863 rules) in 2,630 s, 0 markers"
 eco-router-trial,2026-12-24,b0630a0,6_final_eco,,,,,0,,"ECO by incremental global and detailed route on a fresh release 1.2 build: 0 violations, but six nets rerouted (test_mode net in full, two ungated clock tree nets, sino_rdata[5]) on Metal1 to Metal5; replaced by a drawn edit (via cut and Metal1 strap): three nets, frozen 17 of 17 with Via2 to TopMetal2 held"
+spi-sck-idle,2026-12-24,dea08ef,6_final,,,,,,,"make power-check on a fresh release 1.2 build: the spi_sck pad and its five repeaters took the clock's 20 MHz in every window (18.5 uW in idle); with the spi_sck clock deleted in power_phases.tcl idle 1.135 to 1.117 mW (12.3% to 12.2%), partial 25.4% to 25.3%"
