@@ -22,7 +22,7 @@ export TMPDIR := /tmp
 # The bench passes, so coverage and the mutants run in CI too.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: floorplan-region-test eco-final eco-gds netlist-diff netlist-diff-test mask-xor mask-xor-test extra-drc all synth floorplan place reports congestion-map ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
+.PHONY: eco-strap floorplan-region-test eco-final eco-gds netlist-diff netlist-diff-test mask-xor mask-xor-test extra-drc all synth floorplan place reports congestion-map ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
 
 all: reports
 
@@ -207,6 +207,15 @@ $(BUILD)/6_final_eco.gds: $(STAMPS)/6_eco_gds
 
 eco-final: $(BUILD)/6_final_eco.odb
 eco-gds: $(BUILD)/6_final_eco.gds
+eco-strap: $(BUILD)/eco_strap.png
+
+# Metal1, Via1 and Metal2 at the AFE mux's test gate, release 1.2 on the left and the ECO on the right
+$(BUILD)/eco_strap.png: $(BUILD)/6_final.gds $(BUILD)/6_final_eco.gds $(SCRIPTS)/zoom.py
+	klayout -zz -r $(SCRIPTS)/zoom.py -rd base=$(BUILD)/6_final.gds -rd eco=$(BUILD)/6_final_eco.gds \
+	  -rd x1=1910.6 -rd y1=1259.6 -rd x2=1913.0 -rd y2=1262.0 -rd out=$(BUILD)/eco_strap > $(BUILD)/eco_strap.log 2>&1
+	python3 -c 'import sys; from PIL import Image; left, right = (Image.open(name) for name in sys.argv[1:3]); \
+	  pair = Image.new("RGB", (left.width + right.width + 10, left.height), "white"); pair.paste(left, (0, 0)); \
+	  pair.paste(right, (left.width + 10, 0)); pair.save(sys.argv[3])' $(BUILD)/eco_strap_base.png $(BUILD)/eco_strap_eco.png $@
 
 # reports of the tree and the final layout: each mode at each corner, design figures, a picture
 STAGE_REPORTS := $(foreach stage,4_2_shift 6_final 6_final_eco,$(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/$(stage).$(mode).$(corner).txt))) \
