@@ -258,11 +258,15 @@ their ``+test=`` argument.
        legal modes the gate behaves the same, since its own enable is ``test_mode``, and equivalence
        runs with ``scan_en`` at 0, so no check sees the difference.
      - low
-     - None in release 1.2, since a change of the stitch would need a new layout. The specification
-       says where the pin ends. The stitch's loop should take only the gates whose test enable
-       synthesis tied low.
-     - ``make idle-clock`` (closed in ``func``, on the RTL), ``make scan-check`` (chains through the
-       AFE and SPI domains shift on the final netlist)
+     - Release 1.2.1 moves both pins to ``test_mode`` in a metal-only ECO on release 1.2's final
+       database (the specification's Metal-only ECO section): a Via1 cut on each ``scan_en`` branch
+       and a Metal1 strap from ``SCE`` to ``GATE`` inside each cell. The stitch's loop itself, which
+       should take only the gates whose test enable synthesis tied low, waits for the next full
+       layout.
+     - ``make netlist-diff`` (the final netlist differs from release 1.2's in exactly the two ``SCE``
+       connections) and the frozen check in run ``release-1-2-1``; ``make idle-clock`` (closed in
+       ``func``, on the RTL), ``make scan-check`` (chains through the AFE and SPI domains shift on the
+       final netlist)
    * - W2
      - The plan said that the test gate adds its delay to the ``shift`` clock of the AFE and SPI
        domains. The gate takes the place of the far trunk's detour, so at the tree stage both muxes'

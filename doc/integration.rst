@@ -10,15 +10,17 @@ specification, and the function in the specification.
 Hand-off views
 --------------
 
-Every view is written from the final database ``build/otc_chip/6_final.odb``, the routed layout after
-the ECO rounds (functional, shift, then hold at every corner). ``make handoff`` rebuilds the database and
-the GDS first if they are out of date, so the views are always made from the database beside them.
+Every view is written from the final database ``build/otc_chip/6_final_eco.odb``. That is release
+1.2.1, the metal-only ECO that puts both clock muxes' test gates on ``test_mode``, made on release 1.2's
+routed layout ``6_final.odb`` after its ECO rounds (functional, shift, then hold at every corner).
+``make handoff`` rebuilds both databases and the GDS first if they are out of date, so the views are
+always made from the database beside them.
 
 ==============  =======================================  ================  ===============================
 view            file in ``build/otc_chip/handoff/``      target            notes
 ==============  =======================================  ================  ===============================
-layout          ``otc_chip.gds``                         ``make gds``,     copy of ``6_final.gds``, with
-                                                         ``make handoff``  seal ring and fill
+layout          ``otc_chip.gds``                         ``make eco-gds``, copy of ``6_final_eco.gds``,
+                                                         ``make handoff``  with seal ring and fill
 abstract        ``otc_chip.lef``                         ``make handoff``  occupied layers blocked
 timing models   ``otc_chip_slow.lib``,                   ``make handoff``  func mode, one corner each
                 ``otc_chip_typ.lib``,
@@ -38,11 +40,11 @@ driver, because the model would otherwise count the driver into every arc. Shift
 netlist with the SPEF and ``otc_chip.shift.sdc``. The three SPEF files come from one extraction with the
 kit's rules. The typical file is nominal, and the slow and fast files scale the capacitance unit by
 1.12 and 0.88 and leave the resistance nominal. Sign-off's own extraction is kept in
-``build/signoff/otc_chip/parasitics/``.
+``build/signoff/otc_chip_eco/parasitics/``.
 
 A release hands over the views of the release run named in the README. That run's final database stays
-in ``build/otc_chip/`` beside them, its sign-off report in ``build/signoff/otc_chip/`` (``report.json``,
-with the verdict as the last line of ``build/signoff/otc_chip.log``), and its stage, power and drop
+in ``build/otc_chip/`` beside them, its sign-off report in ``build/signoff/otc_chip_eco/``
+(``report.json``, with the verdict as the last line of ``build/signoff/otc_chip_eco.log``), and its stage, power and drop
 reports with the per-rail drop maps in ``build/otc_chip/reports/``. ``make signoff`` builds all of them
 from an empty build folder. None of these files is kept in the repository.
 
@@ -208,7 +210,7 @@ netlist.
 ``tests/cases/bist/faults.txt``, one in each macro. The stuck cell goes into a run-time copy of the kit's
 SRAM models. Each run must report exactly its own macro, so a cell of ``u_path1`` stuck at 0 must read
 ``BIST_STATUS`` 0x00080002 (``done`` with bit 19 alone). ``make bist-fault-netlist`` does the same on
-``build/otc_chip/6_final.v``, and ``make bist-fault-test`` shows the check failing on
+the final netlist ``build/otc_chip/6_final_eco.v``, and ``make bist-fault-test`` shows the check failing on
 ``tests/cases/bist/faults_bad.txt``. In run ``closure-signoff`` the netlist runs passed, 11 of 11, and
 the bad cases failed as they must.
 
@@ -219,31 +221,33 @@ The core has one supply, so VDD and VSS each carry the whole core current and th
 same on both rails. Drop and power are solved at the typical corner on extracted wires, the drop at the
 power of the backprojection phase with each rail fed at its pads alone. Power figures that include the
 SRAMs rest on the kit's typical SRAM power tables and are estimates. The electromigration figures are
-at 1.25 times the backprojection power of sign-off's IR run. Every row is release 1.2's, from run
-``release-1-2b`` (commit 9fca972, record ``runs/2026-12-24-release-1-2b.rst``).
+at 1.25 times the backprojection power of sign-off's IR run. Every row is release 1.2.1's, from run
+``release-1-2-1`` (commit 8e4353a, record ``runs/2026-12-24-release-1-2-1.rst``), and equals release
+1.2's (run ``release-1-2b``). The idle figures still count 18.5 uW in the ``spi_sck`` pad's repeaters,
+which our power script gave the clock's rate until commit dea08ef (run ``spi-sck-idle``).
 
 ==================================  ===================  ===================  =========  ===================
 figure                              VDD                  VSS                  limit      run
 ==================================  ===================  ===================  =========  ===================
-power in the drop solve             22.400 mW            22.400 mW                       ``release-1-2b``
-worst static drop at that power     1.47 mV (0.122%)     1.98 mV (0.165%)     19.2 mV    ``release-1-2b``
-average static drop at that power   0.94 mV              1.12 mV                         ``release-1-2b``
-worst static drop at 1.25 times     1.84 mV              2.48 mV              24 mV      ``release-1-2b``
-supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-1-2b``
-worst drop fed from one pad alone   5.22 mV (west)       5.89 mV (west)                  ``release-1-2b``
-instances off the grid              0                    0                    0          ``release-1-2b``
-solve power against the workload    +0.05%               +0.05%               5%         ``release-1-2b``
-EM, worst wire share at 1.25 times  12.9% (Metal1)       24.7% (Metal1)       100%       ``release-1-2b``
-EM, worst via share at 1.25 times   1.1% (Via1)          1.4% (Via3)          100%       ``release-1-2b``
-full load, core (cells 9.202 mW)    13.771 mW            13.771 mW                       ``release-1-2b``
-idle, core (cells 1.135 mW)         1.139 mW             1.139 mW                        ``release-1-2b``
-idle cells against full-load cells  12.3%                12.3%                15%        ``release-1-2b``
-partial load, core                  3.497 mW (25.4%)     3.497 mW (25.4%)     35%        ``release-1-2b``
-slot phase, core                    11.369 mW            11.369 mW                       ``release-1-2b``
-readout phase, core                 29.888 mW            29.888 mW                       ``release-1-2b``
-filter phase, core                  24.456 mW            24.456 mW                       ``release-1-2b``
-backprojection phase, core          22.389 mW            22.389 mW                       ``release-1-2b``
-peak finder phase, core             15.238 mW            15.238 mW                       ``release-1-2b``
+power in the drop solve             22.400 mW            22.400 mW                       ``release-1-2-1``
+worst static drop at that power     1.47 mV (0.122%)     1.98 mV (0.165%)     19.2 mV    ``release-1-2-1``
+average static drop at that power   0.94 mV              1.12 mV                         ``release-1-2-1``
+worst static drop at 1.25 times     1.84 mV              2.48 mV              24 mV      ``release-1-2-1``
+supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-1-2-1``
+worst drop fed from one pad alone   5.22 mV (west)       5.89 mV (west)                  ``release-1-2-1``
+instances off the grid              0                    0                    0          ``release-1-2-1``
+solve power against the workload    +0.05%               +0.05%               5%         ``release-1-2-1``
+EM, worst wire share at 1.25 times  12.9% (Metal1)       24.7% (Metal1)       100%       ``release-1-2-1``
+EM, worst via share at 1.25 times   1.1% (Via1)          1.4% (Via3)          100%       ``release-1-2-1``
+full load, core (cells 9.202 mW)    13.771 mW            13.771 mW                       ``release-1-2-1``
+idle, core (cells 1.135 mW)         1.139 mW             1.139 mW                        ``release-1-2-1``
+idle cells against full-load cells  12.3%                12.3%                15%        ``release-1-2-1``
+partial load, core                  3.497 mW (25.4%)     3.497 mW (25.4%)     35%        ``release-1-2-1``
+slot phase, core                    11.369 mW            11.369 mW                       ``release-1-2-1``
+readout phase, core                 29.888 mW            29.888 mW                       ``release-1-2-1``
+filter phase, core                  24.456 mW            24.456 mW                       ``release-1-2-1``
+backprojection phase, core          22.389 mW            22.389 mW                       ``release-1-2-1``
+peak finder phase, core             15.238 mW            15.238 mW                       ``release-1-2-1``
 ==================================  ===================  ===================  =========  ===================
 
 The pads draw 0.014 to 0.155 mW by phase on their own (run ``release-1-2b``) and are left out of every figure above.
