@@ -28,8 +28,8 @@ image memory in the south-east.
 A release is rebuilt with `git checkout COMMIT && make signoff`. No release is signed off by the
 sign-off command, because `--release` allows nothing open and each release run fails on the `tool:` row
 of the routing check's `top_layer` item alone (Open items). Release 1.2.1 is judged by
-`signoff/otc_chip_eco.toml` and the others by `signoff/otc_chip.toml`. Every other check passed in each run, `record`
-included, and so did every own check (`OWN CHECKS PASS`). The release notes in each run record tell how
+`signoff/otc_chip_eco.toml` and the others by `signoff/otc_chip.toml`. Every other check passed in each
+run, `record` included, and so did every own check (`OWN CHECKS PASS`). The release notes in each run record tell how
 the release was reached.
 
 ## Targets
@@ -73,9 +73,9 @@ typical SRAM power tables and are estimates.
 
 ## Open items
 
-- `otc_chip*:routing:top_layer` is a `tool:` row (tried again on release 1.2.1's layout, the same 46 nets). The check counts each port's pin as signal wiring
-  ('ports count too' in its help), and the 46 signal ports are bond pads on their own TopMetal2.
-  `make layer-check` stands in for it.
+- `otc_chip*:routing:top_layer` is a `tool:` row, tried again on release 1.2.1's layout with the same
+  46 nets. The check counts each port's pin as signal wiring ('ports count too' in its help), and the
+  46 signal ports are bond pads on their own TopMetal2. `make layer-check` stands in for it.
 - Mutants 16 (`u_cg_iq.enable_q` stuck at 1) and 21 (`test_mode` stuck at 1 at the AFE clock mux's
   test gate) change nothing at the ports in func, so they survive the testbench. `make idle-clock`
   catches both, but it probes inside the chip and cannot be an extra bench of the sign-off run.
@@ -98,8 +98,8 @@ typical SRAM power tables and are estimates.
 - Release 1.2.1's idle figure (run `release-1-2-1`) still counts 18.5 uW in the five repeaters from
   the `spi_sck` pad, which our power script gave the clock's full rate. Commit dea08ef, after the release,
   fixes the script (run `spi-sck-idle`). With it, release 1.2.1's layout reads 1.117 mW idle, 12.2% of
-  9.187 mW, and 25.3% partial (`make power-check` on the build of `release-1-2-1`). The drop analysis still gives them the clock's rate, about
-  0.8 uW at the backprojection power.
+  9.187 mW, and 25.3% partial (`make power-check` on the build of `release-1-2-1`). The drop analysis
+  still gives them the clock's rate, about 0.8 uW at the backprojection power.
 - In run `release-1-2-1` the sign-off command left out these checks: equivalence other than with
   `scan_en` and `test_mode` at 0 and of `scan_out[3:0]`, antenna at the inputs of `sg13g2_IOPadOut30mA`
   and `bondpad_70x70` (no ANTENNAGATEAREA), glitch power, corner extraction (max and min RC are nominal
