@@ -158,12 +158,43 @@ onto this strip is given in the next section.
 Release 1.1 against 1.2 on that strip
 -------------------------------------
 
-Release 1.2 holds ``u_cg_recon``'s gate in the east region at (2223.6, 1135.9) um, where release 1.1
-had the unit gates 0.9 to 1.3 mm further west, so the recon trees are now fed from the east, through
-``wire17351`` and ``wire17350`` to ``clkbuf_0`` at about x 1815, and their branch to the registers
-north of the SRAMs lines up along rows 263 and 264 before it turns north through the channel. That is
-our reading of this layout alone. A rebuild of release 1.1 at commit 29d172d, with sign-off's IR run on
-it, was under way when this record was written, and until it is read the cause is not shown.
+We rebuilt release 1.1 (commit 29d172d, ``make finish`` at 8 threads) and ran ``signoff run
+signoff/otc_chip.toml --only parasitics,power,ir -j 4`` and ``make em-check`` on it (run
+``em-1-1-rebuild``). Its check printed the lines of run ``release-1-1c`` exactly, at the same power
+(22.387 mW)::
+
+    EM VDD PASS: worst wire Metal1 12.8% (0.056 mA in 0.44 um), on pins Metal1 18.1%, worst via Via3 1.1% (0.0044 mA a cut)
+    EM VSS PASS: worst wire Metal1 13.8% (0.061 mA in 0.44 um), on pins Metal1 14.7%, worst via TopVia1 1.4% (0.0192 mA a cut)
+
+Release 1.1's worst VSS segments lie elsewhere, on the rail at y 578.34 in the south-east among the
+image read-data registers. On the strip of release 1.2's worst segments, every cell on the rail at
+y 1357.02 between x 1600 and 1700, the two releases read, at 1.25 times the power:
+
+====================================  ===============================  ===============================
+strip                                 release 1.2                      release 1.1
+====================================  ===============================  ===============================
+cells                                 79                               67
+power drawn                           211.6 uW                         74.5 uW
+largest cells                         three fanout-1 recon buffers     ``wire17039`` 36.9 uW and
+                                      that cross the channel (129 uW)  ``max_length17047`` 16.8 uW
+                                      and their three parents (40 uW)
+worst rail segment                    24.7%, x 1617.6                  11.7%, x 1689.7
+worst pin segment                     37.2%                            about 5%
+VSS via stacks on the rail            1611.92, 1686.92, 1711.92        the same
+``u_cg_recon.u_gate``                 (2224, 1136)                     (2215, 1132)
+====================================  ===============================  ===============================
+
+So the unit gate did not move: release 1.1's tree stage already put every unit gate in a column at the
+core's east edge, and both releases feed the recon trees from the east along rows 263 and 264 into the
+channel. What differs is where the tree builder left the buffers that make the crossing. In release 1.1
+two buffers, 77 uW together, sit in the 25 um span between the stacks at 1686.92 and 1711.92, and the
+level-4 and level-5 buffers stand north of the channel beside their sinks. In release 1.2 three buffers
+drive one sink each through the channel on 1,050 to 1,341 um of wire, and they stand with their parents
+in the middle of the 75 um span between the stacks at 1611.92 and 1686.92, so about three times the
+current flows along a rail piece three times as long. We did not show why the tree builder placed them
+so. The east region of release 1.2, which moved the ungated sinks and so the tree's starting points, is
+the likely cause and was not tested. The solver's rail currents also jump from near zero to their full
+value between neighbouring segments, so a worst segment marks a neighbourhood, not a single cell.
 
 Notes
 -----

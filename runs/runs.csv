@@ -40,3 +40,4 @@ eco-router-trial,2026-12-24,b0630a0,6_final_eco,,,,,0,,"ECO by incremental globa
 spi-sck-idle,2026-12-24,dea08ef,6_final,,,,,,,"make power-check on a fresh release 1.2 build: the spi_sck pad and its five repeaters took the clock's 20 MHz in every window (18.5 uW in idle); with the spi_sck clock deleted in power_phases.tcl idle 1.135 to 1.117 mW (12.3% to 12.2%), partial 25.4% to 25.3%"
 release-1-2-1,2026-12-24,8e4353a,6_final_eco,0.142,0.000,0.022,0,0,868198,"make signoff on a clean clone, release commit of 1.2.1: metal-only ECO on release 1.2's final database (two Via1 cuts, two Metal1 straps, 3 nets); SIGNOFF OPEN, open only on routing tool row; release run SIGNOFF FAIL on routing alone, 30 passed, record 22 of 22; frozen 17 of 17, cells added/removed/resized/moved 0, nets rerouted 3; netlist diff 2 connections; masks changed Metal1 Via1 Metal2, front end identical; every release 1.2 figure held; OWN CHECKS PASS"
 extra-drc-1-2-1,2026-12-24,8e4353a,6_final_eco,,,,,0,,"make extra-drc on release-1-2-1's ECO GDS (sha256 9ef3d19b...): PASS drc 3 of 3 (863 rules) in 3,733 s, 0 markers, beside the sign-off run, own checks and release run"
+em-1-1-rebuild,2026-12-24,29d172d,6_final,,,,,,,"release 1.1 rebuilt (make finish, 8 threads) with signoff --only parasitics,power,ir and make em-check: VSS 13.8% wire and 14.7% pin as in release-1-1c; on release 1.2's worst strip (y 1357.02, x 1600-1700) 74.5 uW against 211.6 uW and 11.7% against 24.7%: the recon tree buffers that cross the sino channel sit with their parents in a 75 um span between via stacks in 1.2; the unit gate did not move"

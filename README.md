@@ -86,8 +86,9 @@ typical SRAM power tables and are estimates.
   since that is what the key means to the sign-off command. The layers that the change needs (Metal1,
   Via1, Metal2) are therefore the ones left out.
 - The worst EM share on VSS, 24.7% of the LEF limit on a Metal1 rail and 37.2% on a cell pin, lies under
-  the `u_recon` clock tree buffers at the mouth of the channel between `u_sino0` and `u_sino1` (run
-  `release-1-2-1`). It is far under the limit.
+  the `u_recon` clock tree buffers that cross the channel between `u_sino0` and `u_sino1` (run
+  `release-1-2-1`), where release 1.1 put a third of the current on that rail (run `em-1-1-rebuild`).
+  Why the tree builder placed them so in release 1.2 was not shown. It is far under the limit.
 - The release configuration leaves the kit's extra DRC rules out (`decks.extra_rules = false`, as in a
   release run of a design over 10,000 cells). They run on their own with `make extra-drc`.
 - The east region is not a fence (design review V2). The floorplan check fails when a sink of the
