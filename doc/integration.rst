@@ -19,8 +19,8 @@ always made from the database beside them.
 ==============  =======================================  ================  ===============================
 view            file in ``build/otc_chip/handoff/``      target            notes
 ==============  =======================================  ================  ===============================
-layout          ``otc_chip.gds``                         ``make eco-gds``, copy of ``6_final_eco.gds``,
-                                                         ``make handoff``  with seal ring and fill
+layout          ``otc_chip.gds``                         ``make handoff``  copy of ``6_final_eco.gds``,
+                                                                           with seal ring and fill
 abstract        ``otc_chip.lef``                         ``make handoff``  occupied layers blocked
 timing models   ``otc_chip_slow.lib``,                   ``make handoff``  func mode, one corner each
                 ``otc_chip_typ.lib``,

@@ -12,16 +12,16 @@ window's SAIF gives every one of those nets ``(TC 0)``, but the timer reported `
 clock`` on each of their pins, the full 20 MHz of the clock, with the clock as its origin. Beyond the
 mux the simulation's zero held (``u_spi_sck_mux.u_mux/X``: ``0 0 saif``).
 
-==============  ================  ===========================  ======================
-cell            master            output net                   idle, before the fix
-==============  ================  ===========================  ======================
-``wire17357``   ``sg13g2_buf_8``  ``net17356``                 2.248 uW
-``wire17356``   ``sg13g2_buf_8``  ``net17355``                 3.074 uW
-``wire17104``   ``sg13g2_buf_16`` ``net17103``                 3.582 uW
-``wire17359``   ``sg13g2_buf_8``  ``net17358``                 2.332 uW
-``wire17358``   ``sg13g2_buf_8``  ``net17357`` (to the mux)    7.302 uW
-total                                                          18.539 uW
-==============  ================  ===========================  ======================
+==============  =================  ===========================  ======================
+cell            master             output net                   idle, before the fix
+==============  =================  ===========================  ======================
+``wire17357``   ``sg13g2_buf_8``   ``net17356``                 2.248 uW
+``wire17356``   ``sg13g2_buf_8``   ``net17355``                 3.074 uW
+``wire17104``   ``sg13g2_buf_16``  ``net17103``                 3.582 uW
+``wire17359``   ``sg13g2_buf_8``   ``net17358``                 2.332 uW
+``wire17358``   ``sg13g2_buf_8``   ``net17357`` (to the mux)    7.302 uW
+total                                                           18.539 uW
+==============  =================  ===========================  ======================
 
 The cause is in our own power script, not in the sign-off command's workload. ``power_setup.tcl`` reads
 ``func.sdc``, whose ``create_clock`` on the ``spi_sck`` port makes the pad and its repeaters a clock
