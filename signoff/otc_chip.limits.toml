@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells at four lanes; the ceiling is twice that,
+# The first plan put the chip at about 32,000 cells; the ceiling is twice that,
 # since synthesis settings alone move the count by half.
 cells = 64000
 
@@ -139,7 +139,10 @@ max = 0
 figure = "bench_readout_cycles"
 max = 1160
 
-# Die outline at the RTL freeze: 2,603 um square, the core sized for 52% utilization.
+# Die outline for the RTL frozen at release 1.2: about 2,690 um square, the core sized
+# for 52% utilization once placement has added repair buffers and scan
+# (about 2.0 mm2 of cells and macros after placement in release 1.2).
 [[goal]]
 figure = "die_area_um2"
-max = 6775610
+min = 7100000
+max = 7400000
