@@ -15,6 +15,10 @@ foreach line [split [string trim [read $file]] "\n"] {
 }
 close $file
 
+# As in the power report, the spi_sck clock is dropped, so that its pad and repeaters up to the
+# clock mux take the simulation's toggles rather than the clock's 20 MHz.
+delete_clock [get_clocks spi_sck]
+
 # power of the window, as the power report counts it
 read_window_activity $::env(IR_SAIF)
 set groups [group_power]
