@@ -278,19 +278,41 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # clock gates from synthesis
-# Their test enables were tied low in synthesis; in shift they must open with scan_en.
+# The register gates that synthesis inferred have their test enables tied low; in shift they must
+# open with scan_en. A gate whose test enable synthesis left on a signal keeps it: the unit gates
+# are on scan_en already, and the clock muxes' test gates stay on test_mode, so that their test
+# clocks run in every test mode and never in func (specification, Clocks, resets and modes).
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] eq "sg13g2_tielo" && [[$other getMTerm] getName] eq "L_LO"} {
+      return 1
+    }
+  }
+  return 0
+}
 set gates 0
+set kept {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     set sce [$inst findITerm SCE]
-    if {[$sce getNet] ne $scan_en} {
+    if {[$sce getNet] eq $scan_en} {
+      continue
+    }
+    if {[tied_low $sce]} {
       untie $sce
       $sce connect $scan_en
       incr gates
+    } else {
+      lappend kept "[$inst getName]:[[$sce getNet] getName]"
     }
   }
 }
 puts $report "clock_gates_joined $gates"
+puts $report "clock_gates_kept [llength $kept] [join [lsort $kept] { }]"
 puts $report "lockups $lockups"
 close $report
 
