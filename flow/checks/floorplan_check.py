@@ -16,7 +16,7 @@ from pathlib import Path
 
 import odb
 
-UTILIZATION_PCT = (48.0, 56.0)
+UTILIZATION_PCT = (46.0, 49.0)
 HALO_UM = 20.0
 PIN_CHANNEL_UM = 180.0
 CENTRE_CHANNEL_UM = 460.0
@@ -360,8 +360,17 @@ def check_region(block):
         fail(f"region {UNGATED_REGION} is empty: box ({x1:g}, {y1:g}) to ({x2:g}, {y2:g}) um, {len(members)} cells")
         return
 
-    # sinks of the ungated root
+    # against the core's east edge, level with the clock pad
     pad = block.findInst(CLOCK_PAD)
+    core = block.getCoreArea()
+    if edge.xMax() != core.xMax():
+        fail(f"region {UNGATED_REGION} ends at x {x2:g} um, not at the core's east edge {core.xMax() / block.getDefUnits():g} um")
+    if pad is not None:
+        pad_y = (pad.getBBox().yMin() + pad.getBBox().yMax()) / 2 / block.getDefUnits()
+        if not y1 <= pad_y <= y2:
+            fail(f"region {UNGATED_REGION} spans y {y1:g} to {y2:g} um, away from {CLOCK_PAD} at y {pad_y:g} um")
+
+    # sinks of the ungated root
     root = pad.findITerm("p2c") if pad is not None else None
     net = root.getNet() if root is not None else None
     if net is None:

@@ -11,7 +11,8 @@ set dbu [$block getDefUnits]
 source [file dirname [info script]]/plan.tcl
 
 # core size
-# The core holds the synthesized cells and the macros at the plan's utilization, and is square.
+# The core holds the macros and the cells that placement will have, the synthesized cells grown by
+# scan, ties and repair, at the plan's utilization, and is square.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
     BLOCK* { set macro_area [expr {$macro_area + $area}] }
   }
 }
-set side [expr {sqrt(($cell_area + $macro_area) / $plan_utilization)}]
+set side [expr {sqrt(($cell_area * $plan_placement_growth + $macro_area) / $plan_utilization)}]
 
 # The plan's east column stacks u_image, two sinogram banks and two path memories with a pin
 # channel, the centre channel, the back gap and a pin channel between them: the core is at least
@@ -172,7 +173,10 @@ puts $report [format "target_utilization %.2f" $plan_utilization]
 puts $report [format "macro_stack_um %.1f" $stack]
 puts $report [format "core_um %.2f x %.2f at %.2f %.2f" $core_width $core_height $core_x $core_y]
 puts $report [format "die_um %.0f x %.0f" $die $die]
+puts $report [format "placement_growth %.3f" $plan_placement_growth]
 puts $report [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "expected_placed_utilization_pct %.1f" \
+  [expr {100 * ($cell_area * $plan_placement_growth + $macro_area) / ($core_width * $core_height)}]]
 dict for {edge pads} $pad_rows {
   puts $report "pads_$edge [join $pads { }]"
 }

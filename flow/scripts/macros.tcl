@@ -38,14 +38,24 @@ source [file dirname [info script]]/plan.tcl
 
 # The east column stacks u_image, its channel, two banks, the centre channel, the back gap,
 # u_path2, its channel and u_path0: what the core has above that, beside the snapping allowance,
-# goes to the two pin channels.
+# goes to the centre channel, where u_recon's lanes are the densest logic of the core (release 1.2:
+# about 55% of the channel's free area against about 25% elsewhere, specification's Floorplan).
 set spare [expr {$height - $image_h - 2 * $sino_h - $plan_centre_channel - $plan_back_gap - 2 * $path_h - 2 * $plan_pin_channel \
   - $plan_snap_allowance}]
 if {$spare < 0} {
   error "the core is [format %.1f [expr {-$spare}]] um too low for the macro stack"
 }
-set image_channel [expr {$plan_pin_channel + $spare / 2}]
-set path_channel [expr {$plan_pin_channel + $spare / 2}]
+# u_path0 and u_path2 both snap down, so their channel keeps one track's pitch of the allowance.
+set image_channel $plan_pin_channel
+set path_channel [expr {$plan_pin_channel + 0.42}]
+set centre_channel [expr {$plan_centre_channel + $spare - 0.42}]
+
+# The centre row holds the I/Q macros, the back gap, the west strip, two banks and the east strip:
+# what the core has across beyond that goes to the east strip, beside u_recon and the clock root.
+set east_strip [expr {$width - $iq_w - $plan_back_gap - $plan_west_strip - 2 * $sino_w - $plan_side_gap}]
+if {$east_strip < $plan_east_strip} {
+  error "the core is [format %.1f [expr {$plan_east_strip - $east_strip}]] um too narrow for the centre row"
+}
 
 # placements, core coordinates
 # u_iq_i: south-west corner, pins north
@@ -62,10 +72,10 @@ set place(u_path2) [list [lindex $place(u_path0) 0] [expr {$height - 2 * $path_h
 set place(u_image) [list [expr {$width - $image_w}] 0.0 MX]
 # lower banks: above u_peak's channel, west of the east strip, pins north
 set lower_y [expr {$image_h + $image_channel}]
-set place(u_sino3) [list [expr {$width - $plan_east_strip - $sino_w}] $lower_y MX]
-set place(u_sino2) [list [expr {$width - $plan_east_strip - 2 * $sino_w - $plan_side_gap}] $lower_y MX]
+set place(u_sino3) [list [expr {$width - $east_strip - $sino_w}] $lower_y MX]
+set place(u_sino2) [list [expr {$width - $east_strip - 2 * $sino_w - $plan_side_gap}] $lower_y MX]
 # upper banks: across the centre channel from the lower banks, pins south
-set upper_y [expr {$lower_y + $sino_h + $plan_centre_channel}]
+set upper_y [expr {$lower_y + $sino_h + $centre_channel}]
 set place(u_sino1) [list [lindex $place(u_sino3) 0] $upper_y R0]
 set place(u_sino0) [list [lindex $place(u_sino2) 0] $upper_y R0]
 
@@ -157,8 +167,8 @@ foreach region [lsort -unique $blocked] {
 # macro report
 set report [open $build/reports/macros.txt w]
 puts $report [format "core_um %.2f x %.2f" $width $height]
-puts $report [format "channels_um image %.1f path %.1f centre %.1f back %.1f lockin %.1f corridor %.1f" \
-  $image_channel $path_channel $plan_centre_channel $plan_back_gap $plan_lockin_channel $corridor]
+puts $report [format "channels_um image %.1f path %.1f centre %.1f back %.1f lockin %.1f corridor %.1f east_strip %.1f" \
+  $image_channel $path_channel $centre_channel $plan_back_gap $plan_lockin_channel $corridor $east_strip]
 puts $report [format "halo_um %.1f" $plan_halo]
 foreach name [lsort [array names place]] {
   set inst [macro $name]

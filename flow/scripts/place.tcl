@@ -13,14 +13,50 @@ set step $::env(PLACE_STEP)
 # attempt (run release-1-2) the chain that carried clk west to them took about 0.29 mW in idle. The
 # FIFO's words and pointers and the muxes themselves stay in their domains. Only macros are left out.
 # Neither placer keeps a cell in a region without a fence, so the sinks are moved in after global
-# placement and legalized where they land. The region names them for the clock tree stage. Box in um.
-set ungated_region {1900 940 2241 1370}
+# placement and legalized where they land. The region names them for the clock tree stage.
+# The region follows the clock pad: 341 um wide against the core's east edge and 430 um high,
+# centred on the pad and kept inside the centre channel's east end, 20 um clear of the banks (release
+# 1.2 used a fixed box, (1900, 940) to (2241, 1370) um, with the pad's centre at 1096 um). Box in um.
+proc ungated_region_box {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set pad [$block findInst u_pad_clk]
+  if {$pad eq "NULL"} {
+    error "no clock pad u_pad_clk"
+  }
+  set pad_box [$pad getBBox]
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2.0 / $dbu}]
+  set bank_top {}
+  set bank_bottom {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match u_sino3.* [$inst getName]]} {
+      set bank_top [expr {[[$inst getBBox] yMax] / double($dbu)}]
+    } elseif {[string match u_sino1.* [$inst getName]]} {
+      set bank_bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    }
+  }
+  if {$bank_top eq {} || $bank_bottom eq {}} {
+    error "the banks u_sino3 and u_sino1 that bound the centre channel were not found"
+  }
+  set low [expr {$bank_top + 20.0}]
+  set high [expr {$bank_bottom - 20.0}]
+  set height [expr {min(430.0, $high - $low)}]
+  set y1 [expr {min(max($pad_y - $height / 2, $low), $high - $height)}]
+  set x2 [expr {[$core xMax] / double($dbu)}]
+  return [list [expr {$x2 - 341.0}] $y1 $x2 [expr {$y1 + $height}]]
+}
 proc place_ungated_sinks_east {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pad [$block findInst u_pad_clk]
   set net [[$pad findITerm p2c] getNet]
   set region [odb::dbRegion_create $block ungated_east]
+  set ::ungated_region [ungated_region_box]
+  puts "ungated region: [join [lmap value $::ungated_region {format %.2f $value}] { }] um"
   lassign $::ungated_region x1 y1 x2 y2
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
@@ -127,6 +163,9 @@ set region [[ord::get_db_block] findRegion ungated_east]
 if {$region eq "NULL"} {
   error "the database has no region ungated_east"
 }
+set box [lindex [$region getBoundaries] 0]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set ungated_region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
 report_region [$region getRegionInsts]
 
 estimate_parasitics -placement
