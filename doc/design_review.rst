@@ -17,7 +17,11 @@ second attempt, which holds the FIFO's read side in the same region and gates th
 clocks with ``test_mode``, was reviewed from the requirements, the specification and the change, with
 the same cases and the Gray pointer's crossing over 1.7 mm, the read reset's recovery and removal,
 mode changes with ``clk`` running, the gated test clock in the timer and stuck-at faults on the new
-gates, measured on the tree stage of the first attempt and of the change (W1 and W2). Each row gives the failing case, its
+gates, measured on the tree stage of the first attempt and of the change (W1 and W2). Release 2.0's
+floorplan, which sizes the core for 52% after placement, was reviewed from the requirements and the
+specification alone, by working through it the area against the outline, the AFE output time over the
+longer pad wires, the drop from pads farther from the centre, the ungated tree from the clock pad and
+its idle power, and hold at the AFE inputs (X1 to X5). Each row gives the failing case, its
 severity, the fix (or the reason for none) and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -260,11 +264,12 @@ their ``+test=`` argument.
      - low
      - Release 1.2.1 moves both pins to ``test_mode`` in a metal-only ECO on release 1.2's final
        database (the specification's Metal-only ECO section): a Via1 cut on each ``scan_en`` branch
-       and a Metal1 strap from ``SCE`` to ``GATE`` inside each cell. The stitch's loop itself, which
-       should take only the gates whose test enable synthesis tied low, waits for the next full
-       layout.
-     - ``make netlist-diff`` (the final netlist differs from release 1.2's in exactly the two ``SCE``
-       connections) and the frozen check in run ``release-1-2-1``; ``make idle-clock`` (closed in
+       and a Metal1 strap from ``SCE`` to ``GATE`` inside each cell. Release 2.0's stitch takes only
+       the gates whose test enable synthesis tied low (stitch report: ``clock_gates_joined 160``,
+       ``clock_gates_kept 2``, both test gates on ``test_mode_core``), so no ECO is needed.
+     - ``make test-enable-check`` on the final netlist of run ``release-2-0`` (it fails on release
+       1.2's); in release 1.2.1 ``make netlist-diff`` and the frozen check of run ``release-1-2-1``;
+       ``make idle-clock`` (closed in
        ``func``, on the RTL), ``make scan-check`` (chains through the AFE and SPI domains shift on the
        final netlist)
    * - W2
@@ -276,3 +281,50 @@ their ``+test=`` argument.
      - The specification gives the measured arrivals.
      - tree stage of the run of the second attempt against that of ``release-1-2``, placement
        parasitics; port skew of the sign-off run
+   * - X1
+     - The plan put the east region of the ungated sinks both centred on the clock pad's height and
+       20 um clear of the banks. With the pads spread evenly the clock pad's centre lies near
+       y 1,094 to 1,126 um, and a 430 um region centred there would reach 31 to 43 um into the lower
+       bank's keep-clear zone, so the plan's coordinates followed the bank and not the pad.
+     - medium
+     - The region is centred on the pad as far as the 20 um clearance allows and must span the pad's
+       centre. The specification gives the pad's place and the region's box on release 2.0's die, and
+       the floorplan check fails when the region leaves the core's east edge or the pad's height.
+     - placement log and floorplan check of runs ``outline-trial-2-0`` and ``release-2-0`` (pad centre
+       y 1,126 um inside the region's 942.1 to 1,372.1 um)
+   * - X2
+     - The AFE output bound of 12 ns leaves out the clock uncertainty, the 5% OCV and the wire from
+       the flop to the pad. Ten of the 13 north output pads lie east of the north-west corridor, and
+       their wires run up to 1.3 mm between the core and the pads. A worked case for
+       ``emit_tone[0]`` (2.6 mm from ``u_afe``) gives about 9.3 ns against the 11.05 ns that the
+       port budget leaves after the uncertainty.
+     - low
+     - No change. The port budget in the constraints holds the uncertainty and OCV, and our own AFE
+       timing check measures the output time on the extracted layout from the ``afe_clk`` pad edge,
+       wires included, against 12 ns.
+     - ``make afe-timing`` and the sign-off timing of run ``release-2-0``
+   * - X3
+     - The plan put the scan chains' heads on the ungated ``clk`` tree without saying where they lie,
+       so an ungated branch might run from the region to the south ``scan_in`` pads, about 1.5 to 2 mm,
+       and switch about 0.5 pF in idle.
+     - low
+     - No change to the flow. The heads are ungated flops among the sinks held in the east region, and
+       only the ``scan_in`` data wires, constant in ``func``, run to them. The specification now says
+       so.
+     - scan report of the stitch (heads ``u_seq.state[0]``, ``[1]`` and ``[3]``) and the floorplan
+       check's region test of run ``release-2-0``
+   * - X4
+     - The plan gave no sizes for the ring and the meshes and no expected drop, so the drop from pads
+       42 um farther out could not be checked from it. A resistive estimate with assumed sizes gives
+       about 6 mV against 24 mV.
+     - low
+     - The specification gives the ring's and the straps' widths and pitches. The drop is measured on
+       the layout, fed from the pads alone.
+     - ``make ir-check`` and sign-off's ir check of run ``release-2-0``
+   * - X5
+     - Stale text: the region table and the density paragraph still gave the 460 um channel, the
+       opening still called the design release 1.1, and the EM table's places came from an older die.
+     - low
+     - The specification names release 2.0, the 546 um channel and the density estimate on it, and
+       the EM table is replaced by release 2.0's figures.
+     - the specification at release 2.0's commit

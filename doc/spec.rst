@@ -12,7 +12,8 @@ The ports, registers and protocols are in the interface specification. This docu
 function, exactly enough for the reference model in ``model/`` to match the RTL bit for bit, and then the
 clocking, floorplan and power plan with the sizes and margins derived from the targets.
 
-This is release 1.1 (``ID`` version 2). It removes the coupling between the tones of a slot that release
+This is release 2.0 (``ID`` version 2), release 1.2's RTL laid out again on a larger outline (Floorplan).
+Release 1.1 removed the coupling between the tones of a slot that release
 1.0 (the design of commit f483b00, ``ID`` version 1) left open: the emitters hold their drive for a round
 and change it in a short pause, and the path processor unmixes the tones of a slot before it takes their
 magnitude. The Tones and Path processor sections describe both changes and what 1.0 did instead, and the
@@ -398,8 +399,10 @@ by the ``clk`` root, so in ``func`` the wire that carries ``clk`` to the mux has
 ``test_mode`` every reset synchronizer and
 the SPI reset are bypassed by the raw ``rst_n``, so shifting never resets a domain. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``scan_en``, except the two test gates, whose test enable is
-``test_mode`` (from release 1.2.1). Scan outputs are ANDed with ``scan_en``, so they
-are constant in ``func``. No chain ends on a synchronizer's first stage.
+``test_mode`` (Scan stitch and test enables). Scan outputs are ANDed with ``scan_en``, so they
+are constant in ``func``. No chain ends on a synchronizer's first stage. A chain that starts in the
+``clk`` domain starts on the ungated flop nearest its ``scan_in`` pad, one of the sinks held in the east
+region (Power), so only the ``scan_in`` data wire, constant in ``func``, runs there from the south pads.
 
 Clock gating is hierarchical. One gate per unit sits near the root of ``clk`` (``u_lockin``,
 ``u_pathproc``, ``u_recon``, ``u_peak``, ``u_mbist``) and one per memory group (I/Q, path, sinogram,
@@ -531,47 +534,65 @@ of the 2P macros. It takes about 5,700 cycles. A start is refused while a frame 
 Floorplan
 ---------
 
-The core is sized for 52% utilization, cells and macros over the core area. The ten macros take
-1.22 mm2: two 2P macros of 685.5 x 219.8 um (150,650 um2), four 512x64 macros of 784.5 x 191.3 um
+The core is sized for 52% utilization after placement, cells and macros over the core area. The ten
+macros take 1.22 mm2: two 2P macros of 685.5 x 219.8 um (150,650 um2), four 512x64 macros of 784.5 x 191.3 um
 (150,100 um2) and four 512x32 macros of 416.6 x 191.3 um (79,720 um2). With about 32,000 cells of
 20 um2 on average (0.64 mm2, an estimate until the first synthesis), the core needs
 1.86 / 0.52 = 3.6 mm2, about 1.9 mm a side. The pad ring adds about 0.36 mm on each side.
 
-The first synthesis at two lanes gave 0.50 mm2 of cells, so 52% would need a core of 1,820 um. The
-plan's east column sets it instead: ``u_image``, two sinogram banks, ``u_path2`` and ``u_path0`` stacked
-with two pin channels of at least 180 um, the 460 um centre channel and the 100 um gap between the
-backs of ``u_path2`` and the upper banks need 1,879 um. The core is 1,879.2 x 1,882.4 um and the die
-2,603 um square, and the utilization is 48.7% at the floorplan and 52.3% after placement, once repair
-and scan have grown the cells (run ``placement-two-lanes``).
+The first synthesis at two lanes gave 0.50 mm2 of cells, so 52% would have needed a core of 1,820 um,
+but the plan's east column set it instead. ``u_image``, two sinogram banks, ``u_path2`` and ``u_path0``
+stacked with two pin channels of at least 180 um, the 460 um centre channel and the 100 um gap between
+the backs of ``u_path2`` and the upper banks need 1,879 um. Releases 1.0 to 1.2 had that core,
+1,879.2 x 1,882.4 um on a die of 2,603 um. Release 1.0 placed at 52.3% (run ``placement-two-lanes``).
+Release 1.1 added 7,887 cells and kept the outline, so release 1.2 placed at 56.6% and ended at
+59.05% (runs ``release-1-2b`` and ``release-1-2-1``).
+
+Release 2.0 sizes the core for the cells that placement leaves. In release 1.2 synthesis gave
+0.613 mm2 of cells, and placement grew them to 0.783 mm2 with scan flops, tie cells and repair
+buffers, a factor of 1.278 (run ``release-1-2b``). The floorplan stage multiplies the synthesized cell
+area by that factor, so the core needs (0.613 x 1.278 + 1.221) / 0.52 = 3.85 mm2. The core is
+1,963.7 x 1,965.6 um at (360.96, 359.10) um and the die 2,686 um square (7.21 mm2). Utilization is
+47.5% at the floorplan and 52.0% after placement, within the band of 51.5% to 52.5% that our own
+check holds it to (run ``outline-trial-2-0``).
+
+The added room goes where release 1.2 was short of it rather than to every region alike:
+
+- The east column's stack still needs 1,878.8 um, so the 87 um that the taller core adds go to the
+  centre channel, which grows from 460 to 546 um. In release 1.2 ``u_recon`` filled about 55% of that
+  channel's free area against about 25% elsewhere, its first engine ended one of the two worst setup
+  paths, and the congestion map of the global route had the channel and its east end with the fewest
+  free Metal2 and Metal3 tracks.
+- The 84 um of added width go to the east strip beside the lower and upper banks, which grows from 200
+  to 285 um. ``u_recon``'s lanes spread east into it from the channel, and the clock root, ``u_seq``
+  (the other worst path, ``u_seq.state[1]`` to ``u_seq.peak_busy``) and ``u_regs`` sit there.
+- The north row takes the same 84 um in the north-west corridor of the AFE outputs (290 to 375 um).
+  The pin channels, the back gap, the lock-in channel and the west regions keep their sizes.
+
+The pad script spreads each edge's pads evenly along the longer edges, so pads now stand about 3%
+farther apart and 42 um farther out from the core's centre. The east region that holds the ungated
+sinks of ``clk`` (Power) is placed from the clock pad: 341 x 430 um against the core's east edge, at
+the east end of the centre channel. It is centred on the pad's height as far as the 20 um clearance to
+the banks allows, and must span the pad's centre. On release 2.0's die the pad's centre is at y 1,126 um
+and the lower bank's top at 922.1 um, so the region starts at the clearance (942.1 um) rather than
+centred (911 um).
 
 Utilization counts every standard cell (logic, flops, the clock trees, tie cells and antenna diodes)
 and the macros, and leaves out fill and decap cells. The clock trees, their hold buffers and the ECO
-add cells after placement, so the final layout of run ``clean-signoff`` reads 54.2%, 2.2 points over
-the 52% that the core was sized for. The final layout is bounded by the density to which global
-placement holds every bin, 60% of the rows with one site of padding on either side of each cell. The
-rows cover 2.05 mm2 of the 3.54 mm2 core, the rest being the macros (1.22 mm2) and the rows cut for
-their 20 um halos. The padding adds 21% to the cell area of that layout, so the cells may take at most
-0.60 x 2.05 / 1.21 = 1.02 mm2 and the utilization at most (1.22 + 1.02) / 3.54 = 63%.
-
-Release 1.1 adds three 18 x 16 multiply-accumulates of about 1,500 to 2,300 cells each, the 640-bit
-weight file of about 2,200 cells and some 400 cells of staging, about 7,000 cells in all by the plan's
-estimate, about 38,500 with release 1.0, against the ceiling of 64,000. The first synthesis of 1.1 gave
-39,211 cells, 7,887 more than the 31,324 of release 1.0 (``u_pathproc`` 8,719, ``u_regs`` 3,951,
-``u_seq`` 1,057, ``u_afe`` 861), and placed at 56.5% utilization against 52.3% for release 1.0 at the
-same stage (run ``first-synthesis-1-1``, whose record gives the count by unit). The final utilization
-stays below the 63% above. The die, the core and the regions stay as they are, since the east macro
-column and not the utilization sets the core.
+rounds add cells after placement. The final layout is bounded by the density to which global placement
+holds every bin, 60% of the rows with one site of padding on either side of each cell. On release
+2.0's core the rows cover 2.38 mm2 of the 3.86 mm2, the rest being the macros (1.22 mm2) and the rows
+cut for their 20 um halos. The padding adds 21% to the cell area, so the cells may take at most
+0.60 x 2.38 / 1.21 = 1.18 mm2 and the final utilization at most (1.22 + 1.18) / 3.86 = 62%.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen from the commit that adds this section. The die outline is 2,603 x 2,603 um with the
-core at (361.92, 359.10) um, 1,879.2 x 1,882.4 um, which gives 52% utilization once repair and scan have
-grown the cells. A later change to the RTL needs a reason from a report, a review or a failing test,
-and its run record names that reason. Release 1.1 changes ``u_afe``, ``u_pathproc``, ``u_regs``,
-``u_seq`` and their wiring in ``otc_chip`` for design review case S3. Release 1.2 changes
-``otc_clock_mux`` alone, for idle power (Power): each wrapper gates its test clock with ``test_mode``.
-With the testbench passing on it, the RTL is frozen again at release 1.2's commit (9fca972).
+The RTL is frozen at release 1.2's commit (9fca972). A later change to the RTL needs a reason from a
+report, a review or a failing test, and its run record names that reason. Release 1.1 changed
+``u_afe``, ``u_pathproc``, ``u_regs``, ``u_seq`` and their wiring in ``otc_chip`` for design review case
+S3, and release 1.2 changed ``otc_clock_mux`` alone, for idle power (Power): each wrapper gates its test
+clock with ``test_mode``. Release 2.0 lays that RTL out again on the outline above.
 
 Macros are placed R0 (pins on the south edge) or MX (pins north) only, so that their Metal2 pins are
 reached straight, and every pin edge faces the logic that uses it across a channel of at least 180 um.
@@ -587,7 +608,7 @@ north                     ``u_path0`` and ``u_path1`` on the north edge (R0), ``
                           ``u_path0`` (MX), ``u_pathproc`` in the channel between them; the
                           north-west corner stays free for the AFE outputs
 centre                    ``u_sino2`` and ``u_sino3`` (MX) at the bottom, ``u_sino0`` and ``u_sino1``
-                          (R0) at the top, the filter engines, lanes and adder tree in the 460 um
+                          (R0) at the top, the filter engines, lanes and adder tree in the 546 um
                           channel between them
 south-east                ``u_image`` on the south edge (MX) with ``u_peak`` above it
 east                      ``u_regs``, ``u_seq``, ``u_mbist``, ``u_spi``, the clock root and the unit
@@ -595,14 +616,18 @@ east                      ``u_regs``, ``u_seq``, ``u_mbist``, ``u_spi``, the clo
 ========================  ========================================================================
 
 The backprojection lanes are the densest logic and lie farthest from the pads. With the centre
-channel at 460 um, ``u_recon`` fills about 55% of the free area there, against about 25% elsewhere.
+channel at 460 um, ``u_recon`` filled about 55% of the free area there in release 1.2, against about
+25% elsewhere. At 546 um the same cells would fill about 46% of it (55% x 420 / 507 um of free
+height between the halos).
 
 Power
 -----
 
 The grid uses Metal1 rails, Metal5 stripes over the SRAMs (crossing their Metal4 supply pins), and
 TopMetal1 and TopMetal2 meshes tied to a core ring that every supply pad joins. The mesh is denser over
-the centre. Signals use Metal1 to Metal5.
+the centre. The ring is 10 um wide on both top metals, and each mesh has 6 um straps of each rail
+every 100 um, with a second set halfway between them over the box of the four sinogram banks. Every
+supply pad's strap meets the ring. Signals use Metal1 to Metal5.
 
 The static drop is at most 2% (24 mV) per rail at 1.25 times the backprojection-phase power of a
 full-load frame. Static drop is linear in current, so at the measured power the limit is 1.6%, and it is
@@ -650,7 +675,8 @@ test gates of the clock muxes          2  ``clk`` in ``shift`` for the AFE and S
 =================================  =====  ===========================================================
 
 Every one of these sinks is placed in a region at the east end of the centre channel, beside the
-clock pad and root (x 1,900 to 2,241 um, y 940 to 1,370 um), so the ungated tree is short and no
+clock pad and root (341 x 430 um against the core's east edge, level with the pad, Floorplan; on
+release 2.0's die x 1,983.6 to 2,324.6 um, y 942.1 to 1,372.1 um), so the ungated tree is short and no
 ungated wire leaves the region. The flow moves them there after global placement, and the clock
 tree stage keeps the register gates there while the tree builder runs, since it would move each gate
 to the middle of its flops. Other cells may be placed in the region. The wires that leave it are
@@ -668,9 +694,8 @@ gate is closed, so the 1.7 mm wire to the AFE clock mux has no edge, while in ``
 gate takes the place of the far branch that carried ``clk`` to the muxes before, so the ``shift``
 clock of the AFE and SPI domains comes no later than in the first attempt (at the tree stage the AFE
 mux's test input at 2.693 ns against 2.856 ns at the slow corner, design review case W2). When the
-scan chains are stitched, the gate's test enable moves from ``test_mode`` to ``scan_en``, as on every
-clock gate (case W1). Its own enable stays on ``test_mode``, so it is closed in ``func`` and open in
-``shift`` and in capture.
+scan chains are stitched, the gate keeps its test enable on ``test_mode`` (from release 2.0, case W1),
+like its own enable, so it is closed in ``func`` and open in ``shift`` and in capture.
 
 In release 1.1 the placer drew 83 of these sinks 0.9 to 1.3 mm west of the root,
 towards the logic they drive, and the ungated tree held 1,266 fF of wire against 683 fF of pins. Its
@@ -745,65 +770,22 @@ TopMetal wire stays under 3%. The LEF gives no unit for the cut layers. We read 
 and read per um2 of cut area instead they would put the worst via at 31%. With every limit cut to a
 tenth the check fails, at 128% and 214% on Metal1 (``make em-check-test``).
 
-Metal-only ECO of release 1.2.1
--------------------------------
+Scan stitch and test enables
+----------------------------
 
-Release 1.2's final netlist differs from its RTL at two pins. The scan stitch joins the test enable
-(``SCE``) of every ``sg13g2_slgcp_1`` to the ``scan_en`` tree, and that includes the test gates of
-``u_afe_clk_mux`` and ``u_spi_sck_mux``, whose ``SCE`` the RTL ties to ``test_mode`` like their
-``GATE`` (design review W1). In ``func`` and in ``shift`` both nets carry the same value, so no mode
-of the chip behaves differently. With ``scan_en`` high and ``test_mode`` low, which no mode allows,
-the netlist clocks both test wires where the RTL keeps them stopped. Integration must receive a netlist
-that matches the RTL handed over with it.
+Release 1.2's scan stitch joined the test enable (``SCE``) of every ``sg13g2_slgcp_1`` to the
+``scan_en`` tree, and that included the test gates of ``u_afe_clk_mux`` and ``u_spi_sck_mux``, whose
+``SCE`` the RTL ties to ``test_mode`` like their ``GATE`` (design review W1). In ``func`` and in
+``shift`` both nets carry the same value, so no mode behaved differently, but the netlist did not match
+the RTL. Release 1.2.1 moved the two pins by a metal-only ECO on release 1.2's final database. That ECO,
+with its script, sign-off configuration and comparisons, works on release 1.2's database only and is
+kept at release 1.2.1's commit (8e4353a).
 
-Release 1.2.1 moves each of the two ``SCE`` pins onto the net of its own cell's ``GATE`` pin, in a
-metal-only ECO on release 1.2's final database (``flow/scripts/eco_test_gates.py``). A rebuild would
-reopen the timing closure and idle power that took release 1.2 two attempts. What stays is:
-
-- the RTL, the testbench, the synthesis netlist and the constraints,
-- the die, the pads, every cell with its master and place, fill cells included, the clock tree and the
-  power grid,
-- release 1.2's flow scripts, so that ``make`` still builds release 1.2's final database, which is the
-  ECO's start.
-
-The script draws the edit itself. In a trial on release 1.2's database the detailed router, given the
-three changed nets, routed the whole ``test_mode`` net again and moved three neighbours, two of them
-nets of the ungated clock tree, on Metal1 to Metal5 (run ``eco-router-trial``). At each gate the Via1 that lands the ``scan_en`` branch on ``SCE`` is cut, which
-leaves that net in one piece, and a Metal1 strap 0.16 um wide joins ``SCE`` to ``GATE`` across the
-0.205 um between the two pins, inside the cell and clear of its other Metal1 by at least 0.28 um. The
-``scan_en`` branch above the AFE gate's cut stays as a stub of its net (0.84 um of Metal2 and 3.4 um of
-Metal3). So only Metal1, Via1 and Metal2 (where the cut vias' landing pads go) change, on three nets,
-and no cell moves. The script compares every
-net's wiring before and after and stops if anything but the planned edit differs. The scan stitch's own
-fix, which takes only the gates whose test enable synthesis tied low, waits for the next full layout.
-
-The hazards of the change, and how each is covered, are:
-
-==========================================  ===============================================================
-hazard                                      coverage
-==========================================  ===============================================================
-load of the ``test_mode`` net's new         one ``SCE`` pin (2.3 fF) and a short wire on each net; slew,
-branch                                      capacitance and fanout limits at every corner (sign-off's
-                                            electrical check)
-case analysis in each mode                  ``test_mode`` and ``scan_en`` are constant and equal in ``func``
-                                            (0) and in ``shift`` (1), so both gates see the same ``SCE`` as
-                                            before; timing of both modes at every corner
-Metal1 and Via1 next to the cells' own      the script's comparison of every net's wiring, the frozen
-metal, and the stub on the scan enable net  check's rerouted nets and its layer list, the mask comparison
-                                            below, the DRC decks, LVS
-fill and antennas around the new metal      the GDS fill is run again; antenna check of the flow and of
-                                            sign-off, the density deck
-==========================================  ===============================================================
-
-The ECO's sign-off configuration (``signoff/otc_chip_eco.toml``) holds the same locked limits and
-starts its frozen check from release 1.2's final database. It keeps ports, placement, base layers,
-pins, their order, the outline and the clock tree, and holds the wires of every layer from Via2 to
-TopMetal2 unchanged, so that they may change only on Metal1, Via1 and Metal2. Two
-checks of our own compare the results with release 1.2's. ``make netlist-diff`` requires the two
-netlists to differ in exactly the two ``SCE`` connections. ``make mask-xor`` XORs the two GDS files
-layer by layer, requires every front-end layer (wells, active, poly, implants, contacts and their fill)
-to be identical, and lists the metal and via layers that differ. Every target of
-release 1.2 is read again from the ECO's database.
+From release 2.0 the stitch joins to ``scan_en`` only the gates whose test enable synthesis tied low,
+the register gates that synthesis inferred. The unit gates are on ``scan_en`` in the RTL already, and
+the two test gates keep ``test_mode``, so the final netlist matches the RTL without an ECO. Our own
+check ``make test-enable-check`` traces every gate's ``SCE`` in the final netlist back through the
+repair's buffers to its pad and compares it with the synthesis netlist.
 
 Verification
 ------------
