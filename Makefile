@@ -12,9 +12,9 @@ CONSTRAINTS := flow/constraints/func.sdc flow/constraints/shift.sdc
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_init -exit
 
-# The layout under judgement: release 1.2.1, the metal-only ECO on release 1.2's final database
-FINAL := 6_final_eco
-SIGNOFF_NAME := otc_chip_eco
+# The layout under judgement and its sign-off configuration
+FINAL := 6_final
+SIGNOFF_NAME := otc_chip
 SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 export BUILD_DIR := $(BUILD)
 export TMPDIR := /tmp
@@ -22,7 +22,7 @@ export TMPDIR := /tmp
 # The bench passes, so coverage and the mutants run in CI too.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: eco-strap floorplan-region-test eco-final eco-gds netlist-diff netlist-diff-test mask-xor mask-xor-test extra-drc all synth floorplan place reports congestion-map ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
+.PHONY: floorplan-region-test extra-drc all synth floorplan place reports congestion-map ci ci-flow early floorplan-check floorplan-check-test power-sources cts route finish gds handoff stage-reports signoff own-checks xcheck scan-check lanes model-check power-check ir-check eco clean
 
 all: reports
 
@@ -190,36 +190,9 @@ $(BUILD)/6_final.gds: $(STAMPS)/6_gds
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-# release 1.2.1: a metal-only ECO on release 1.2's final database, with views and GDS of its own
-$(STAMPS)/6_final_eco: $(BUILD)/6_final.odb $(SCRIPTS)/eco_test_gates.py $(CONSTRAINTS) $(LATE_SCRIPTS) FORCE
-	$(stamp)
-
-$(BUILD)/6_final_eco.odb: $(STAMPS)/6_final_eco
-	$(OPENROAD) -python $(SCRIPTS)/eco_test_gates.py > $(BUILD)/6_final_eco.log 2>&1
-
-$(BUILD)/6_final_eco.def $(BUILD)/6_final_eco.v: $(BUILD)/6_final_eco.odb
-
-$(STAMPS)/6_eco_gds: $(BUILD)/6_final_eco.def $(SCRIPTS)/stream.py $(SCRIPTS)/fill.py FORCE
-	$(stamp)
-
-$(BUILD)/6_final_eco.gds: $(STAMPS)/6_eco_gds
-	$(call stream_gds,6_final_eco)
-
-eco-final: $(BUILD)/6_final_eco.odb
-eco-gds: $(BUILD)/6_final_eco.gds
-eco-strap: $(BUILD)/eco_strap.png
-
-# Metal1, Via1 and Metal2 at the AFE mux's test gate, release 1.2 on the left and the ECO on the right
-$(BUILD)/eco_strap.png: $(BUILD)/6_final.gds $(BUILD)/6_final_eco.gds $(SCRIPTS)/zoom.py
-	klayout -zz -r $(SCRIPTS)/zoom.py -rd base=$(BUILD)/6_final.gds -rd eco=$(BUILD)/6_final_eco.gds \
-	  -rd x1=1910.6 -rd y1=1259.6 -rd x2=1913.0 -rd y2=1262.0 -rd out=$(BUILD)/eco_strap > $(BUILD)/eco_strap.log 2>&1
-	python3 -c 'import sys; from PIL import Image; left, right = (Image.open(name) for name in sys.argv[1:3]); \
-	  pair = Image.new("RGB", (left.width + right.width + 10, left.height), "white"); pair.paste(left, (0, 0)); \
-	  pair.paste(right, (left.width + 10, 0)); pair.save(sys.argv[3])' $(BUILD)/eco_strap_base.png $(BUILD)/eco_strap_eco.png $@
-
 # reports of the tree and the final layout: each mode at each corner, design figures, a picture
-STAGE_REPORTS := $(foreach stage,4_2_shift 6_final 6_final_eco,$(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/$(stage).$(mode).$(corner).txt))) \
-  $(REPORTS)/4_2_shift.design.txt $(REPORTS)/6_final.design.txt $(REPORTS)/6_final_eco.design.txt
+STAGE_REPORTS := $(foreach stage,4_2_shift 6_final,$(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/$(stage).$(mode).$(corner).txt))) \
+  $(REPORTS)/4_2_shift.design.txt $(REPORTS)/6_final.design.txt
 
 $(REPORTS)/4_1_cts.%.txt: $(BUILD)/4_1_cts.odb $(SCRIPTS)/report.tcl $(LATE_SCRIPTS)
 	mode=$(word 1,$(subst ., ,$*)); corner=$(word 2,$(subst ., ,$*)); \
@@ -233,14 +206,10 @@ $(REPORTS)/6_final.%.txt: $(BUILD)/6_final.odb $(SCRIPTS)/report.tcl $(LATE_SCRI
 	mode=$(word 1,$(subst ., ,$*)); corner=$(word 2,$(subst ., ,$*)); \
 	env REPORT_STAGE=6_final REPORT_MODE=$$mode $${corner:+REPORT_CORNER=$$corner} $(OPENROAD) $(SCRIPTS)/report.tcl > $(BUILD)/report_6_final.$*.log 2>&1
 
-$(REPORTS)/6_final_eco.%.txt: $(BUILD)/6_final_eco.odb $(SCRIPTS)/report.tcl $(LATE_SCRIPTS)
-	mode=$(word 1,$(subst ., ,$*)); corner=$(word 2,$(subst ., ,$*)); \
-	env REPORT_STAGE=6_final_eco REPORT_MODE=$$mode $${corner:+REPORT_CORNER=$$corner} $(OPENROAD) $(SCRIPTS)/report.tcl > $(BUILD)/report_6_final_eco.$*.log 2>&1
+$(BUILD)/6_final.png: $(REPORTS)/6_final.design.txt
+	klayout -zz -r $(SCRIPTS)/picture.py -rd shapes=$(BUILD)/6_final.picture.txt -rd picture=$@ > $(BUILD)/6_final.picture.log 2>&1
 
-$(BUILD)/6_final.png $(BUILD)/6_final_eco.png: $(BUILD)/%.png: $(REPORTS)/%.design.txt
-	klayout -zz -r $(SCRIPTS)/picture.py -rd shapes=$(BUILD)/$*.picture.txt -rd picture=$@ > $(BUILD)/$*.picture.log 2>&1
-
-stage-reports: $(STAGE_REPORTS) $(BUILD)/6_final.png $(BUILD)/6_final_eco.png
+stage-reports: $(STAGE_REPORTS) $(BUILD)/6_final.png
 
 # hand-off views of the final layout: GDS, abstract, timing models and parasitics a corner each,
 # netlist, constraints by mode
@@ -293,8 +262,7 @@ eco: $(BUILD)/6_3_eco.odb
 OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check em-check em-check-test \
   layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test \
   afe-timing afe-timing-test functional-path functional-path-test bist-fault-netlist bist-fault-test \
-  idle-clock idle-clock-test coupling-unequal coupling-unequal-test netlist-diff netlist-diff-test \
-  mask-xor mask-xor-test
+  idle-clock idle-clock-test coupling-unequal coupling-unequal-test
 
 include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk tests/idle_clock/idle_clock.mk \
   tests/spi_readahead/spi_readahead.mk
@@ -334,12 +302,10 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
-# Release 1.2's layout is built first, as the ECO's start and as the base of the netlist and mask
-# comparisons; the sign-off run and the own checks judge the ECO's layout.
 signoff:
 	rm -rf $(BUILD)
 	mkdir -p build/signoff
-	$(MAKE) gds eco-gds handoff stage-reports
+	$(MAKE) gds handoff stage-reports
 	@failed=""; \
 	signoff run signoff/$(SIGNOFF_NAME).toml --record --out $(SIGNOFF_DIR) -j 8 2>&1 | tee $(SIGNOFF_DIR).log || failed="$$failed sign-off"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
@@ -408,4 +374,4 @@ ci:
 	echo "CI PASS"
 
 clean:
-	rm -rf $(BUILD) build/signoff_early build/signoff_ci build/signoff/otc_chip $(SIGNOFF_DIR)
+	rm -rf $(BUILD) build/signoff_early build/signoff_ci $(SIGNOFF_DIR)

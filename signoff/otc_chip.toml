@@ -4,7 +4,7 @@ design = "design.json"
 # The die is 2.6 mm a side with 130,000 fill cells, so every tool gets twice its time.
 patience = 2
 
-# Release 1.2's final layout, the start of the release 1.2.1 ECO (signoff/otc_chip_eco.toml)
+# The final layout
 [vars]
 layout = "6_final"
 

@@ -1,4 +1,4 @@
-# The kit's extra DRC rules on the final layout (release 1.2.1's ECO), on their own:
+# The kit's extra DRC rules on the final layout, on their own:
 #     signoff run signoff/otc_chip_extra_drc.toml --only drc --out build/signoff_extra_drc
 # (make extra-drc). The same design, files and limits as signoff/otc_chip.toml; only the decks differ.
 # The extra rules' first deck is the kit's full rule set, flat on one thread: on release 1.1's layout
@@ -8,7 +8,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-layout = "6_final_eco"
+layout = "6_final"
 
 [decks]
 extra_rules = true
