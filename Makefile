@@ -262,7 +262,7 @@ eco: $(BUILD)/6_3_eco.odb
 OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check em-check em-check-test \
   layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test \
   afe-timing afe-timing-test functional-path functional-path-test bist-fault-netlist bist-fault-test \
-  idle-clock idle-clock-test coupling-unequal coupling-unequal-test
+  idle-clock idle-clock-test coupling-unequal coupling-unequal-test utilization-placed
 
 include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk tests/idle_clock/idle_clock.mk \
   tests/spi_readahead/spi_readahead.mk
@@ -362,6 +362,8 @@ ci:
 	$(MAKE) floorplan-check || failed="$$failed floorplan-check"; \
 	$(MAKE) floorplan-check-test || failed="$$failed floorplan-check-test"; \
 	$(MAKE) floorplan-region-test || failed="$$failed floorplan-region-test"; \
+	$(MAKE) utilization-placed || failed="$$failed utilization-placed"; \
+	$(MAKE) utilization-placed-test || failed="$$failed utilization-placed-test"; \
 	$(MAKE) bist-fault || failed="$$failed bist-fault"; \
 	$(MAKE) bist-fault-test || failed="$$failed bist-fault-test"; \
 	$(MAKE) coupling-unequal || failed="$$failed coupling-unequal"; \

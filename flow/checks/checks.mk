@@ -5,12 +5,14 @@ SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
 PARASITICS ?= $(SIGNOFF_DIR)/parasitics
 CHECKS_DIR ?= $(BUILD)/checks
 FINAL_ODB := $(BUILD)/$(FINAL).odb
+PLACED_ODB ?= $(BUILD)/3_3_place.odb
 
 CHECK_PYTHON := openroad -no_init -exit -python
 CHECK_TCL := env NUM_CORES=4 BUILD_DIR=$(CHECKS_DIR) openroad -no_init -exit
 CORNER_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-.PHONY: layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test
+.PHONY: layer-check layer-check-test utilization-check utilization-check-test utilization-placed utilization-placed-test \
+  clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test
 
 # Sign-off's top_layer row counts the bond pads' own TopMetal2 as signal wiring, so this check
 # stands in for it.
@@ -33,6 +35,19 @@ utilization-check-test: $(FINAL_ODB)
 	! $(CHECK_PYTHON) flow/checks/utilization_check.py $(CHECKS_DIR)/utilization_bad.odb >> $(CHECKS_DIR)/utilization_bad.log 2>&1
 	grep -q "FAIL utilization check: [0-9.]*% against the ceiling of 63%" $(CHECKS_DIR)/utilization_bad.log
 	@echo "PASS the utilization check fails on 8,000 extra buffers ($(CHECKS_DIR)/utilization_bad.log)"
+
+# Placement must land within half a point of the 52% that sized the core.
+utilization-placed: $(PLACED_ODB)
+	$(CHECK_PYTHON) flow/checks/utilization_check.py --placed $(PLACED_ODB)
+
+utilization-placed-test: $(PLACED_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) tests/cases/utilization_placed_bad.py $(PLACED_ODB) $(CHECKS_DIR)/utilization_placed_bad.odb > $(CHECKS_DIR)/utilization_placed_bad.log 2>&1
+	! $(CHECK_PYTHON) flow/checks/utilization_check.py --placed $(CHECKS_DIR)/utilization_placed_bad.odb >> $(CHECKS_DIR)/utilization_placed_bad.log 2>&1
+	grep -q "^FAIL utilization check placed: [0-9.]*% against the band of 51.5% to 52.5%" $(CHECKS_DIR)/utilization_placed_bad.log
+	! $(CHECK_PYTHON) flow/checks/utilization_check.py --placed $(CHECKS_DIR)/missing.odb > $(CHECKS_DIR)/utilization_placed_missing.log 2>&1
+	grep -q "^FAIL utilization check: .*missing.odb missing" $(CHECKS_DIR)/utilization_placed_missing.log
+	@echo "PASS the placed utilization check fails on release 1.2's core and on a missing database ($(CHECKS_DIR)/utilization_placed_bad.log)"
 
 # One corner a session, each with sign-off's extraction of that corner
 clock-check: $(FINAL_ODB)

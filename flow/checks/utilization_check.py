@@ -1,22 +1,24 @@
-"""Core utilization of the final layout against the specification's ceiling."""
+"""Core utilization after placement against the sizing band, and of the final layout against the ceiling."""
 
-import sys
+import argparse
 from pathlib import Path
 
 import odb
 
 SIZING_PCT = 52.0
+PLACED_BAND_PCT = (51.5, 52.5)
 CEILING_PCT = 63.0
 
 # Fill and decap cells (CORE SPACER in the kit), taps and end caps only occupy rows.
 EXCLUDED = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
 
 
-def main(path):
+def measure(path):
+    """Utilization of one database, with the figures behind it."""
     if not Path(path).is_file():
         raise SystemExit(f"FAIL utilization check: {path} missing")
     db = odb.dbDatabase.create()
-    odb.read_db(db, path)
+    odb.read_db(db, str(path))
     block = db.getChip().getBlock() if db.getChip() else None
     if block is None:
         raise SystemExit(f"FAIL utilization check: {path} holds no design")
@@ -42,16 +44,41 @@ def main(path):
         raise SystemExit(f"FAIL utilization check: {path} has {counted} cells, {macros:.0f} um2 of macros, a core of {core_area:.0f} um2")
 
     utilization = 100 * (cells + macros) / core_area
-    figures = (f"{utilization:.2f}% against the ceiling of {CEILING_PCT:g}% and the sizing figure of {SIZING_PCT:g}% "
-               f"({utilization - SIZING_PCT:+.2f} points); {counted:,} cells of {cells:,.0f} um2 (logic, flops, clock tree, "
-               f"ties, diodes) and {blocks} macros of {macros:,.0f} um2 over a core of {core_area:,.0f} um2, "
-               f"{excluded:,} fill, decap and tap cells not counted")
-    if utilization > CEILING_PCT:
-        raise SystemExit(f"FAIL utilization check: {figures}")
-    print(f"PASS utilization check: {figures}")
+    details = (f"{counted:,} cells of {cells:,.0f} um2 (logic, flops, clock tree, ties, diodes) and {blocks} macros of "
+               f"{macros:,.0f} um2 over a core of {core_area:,.0f} um2 ({core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um "
+               f"at {core.xMin() / dbu:.2f}, {core.yMin() / dbu:.2f}), {excluded:,} fill, decap and tap cells not counted")
+    return utilization, details
+
+
+def main():
+    parser = argparse.ArgumentParser(description="core utilization of the placed and the final database")
+    parser.add_argument("final", nargs="?", help="final database, held under the ceiling")
+    parser.add_argument("--placed", help="placed database, held within the band around the sizing figure")
+    args = parser.parse_args()
+    if not args.final and not args.placed:
+        parser.error("give the final database, the placed one (--placed), or both")
+
+    failed = False
+    placed = None
+    if args.placed:
+        placed, details = measure(args.placed)
+        low, high = PLACED_BAND_PCT
+        verdict = "PASS" if low <= placed <= high else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} utilization check placed: {placed:.2f}% against the band of {low:g}% to {high:g}% "
+              f"around the sizing figure of {SIZING_PCT:g}% ({placed - SIZING_PCT:+.2f} points); {details}")
+
+    if args.final:
+        final, details = measure(args.final)
+        verdict = "PASS" if final <= CEILING_PCT else "FAIL"
+        failed |= verdict == "FAIL"
+        beside = f", {final - placed:+.2f} points since placement at {placed:.2f}%" if placed is not None else ""
+        print(f"{verdict} utilization check: {final:.2f}% against the ceiling of {CEILING_PCT:g}% and the sizing figure "
+              f"of {SIZING_PCT:g}% ({final - SIZING_PCT:+.2f} points{beside}); {details}")
+
+    if failed:
+        raise SystemExit(1)
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        raise SystemExit("usage: utilization_check.py FINAL.odb")
-    main(sys.argv[1])
+    main()
