@@ -6,13 +6,15 @@ PARASITICS ?= $(SIGNOFF_DIR)/parasitics
 CHECKS_DIR ?= $(BUILD)/checks
 FINAL_ODB := $(BUILD)/$(FINAL).odb
 PLACED_ODB ?= $(BUILD)/3_3_place.odb
+SYNTH_NETLIST ?= $(BUILD)/synth.v
+FINAL_NETLIST ?= $(BUILD)/$(FINAL).v
 
 CHECK_PYTHON := openroad -no_init -exit -python
 CHECK_TCL := env NUM_CORES=4 BUILD_DIR=$(CHECKS_DIR) openroad -no_init -exit
 CORNER_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 .PHONY: layer-check layer-check-test utilization-check utilization-check-test utilization-placed utilization-placed-test \
-  clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test
+  test-enable-check test-enable-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test
 
 # Sign-off's top_layer row counts the bond pads' own TopMetal2 as signal wiring, so this check
 # stands in for it.
@@ -48,6 +50,31 @@ utilization-placed-test: $(PLACED_ODB)
 	! $(CHECK_PYTHON) flow/checks/utilization_check.py --placed $(CHECKS_DIR)/missing.odb > $(CHECKS_DIR)/utilization_placed_missing.log 2>&1
 	grep -q "^FAIL utilization check: .*missing.odb missing" $(CHECKS_DIR)/utilization_placed_missing.log
 	@echo "PASS the placed utilization check fails on release 1.2's core and on a missing database ($(CHECKS_DIR)/utilization_placed_bad.log)"
+
+# Every clock gate's SCE, traced through the buffers, against its source in synthesis
+test-enable-check: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	python3 flow/checks/test_enable_check.py $(SYNTH_NETLIST) $(FINAL_NETLIST)
+
+# The bad netlist has the AFE clock mux's test gate on the scan enable pad, a gate that synthesis tied
+# low left on a tie cell and another gate removed. A line that cannot be read and a missing netlist
+# must fail too.
+test-enable-check-test: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/test_enable_bad.py $(FINAL_NETLIST) $(CHECKS_DIR)/test_enable_bad.v $(CHECKS_DIR)/test_enable_unread.v \
+	  > $(CHECKS_DIR)/test_enable_bad.log 2>&1
+	! python3 flow/checks/test_enable_check.py $(SYNTH_NETLIST) $(CHECKS_DIR)/test_enable_bad.v >> $(CHECKS_DIR)/test_enable_bad.log 2>&1
+	grep -q "^FAIL u_afe_clk_mux.u_test_gate: SCE traces .* to u_pad_scan_en/p2c, not to its synthesis source u_pad_test_mode/p2c" \
+	  $(CHECKS_DIR)/test_enable_bad.log
+	tied=$$(sed -n 's/^tied \([^ ]*\)\/SCE .*/\1/p' $(CHECKS_DIR)/test_enable_bad.log); \
+	removed=$$(sed -n 's/^removed \([^ ]*\)$$/\1/p' $(CHECKS_DIR)/test_enable_bad.log); \
+	test -n "$$tied" && grep -q "^FAIL $$tied: .*(sg13g2_tielo), but synthesis tied it low, so it belongs on u_pad_scan_en/p2c" $(CHECKS_DIR)/test_enable_bad.log && \
+	test -n "$$removed" && grep -qF "FAIL $$removed: missing from the final netlist" $(CHECKS_DIR)/test_enable_bad.log
+	grep -q "^TEST ENABLE FAIL: 3 of [0-9]* clock gates" $(CHECKS_DIR)/test_enable_bad.log
+	! python3 flow/checks/test_enable_check.py $(SYNTH_NETLIST) $(CHECKS_DIR)/test_enable_unread.v > $(CHECKS_DIR)/test_enable_unread.log 2>&1
+	grep -q "^TEST ENABLE FAIL: .* line [0-9]*: cannot read" $(CHECKS_DIR)/test_enable_unread.log
+	! python3 flow/checks/test_enable_check.py $(SYNTH_NETLIST) $(CHECKS_DIR)/missing.v > $(CHECKS_DIR)/test_enable_missing.log 2>&1
+	grep -q "^TEST ENABLE FAIL: .*missing.v missing$$" $(CHECKS_DIR)/test_enable_missing.log
+	@echo "PASS the test enable check fails on a moved, a tied and a removed clock gate, an unread line and a missing netlist ($(CHECKS_DIR)/test_enable_bad.log)"
 
 # One corner a session, each with sign-off's extraction of that corner
 clock-check: $(FINAL_ODB)
