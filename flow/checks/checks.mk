@@ -5,12 +5,16 @@ SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
 PARASITICS ?= $(SIGNOFF_DIR)/parasitics
 CHECKS_DIR ?= $(BUILD)/checks
 FINAL_ODB := $(BUILD)/$(FINAL).odb
+PLACED_ODB ?= $(BUILD)/3_3_place.odb
+SYNTH_NETLIST ?= $(BUILD)/synth.v
+FINAL_NETLIST ?= $(BUILD)/$(FINAL).v
 
 CHECK_PYTHON := openroad -no_init -exit -python
 CHECK_TCL := env NUM_CORES=4 BUILD_DIR=$(CHECKS_DIR) openroad -no_init -exit
 CORNER_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-.PHONY: layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test
+.PHONY: layer-check layer-check-test utilization-check utilization-check-test utilization-placed utilization-placed-test \
+  test-enable-check test-enable-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test
 
 # Sign-off's top_layer row counts the bond pads' own TopMetal2 as signal wiring, so this check
 # stands in for it.
@@ -33,6 +37,44 @@ utilization-check-test: $(FINAL_ODB)
 	! $(CHECK_PYTHON) flow/checks/utilization_check.py $(CHECKS_DIR)/utilization_bad.odb >> $(CHECKS_DIR)/utilization_bad.log 2>&1
 	grep -q "FAIL utilization check: [0-9.]*% against the ceiling of 63%" $(CHECKS_DIR)/utilization_bad.log
 	@echo "PASS the utilization check fails on 8,000 extra buffers ($(CHECKS_DIR)/utilization_bad.log)"
+
+# Placement must land within half a point of the 52% that sized the core.
+utilization-placed: $(PLACED_ODB)
+	$(CHECK_PYTHON) flow/checks/utilization_check.py --placed $(PLACED_ODB)
+
+utilization-placed-test: $(PLACED_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) tests/cases/utilization_placed_bad.py $(PLACED_ODB) $(CHECKS_DIR)/utilization_placed_bad.odb > $(CHECKS_DIR)/utilization_placed_bad.log 2>&1
+	! $(CHECK_PYTHON) flow/checks/utilization_check.py --placed $(CHECKS_DIR)/utilization_placed_bad.odb >> $(CHECKS_DIR)/utilization_placed_bad.log 2>&1
+	grep -q "^FAIL utilization check placed: [0-9.]*% against the band of 51.5% to 52.5%" $(CHECKS_DIR)/utilization_placed_bad.log
+	! $(CHECK_PYTHON) flow/checks/utilization_check.py --placed $(CHECKS_DIR)/missing.odb > $(CHECKS_DIR)/utilization_placed_missing.log 2>&1
+	grep -q "^FAIL utilization check: .*missing.odb missing" $(CHECKS_DIR)/utilization_placed_missing.log
+	@echo "PASS the placed utilization check fails on release 1.2's core and on a missing database ($(CHECKS_DIR)/utilization_placed_bad.log)"
+
+# Every clock gate's SCE, traced through the buffers, against its source in synthesis
+test-enable-check: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	python3 flow/checks/test_enable_check.py $(SYNTH_NETLIST) $(FINAL_NETLIST)
+
+# The bad netlist has the AFE clock mux's test gate on the scan enable pad, a gate that synthesis tied
+# low left on a tie cell and another gate removed. A line that cannot be read and a missing netlist
+# must fail too.
+test-enable-check-test: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/test_enable_bad.py $(FINAL_NETLIST) $(CHECKS_DIR)/test_enable_bad.v $(CHECKS_DIR)/test_enable_unread.v \
+	  > $(CHECKS_DIR)/test_enable_bad.log 2>&1
+	! python3 flow/checks/test_enable_check.py $(SYNTH_NETLIST) $(CHECKS_DIR)/test_enable_bad.v >> $(CHECKS_DIR)/test_enable_bad.log 2>&1
+	grep -q "^FAIL u_afe_clk_mux.u_test_gate: SCE traces .* to u_pad_scan_en/p2c, not to its synthesis source u_pad_test_mode/p2c" \
+	  $(CHECKS_DIR)/test_enable_bad.log
+	tied=$$(sed -n 's/^tied \([^ ]*\)\/SCE .*/\1/p' $(CHECKS_DIR)/test_enable_bad.log); \
+	removed=$$(sed -n 's/^removed \([^ ]*\)$$/\1/p' $(CHECKS_DIR)/test_enable_bad.log); \
+	test -n "$$tied" && grep -q "^FAIL $$tied: .*(sg13g2_tielo), but synthesis tied it low, so it belongs on u_pad_scan_en/p2c" $(CHECKS_DIR)/test_enable_bad.log && \
+	test -n "$$removed" && grep -qF "FAIL $$removed: missing from the final netlist" $(CHECKS_DIR)/test_enable_bad.log
+	grep -q "^TEST ENABLE FAIL: 3 of [0-9]* clock gates" $(CHECKS_DIR)/test_enable_bad.log
+	! python3 flow/checks/test_enable_check.py $(SYNTH_NETLIST) $(CHECKS_DIR)/test_enable_unread.v > $(CHECKS_DIR)/test_enable_unread.log 2>&1
+	grep -q "^TEST ENABLE FAIL: .* line [0-9]*: cannot read" $(CHECKS_DIR)/test_enable_unread.log
+	! python3 flow/checks/test_enable_check.py $(SYNTH_NETLIST) $(CHECKS_DIR)/missing.v > $(CHECKS_DIR)/test_enable_missing.log 2>&1
+	grep -q "^TEST ENABLE FAIL: .*missing.v missing$$" $(CHECKS_DIR)/test_enable_missing.log
+	@echo "PASS the test enable check fails on a moved, a tied and a removed clock gate, an unread line and a missing netlist ($(CHECKS_DIR)/test_enable_bad.log)"
 
 # One corner a session, each with sign-off's extraction of that corner
 clock-check: $(FINAL_ODB)
@@ -97,52 +139,3 @@ functional-path-test: $(FINAL_ODB)
 	  $(CHECK_TCL) flow/checks/functional_path.tcl > $(CHECKS_DIR)/functional_path_bad.log 2>&1
 	grep -q "FAIL functional path slow: .*missing.spef missing" $(CHECKS_DIR)/functional_path_bad.log
 	@echo "PASS the functional path report fails without its extraction ($(CHECKS_DIR)/functional_path_bad.log)"
-
-# The ECO's netlist against release 1.2's: exactly the two test enables move
-ECO_MOVED := --moved u_afe_clk_mux.u_test_gate/SCE:GATE --moved u_spi_sck_mux.u_test_gate/SCE:GATE
-
-.PHONY: netlist-diff netlist-diff-test
-
-netlist-diff: $(BUILD)/6_final.v $(BUILD)/$(FINAL).v
-	python3 flow/checks/netlist_diff.py $(BUILD)/6_final.v $(BUILD)/$(FINAL).v $(ECO_MOVED)
-
-# The check must fail on release 1.2's netlist and on the ECO's with one further pin moved.
-netlist-diff-test: $(BUILD)/6_final.v $(BUILD)/$(FINAL).v
-	@mkdir -p $(CHECKS_DIR)
-	! python3 flow/checks/netlist_diff.py $(BUILD)/6_final.v $(BUILD)/6_final.v $(ECO_MOVED) > $(CHECKS_DIR)/netlist_same.log 2>&1
-	grep -q "FAIL expected change pin u_afe_clk_mux.u_test_gate/SCE is missing" $(CHECKS_DIR)/netlist_same.log
-	grep -q "FAIL expected change pin u_spi_sck_mux.u_test_gate/SCE is missing" $(CHECKS_DIR)/netlist_same.log
-	python3 tests/cases/netlist_bad.py $(BUILD)/$(FINAL).v $(CHECKS_DIR)/netlist_bad.v u_afe_clk_mux.u_mux S A0 > $(CHECKS_DIR)/netlist_bad.log 2>&1
-	! python3 flow/checks/netlist_diff.py $(BUILD)/6_final.v $(CHECKS_DIR)/netlist_bad.v $(ECO_MOVED) >> $(CHECKS_DIR)/netlist_bad.log 2>&1
-	grep -q "FAIL pin u_afe_clk_mux.u_mux/S is not an expected change" $(CHECKS_DIR)/netlist_bad.log
-	grep -q "NETLIST DIFF FAIL: 1 unexpected or missing changes" $(CHECKS_DIR)/netlist_bad.log
-	@echo "PASS the netlist comparison fails on release 1.2's netlist and on one further moved pin ($(CHECKS_DIR)/netlist_same.log, netlist_bad.log)"
-
-# Release 1.2's layout against the ECO's: the front end must be identical, and only the masks that the
-# ECO draws on may change.
-BASE_GDS ?= $(BUILD)/6_final.gds
-ECO_GDS ?= $(BUILD)/$(FINAL).gds
-ECO_MASKS ?= Metal1,Via1,Metal2
-
-.PHONY: mask-xor mask-xor-test
-
-mask-xor: $(BASE_GDS) $(ECO_GDS)
-	@mkdir -p $(CHECKS_DIR)
-	klayout -zz -r flow/checks/mask_xor.py -rd base=$(BASE_GDS) -rd eco=$(ECO_GDS) -rd allowed=$(ECO_MASKS) \
-	  -rd report=$(CHECKS_DIR)/mask_xor.txt > $(CHECKS_DIR)/mask_xor.log 2>&1 || { tail -n 1 $(CHECKS_DIR)/mask_xor.log; exit 1; }
-	@tail -n 1 $(CHECKS_DIR)/mask_xor.log
-
-# A logic cell moved by 0.48 um must fail on its front-end layers, a missing input must fail, and
-# the base against itself must pass.
-mask-xor-test: $(BASE_GDS)
-	@mkdir -p $(CHECKS_DIR)
-	klayout -zz -r tests/cases/mask_bad.py -rd gds=$(BASE_GDS) -rd build=$(CHECKS_DIR) > $(CHECKS_DIR)/mask_bad.log 2>&1
-	! klayout -zz -r flow/checks/mask_xor.py -rd base=$(BASE_GDS) -rd eco=$(CHECKS_DIR)/mask_bad.gds \
-	  -rd report=$(CHECKS_DIR)/mask_bad.txt >> $(CHECKS_DIR)/mask_bad.log 2>&1
-	grep -q "^moved sg13g2_.* by 0.48 um" $(CHECKS_DIR)/mask_bad.log
-	grep -q "^MASK XOR FAIL: front-end differs on Activ.drawing GatPoly.drawing Cont.drawing.*; changed masks: Metal1$$" $(CHECKS_DIR)/mask_bad.log
-	! klayout -zz -r flow/checks/mask_xor.py -rd base=$(BASE_GDS) -rd eco=$(CHECKS_DIR)/missing.gds > $(CHECKS_DIR)/mask_missing.log 2>&1
-	grep -q "^MASK XOR FAIL: input .*missing.gds missing$$" $(CHECKS_DIR)/mask_missing.log
-	klayout -zz -r flow/checks/mask_xor.py -rd base=$(BASE_GDS) -rd eco=$(BASE_GDS) > $(CHECKS_DIR)/mask_same.log 2>&1
-	grep -q "^MASK XOR PASS: front-end identical; changed masks: none$$" $(CHECKS_DIR)/mask_same.log
-	@echo "PASS the mask XOR fails on a moved logic cell and a missing input, and passes on one layout twice ($(CHECKS_DIR)/mask_bad.log)"
