@@ -262,7 +262,7 @@ eco: $(BUILD)/6_3_eco.odb
 OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check em-check em-check-test \
   layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test \
   afe-timing afe-timing-test functional-path functional-path-test bist-fault-netlist bist-fault-test \
-  idle-clock idle-clock-test coupling-unequal coupling-unequal-test utilization-placed \
+  idle-clock idle-clock-test coupling-unequal coupling-unequal-test utilization-placed utilization-placed-test \
   test-enable-check test-enable-check-test
 
 include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk tests/idle_clock/idle_clock.mk \

@@ -28,14 +28,14 @@ layer-check-test: $(FINAL_ODB)
 	grep -q "FAIL layer check: .* 1 nets with 1 shapes above Metal5" $(CHECKS_DIR)/layer_bad.log
 	@echo "PASS the layer check fails on a TopMetal1 wire ($(CHECKS_DIR)/layer_bad.log)"
 
-utilization-check: $(FINAL_ODB)
-	$(CHECK_PYTHON) flow/checks/utilization_check.py $(FINAL_ODB)
+utilization-check: $(PLACED_ODB) $(FINAL_ODB)
+	$(CHECK_PYTHON) flow/checks/utilization_check.py --placed $(PLACED_ODB) $(FINAL_ODB)
 
 utilization-check-test: $(FINAL_ODB)
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_PYTHON) tests/cases/utilization_bad.py $(FINAL_ODB) $(CHECKS_DIR)/utilization_bad.odb > $(CHECKS_DIR)/utilization_bad.log 2>&1
 	! $(CHECK_PYTHON) flow/checks/utilization_check.py $(CHECKS_DIR)/utilization_bad.odb >> $(CHECKS_DIR)/utilization_bad.log 2>&1
-	grep -q "FAIL utilization check: [0-9.]*% against the ceiling of 63%" $(CHECKS_DIR)/utilization_bad.log
+	grep -q "FAIL utilization check: [0-9.]*% against the ceiling of 62%" $(CHECKS_DIR)/utilization_bad.log
 	@echo "PASS the utilization check fails on 8,000 extra buffers ($(CHECKS_DIR)/utilization_bad.log)"
 
 # Placement must land within half a point of the 52% that sized the core.

@@ -7,7 +7,7 @@ import odb
 
 SIZING_PCT = 52.0
 PLACED_BAND_PCT = (51.5, 52.5)
-CEILING_PCT = 63.0
+CEILING_PCT = 62.0
 
 # Fill and decap cells (CORE SPACER in the kit), taps and end caps only occupy rows.
 EXCLUDED = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
