@@ -204,7 +204,10 @@ if {$mode eq "hold" && ![info exists ::env(ECO_ROUTE)]} {
   }
   puts "eco: [dict size $slow_nets] nets over the slew limit buffered"
 
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
+  # The hold buffers keep 0.1 ns of setup in this view. On release 2.0's first layout they left
+  # func_slow at +0.043 ns here and -0.016 ns once routed, and the round was dropped with its hold misses.
+  set setup_margin 0.1
+  repair_timing -hold -hold_margin 0.02 -setup_margin $setup_margin -max_buffer_percent 2 -verbose
 
   # The repair can leave an endpoint that it gave up on (RSZ-0064: on the first layout with this
   # round, scan_in[0] into u_fifo.words[147]_reg/SCD at -0.161 ns in shift, behind the AFE domain's
@@ -248,7 +251,7 @@ if {$mode eq "hold" && ![info exists ::env(ECO_ROUTE)]} {
     # A cell that costs setup in some scene steps down the ladder.
     set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
     set step [lsearch $cells $cell]
-    while {[tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack_scene $scene max}]] < 0.0 && $step < [llength $cells] - 1} {
+    while {[tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack_scene $scene max}]] < $setup_margin && $step < [llength $cells] - 1} {
       incr step
       set cell [lindex $cells $step]
       replace_cell $buffer $cell
