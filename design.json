@@ -68,7 +68,8 @@
       "+test=bist_afe_errors",
       "+test=registers",
       "+test=reset_spi",
-      "+test=idle"
+      "+test=idle",
+      "+test=test_entry"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1938,6 +1938,76 @@ module otc_chip_tb;
     idle_watch = 1'b0;
   endtask
 
+  // Test mode is entered with clk high and the domain's own clock low. The mux's test gate takes
+  // test_mode only while clk is low, so the domain's first edge is the next rising edge of clk. A gate
+  // left open in func would pass the rest of the clk pulse at once, an extra edge in the domain.
+  task automatic enter_test_mode(input logic domain_clock);
+    @(posedge clk);
+    #1.0;
+    check(clk === 1'b1 && domain_clock === 1'b0, "clk high and the domain clock low as test mode is entered");
+    test_mode = 1'b1;
+  endtask
+
+  task automatic leave_test_mode(input string what);
+    test_mode = 1'b0;
+    rst_n = 1'b0;
+    #417.3;
+    rst_n = 1'b1;
+    #1000.0;
+    afe.settle();
+    afe.checking = 1'b1;
+    check_outputs_known({"after ", what});
+    wait_ready(20.0e3, {"sinogram clear after ", what});
+  endtask
+
+  // Test mode entered in mid-transfer, once in an SPI read and once in an AFE round.
+  task automatic test_test_entry();
+    logic [31:0] value;
+    logic [12:0] afe_held;
+
+    // read bit j of TONE_BINS0 is driven at edge 32 + j: bit 3 is 0, bits 4 and 5 are 1 and 0
+    fork
+      host.read(TONE_BINS0, value);
+      begin
+        wait (host.edge_count == 35);
+        @(negedge spi_sck);
+        enter_test_mode(spi_sck);
+        @(negedge clk);
+        check(spi_miso === 1'b0, "spi_miso moved before the first clk edge in test mode");
+        @(negedge clk);
+        check(spi_miso === 1'b1, "spi_miso after the first clk edge in test mode: bit 4 of TONE_BINS0 expected");
+        @(negedge clk);
+        check(spi_miso === 1'b0, "spi_miso after the second clk edge in test mode: bit 5 of TONE_BINS0 expected");
+        wait (!spi_sck);
+        test_mode = 1'b0;
+      end
+    join
+    leave_test_mode("test mode in an SPI read");
+    expect_reg(TONE_BINS0, TONE_BINS0_DEFAULT, "TONE_BINS0 after test mode in an SPI read");
+
+    // in the last pause cycle of a round, before the edge that raises afe_conv and afe_sync
+    reg_write(CTRL, 1);
+    start_frame(BASELINE, "frame before test mode");
+    wait_position(0, 1000, "frame before test mode");
+    @(negedge afe_conv);
+    repeat (3) @(posedge afe_clk);
+    @(negedge afe_clk);
+    afe.checking = 1'b0;
+    afe_held = {afe_conv, afe_sync, emit_slot, emit_tone};
+    enter_test_mode(afe_clk);
+    @(negedge clk);
+    check({afe_conv, afe_sync, emit_slot, emit_tone} === afe_held,
+          "AFE outputs moved before the first clk edge in test mode");
+    @(negedge clk);
+    check(afe_conv === 1'b1 && afe_sync === 1'b1, "round cycle 4 not started by the first clk edge in test mode");
+    @(negedge clk);
+    check(afe_conv === 1'b1 && afe_sync === 1'b0, "round cycle 5 not started by the second clk edge in test mode");
+
+    leave_test_mode("test mode in an AFE round");
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after test mode in an AFE round");
+    expect_reg(CTRL, 0, "CTRL after test mode in an AFE round");
+  endtask
+
   // Test selection
   initial begin
     string test;
@@ -1953,6 +2023,7 @@ module otc_chip_tb;
       "registers": test_registers();
       "reset_spi": test_reset_spi();
       "idle": test_idle();
+      "test_entry": test_test_entry();
       default: fail({"unknown test ", test});
     endcase
     check_outputs_defined("at the end");
