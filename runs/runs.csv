@@ -41,3 +41,4 @@ spi-sck-idle,2026-12-24,dea08ef,6_final,,,,,,,"make power-check on a fresh relea
 release-1-2-1,2026-12-24,8e4353a,6_final_eco,0.142,0.000,0.022,0,0,868198,"make signoff on a clean clone, release commit of 1.2.1: metal-only ECO on release 1.2's final database (two Via1 cuts, two Metal1 straps, 3 nets); SIGNOFF OPEN, open only on routing tool row; release run SIGNOFF FAIL on routing alone, 30 passed, record 22 of 22; frozen 17 of 17, cells added/removed/resized/moved 0, nets rerouted 3; netlist diff 2 connections; masks changed Metal1 Via1 Metal2, front end identical; every release 1.2 figure held; OWN CHECKS PASS"
 extra-drc-1-2-1,2026-12-24,8e4353a,6_final_eco,,,,,0,,"make extra-drc on release-1-2-1's ECO GDS (sha256 9ef3d19b...): PASS drc 3 of 3 (863 rules) in 3,733 s, 0 markers, beside the sign-off run, own checks and release run"
 em-1-1-rebuild,2026-12-24,29d172d,6_final,,,,,,,"release 1.1 rebuilt (make finish, 8 threads) with signoff --only parasitics,power,ir and make em-check: VSS 13.8% wire and 14.7% pin as in release-1-1c; on release 1.2's worst strip (y 1357.02, x 1600-1700) 74.5 uW against 211.6 uW and 11.7% against 24.7%: the recon tree buffers that cross the sino channel sit with their parents in a 75 um span between via stacks in 1.2; the unit gate did not move"
+outline-trial-2-0,2026-12-24,5b45acf,3_3_place,-0.060,-0.060,,0,,784779,"release 2.0 outline: core 1963.68 x 1965.60 on a 2,686 um die (synthesis cells x 1.278 plus macros over 0.52); first try stopped in macros (u_path2 to u_path0 179.94 um after snapping), second placed at 51.96% (release 1.2: 56.64%); global route before repair -0.123 ns (1.2: -2.335), after repair +0.043 / hold +0.119; Metal2/Metal3 mean 30.8/28.1% (1.2: 33.3/30.0%); stitch 160 gates joined, 2 kept on test_mode"
