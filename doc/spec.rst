@@ -802,19 +802,25 @@ model's unequal-strength and full-scale cases run with both lags, and the testbe
 of 1 (``soft_afe``).
 
 The testbench times ``vsync`` edges against a units reset (the interface specification's Resets
-section) and reads ``STATUS.slot`` after completed and dropped frames. In the draw of release 1.1 one
-mutant survives it, ``u_cg_iq.enable_q`` stuck at 1, which holds the I/Q memories' clock gate open. It
-breaks only the idle clock rule of the Power section, on nets inside the chip, and the sign-off rules keep
-the testbench at the ports of ``otc_chip``, so no run of it can see it. The idle-clock testbench cannot
-stand as an extra bench of the sign-off run either: an extra bench may not reach inside the chip, and the
-mutant run simulates a flattened netlist in which the probed names do not exist. Our own check ``make
-idle-clock`` covers the rule with a testbench that reads the phase in ``u_seq`` and counts the edges out
-of ``u_cg_iq`` and ``u_cg_path`` inside the chip, and the edges of both clock muxes' gated test clocks,
-which must have none in ``func``. ``make idle-clock-test`` shows it failing on this mutant, on a gate
-request held high in ``u_seq``, on both muxes' test gates held open by their test enable and on the
-AFE mux's gate alone held open. That last case is the second survivor of the draw of release 1.2
-(mutant 21, ``u_afe_clk_mux.test_mode`` stuck at 1 at the gate's ``SCE``), which changes nothing at
-the ports in ``func`` and costs only idle power.
+section) and reads ``STATUS.slot`` after completed and dropped frames. The run ``test_entry`` enters
+test mode in the middle of an SPI read and of an AFE round, with ``clk`` high and the domain's own clock
+low. The test gate's latch takes ``test_mode`` only while ``clk`` is low, so ``spi_miso`` and the AFE
+outputs must hold until the next rising edge of ``clk`` and then step once an edge. A test gate that is
+already open in ``func`` passes the rest of the ``clk`` pulse at once, and the outputs move early. This
+catches mutant 21 of the sign-off command's draw (``u_afe_clk_mux.test_mode`` stuck at 1 at the gate's
+``SCE``), which changes nothing at the ports in steady ``func``.
+
+Mutant 16 (``u_cg_iq.enable_q`` stuck at 1) holds the I/Q memories' clock gate open. ``clk_iq`` clocks
+only the two I/Q macros and their read-data flops, which copy the macros' outputs, and those change only
+on an access that the design never makes with the gate closed. So the mutant breaks only the idle clock
+rule of the Power section, on nets inside the chip, and no run at the ports can see it. The sign-off
+rules keep the testbench at the ports (the bench check fails on a reference into ``dut``), and the
+mutant run simulates a flattened netlist in which inner names do not exist. Our own check ``make
+idle-clock`` covers the idle clock rules with a testbench that reads the phase in ``u_seq`` and counts
+the edges out of ``u_cg_iq`` and ``u_cg_path`` inside the chip, and the edges of both clock muxes' gated
+test clocks, which must have none in ``func``. ``make idle-clock-test`` shows it failing on this mutant,
+on a gate request held high in ``u_seq``, on both muxes' test gates held open by their test enable and on
+the AFE mux's gate alone held open.
 
 Open points
 -----------
