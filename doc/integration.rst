@@ -1,7 +1,7 @@
 Hematite-OTC integration notes
 ==============================
 
-``otc_chip`` is a complete IHP SG13G2 die, 2,603 um square, with its own ring of 64 pads: 46 signals,
+``otc_chip`` is a complete IHP SG13G2 die, 2,686 um square, with its own ring of 64 pads: 46 signals,
 five VDD and five VSS pads for the core and one IOVDD and one IOVSS pad on each edge. It is built as one
 flat level, so the views below cover the whole chip. These notes are for the package, the board, the
 tester and the host software. The pins, registers and protocols are defined in the interface
@@ -10,16 +10,15 @@ specification, and the function in the specification.
 Hand-off views
 --------------
 
-Every view is written from the final database ``build/otc_chip/6_final_eco.odb``. That is release
-1.2.1, the metal-only ECO that puts both clock muxes' test gates on ``test_mode``, made on release 1.2's
-routed layout ``6_final.odb`` after its ECO rounds (functional, shift, then hold at every corner).
-``make handoff`` rebuilds both databases and the GDS first if they are out of date, so the views are
+Every view is written from the final database ``build/otc_chip/6_final.odb``, the routed layout of
+release 2.0 after its ECO rounds (functional, shift, then hold at every corner).
+``make handoff`` rebuilds the database and the GDS first if they are out of date, so the views are
 always made from the database beside them.
 
 ==============  =======================================  ================  ===============================
 view            file in ``build/otc_chip/handoff/``      target            notes
 ==============  =======================================  ================  ===============================
-layout          ``otc_chip.gds``                         ``make handoff``  copy of ``6_final_eco.gds``,
+layout          ``otc_chip.gds``                         ``make handoff``  copy of ``6_final.gds``,    
                                                                            with seal ring and fill
 abstract        ``otc_chip.lef``                         ``make handoff``  occupied layers blocked
 timing models   ``otc_chip_slow.lib``,                   ``make handoff``  func mode, one corner each
@@ -40,11 +39,11 @@ driver, because the model would otherwise count the driver into every arc. Shift
 netlist with the SPEF and ``otc_chip.shift.sdc``. The three SPEF files come from one extraction with the
 kit's rules. The typical file is nominal, and the slow and fast files scale the capacitance unit by
 1.12 and 0.88 and leave the resistance nominal. Sign-off's own extraction is kept in
-``build/signoff/otc_chip_eco/parasitics/``.
+``build/signoff/otc_chip/parasitics/``.
 
 A release hands over the views of the release run named in the README. That run's final database stays
-in ``build/otc_chip/`` beside them, its sign-off report in ``build/signoff/otc_chip_eco/``
-(``report.json``, with the verdict as the last line of ``build/signoff/otc_chip_eco.log``), and its stage, power and drop
+in ``build/otc_chip/`` beside them, its sign-off report in ``build/signoff/otc_chip/``
+(``report.json``, with the verdict as the last line of ``build/signoff/otc_chip.log``), and its stage, power and drop
 reports with the per-rail drop maps in ``build/otc_chip/reports/``. ``make signoff`` builds all of them
 from an empty build folder. None of these files is kept in the repository.
 
@@ -93,6 +92,30 @@ All minimum delays are 0 except on the AFE inputs, where the AFE must hold its d
 hold on the final layout. In shift every synchronous signal pin is budgeted at 16 ns against ``clk``,
 and the asynchronous inputs keep their bound of one core period. ``scan_out`` is ANDed with
 ``scan_en``, so it stays low in func.
+
+Pad places
+~~~~~~~~~~
+
+Each edge's pads are spread evenly between the corner cells. The table gives each pad's centre along
+its edge in um from the die's south-west corner (y on the west and east edges, x on the north and
+south edges), from release 2.0's final layout (run ``release-2-0``). Pad cells are 80 um wide and
+180 um deep, and their bond pads (70 x 70 um) lie 70 um in from the die edge.
+
+======  =======  ==================================================================================
+edge    pitch    centres
+======  =======  ==================================================================================
+west    106 um   IOVDD 2294, VDD 2188, ``afe_data[11]`` 2082 down to ``afe_data[6]`` 1552,
+                 ``afe_clk`` 1446, ``afe_valid`` 1340, ``afe_first`` 1234, ``afe_data[5]`` 1128 down
+                 to ``afe_data[0]`` 598, VSS 492, IOVSS 386
+north   118 um   IOVDD 398, ``afe_sync`` 516, ``afe_conv`` 634, ``emit_slot[2]`` 752 to
+                 ``emit_slot[0]`` 988, ``emit_tone[7]`` 1106 to ``emit_tone[0]`` 1932, VDD 2050,
+                 VSS 2168, IOVSS 2286
+east    141 um   IOVDD 2254, VDD 2113, VSS 1972, ``spi_sck`` 1831, ``spi_cs_n`` 1690,
+                 ``spi_mosi`` 1549, ``spi_miso`` 1408, ``irq`` 1267, ``clk`` 1126, ``rst_n`` 985,
+                 ``vsync`` 844, VDD 703, VSS 562, IOVSS 421
+south   141 um   IOVDD 421, ``test_mode`` 562, ``scan_en`` 703, ``scan_in[3]`` 844 to ``scan_in[0]``
+                 1267, ``scan_out[3]`` 1408 to ``scan_out[0]`` 1831, VDD 1972, VSS 2113, IOVSS 2254
+======  =======  ==================================================================================
 
 Supplies
 ~~~~~~~~
@@ -210,7 +233,7 @@ netlist.
 ``tests/cases/bist/faults.txt``, one in each macro. The stuck cell goes into a run-time copy of the kit's
 SRAM models. Each run must report exactly its own macro, so a cell of ``u_path1`` stuck at 0 must read
 ``BIST_STATUS`` 0x00080002 (``done`` with bit 19 alone). ``make bist-fault-netlist`` does the same on
-the final netlist ``build/otc_chip/6_final_eco.v``, and ``make bist-fault-test`` shows the check failing on
+the final netlist ``build/otc_chip/6_final.v``, and ``make bist-fault-test`` shows the check failing on
 ``tests/cases/bist/faults_bad.txt``. In run ``closure-signoff`` the netlist runs passed, 11 of 11, and
 the bad cases failed as they must.
 
@@ -221,33 +244,31 @@ The core has one supply, so VDD and VSS each carry the whole core current and th
 same on both rails. Drop and power are solved at the typical corner on extracted wires, the drop at the
 power of the backprojection phase with each rail fed at its pads alone. Power figures that include the
 SRAMs rest on the kit's typical SRAM power tables and are estimates. The electromigration figures are
-at 1.25 times the backprojection power of sign-off's IR run. Every row is release 1.2.1's, from run
-``release-1-2-1`` (commit 8e4353a, record ``runs/2026-12-24-release-1-2-1.rst``), and equals release
-1.2's (run ``release-1-2b``). The idle figures still count 18.5 uW in the ``spi_sck`` pad's repeaters,
-which our power script gave the clock's rate until commit dea08ef (run ``spi-sck-idle``).
+at 1.25 times the backprojection power of sign-off's IR run. Every row is release 2.0's, from run
+``release-2-0`` (commit 5aca749, record ``runs/2026-12-24-release-2-0.rst``).
 
 ==================================  ===================  ===================  =========  ===================
 figure                              VDD                  VSS                  limit      run
 ==================================  ===================  ===================  =========  ===================
-power in the drop solve             22.400 mW            22.400 mW                       ``release-1-2-1``
-worst static drop at that power     1.47 mV (0.122%)     1.98 mV (0.165%)     19.2 mV    ``release-1-2-1``
-average static drop at that power   0.94 mV              1.12 mV                         ``release-1-2-1``
-worst static drop at 1.25 times     1.84 mV              2.48 mV              24 mV      ``release-1-2-1``
-supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-1-2-1``
-worst drop fed from one pad alone   5.22 mV (west)       5.89 mV (west)                  ``release-1-2-1``
-instances off the grid              0                    0                    0          ``release-1-2-1``
-solve power against the workload    +0.05%               +0.05%               5%         ``release-1-2-1``
-EM, worst wire share at 1.25 times  12.9% (Metal1)       24.7% (Metal1)       100%       ``release-1-2-1``
-EM, worst via share at 1.25 times   1.1% (Via1)          1.4% (Via3)          100%       ``release-1-2-1``
-full load, core (cells 9.202 mW)    13.771 mW            13.771 mW                       ``release-1-2-1``
-idle, core (cells 1.135 mW)         1.139 mW             1.139 mW                        ``release-1-2-1``
-idle cells against full-load cells  12.3%                12.3%                15%        ``release-1-2-1``
-partial load, core                  3.497 mW (25.4%)     3.497 mW (25.4%)     35%        ``release-1-2-1``
-slot phase, core                    11.369 mW            11.369 mW                       ``release-1-2-1``
-readout phase, core                 29.888 mW            29.888 mW                       ``release-1-2-1``
-filter phase, core                  24.456 mW            24.456 mW                       ``release-1-2-1``
-backprojection phase, core          22.389 mW            22.389 mW                       ``release-1-2-1``
-peak finder phase, core             15.238 mW            15.238 mW                       ``release-1-2-1``
+power in the drop solve             22.400 mW            22.400 mW                       ``release-2-0``
+worst static drop at that power     1.79 mV (0.149%)     1.71 mV (0.142%)     19.2 mV    ``release-2-0``
+average static drop at that power   1.04 mV              1.10 mV                         ``release-2-0``
+worst static drop at 1.25 times     2.24 mV              2.14 mV              24 mV      ``release-2-0``
+supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-2-0``
+worst drop fed from one pad alone   6.05 mV (west)       5.43 mV (west)                  ``release-2-0``
+instances off the grid              0                    0                    0          ``release-2-0``
+solve power against the workload    +0.02%               +0.02%               5%         ``release-2-0``
+EM, worst wire share at 1.25 times  17.5% (Metal1)       18.7% (Metal1)       100%       ``release-2-0``
+EM, worst via share at 1.25 times   1.1% (Via1 to Via4)  1.2% (TopVia1)       100%       ``release-2-0``
+full load, core (cells 9.287 mW)    13.856 mW            13.856 mW                       ``release-2-0``
+idle, core (cells 1.111 mW)         1.115 mW             1.115 mW                        ``release-2-0``
+idle cells against full-load cells  12.0%                12.0%                15%        ``release-2-0``
+partial load, core                  3.493 mW (25.2%)     3.493 mW (25.2%)     35%        ``release-2-0``
+slot phase, core                    11.473 mW            11.473 mW                       ``release-2-0``
+readout phase, core                 29.948 mW            29.948 mW                       ``release-2-0``
+filter phase, core                  24.353 mW            24.353 mW                       ``release-2-0``
+backprojection phase, core          22.395 mW            22.395 mW                       ``release-2-0``
+peak finder phase, core             15.362 mW            15.362 mW                       ``release-2-0``
 ==================================  ===================  ===================  =========  ===================
 
-The pads draw 0.014 to 0.155 mW by phase on their own (run ``release-1-2b``) and are left out of every figure above.
+The pads draw 0.013 to 0.155 mW by phase on their own (run ``release-2-0``) and are left out of every figure above.

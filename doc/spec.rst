@@ -754,18 +754,21 @@ TopVia1               1.4 mA per cut
 TopVia2               10 mA per cut
 ====================  ==============================
 
-On the layout of run ``clean-signoff`` the worst shares at 1.25 times the backprojection power are:
+On release 2.0's layout (run ``release-2-0``) the worst shares at 1.25 times the backprojection power
+are:
 
 ====  =============================================  =============================================
 rail  worst wire                                     worst via
 ====  =============================================  =============================================
-VDD   Metal1 rail at (1716.9, 1602.7) um, 0.056 mA   Via1 to Via4 stack under a TopMetal1 stripe,
-      in 0.44 um, 12.8%                              4.2 uA per cut, 1.0%
-VSS   Metal1 rail at (2240.1, 578.3) um, between     TopVia1 array over ``u_path1``, 19 uA per
-      the last stripe and the ring, 0.094 mA, 21.4%  cut, 1.4%
+VDD   Metal1 rail at (1663.6, 1444.0) um under       Via1 to Via4 stack under a TopMetal1 strap
+      ``u_sino1``, 0.077 mA in 0.44 um, 17.5%        at (1736.0, 1444.0) um, 4.5 uA per cut, 1.1%
+VSS   Metal1 rail at (2323.6, 578.3) um, between     TopVia1 array, 17 uA per cut, 1.2%
+      the last strap and the ring, 0.082 mA, 18.7%
 ====  =============================================  =============================================
 
-The narrower pin metal of the cells next to the rails reaches 13.5% (VDD) and 22.5% (VSS), and every
+The VDD rail feeds 16 cells of the bank's wrapper and six buffers of the ``clk_recon`` and ``clk_sino``
+trees in the centre channel, and the VSS rail nine image read registers at the core's east edge. The
+narrower pin metal of the cells next to the rails reaches 14.2% (VDD) and 15.0% (VSS), and every
 TopMetal wire stays under 3%. The LEF gives no unit for the cut layers. We read their values per cut,
 and read per um2 of cut area instead they would put the worst via at 31%. With every limit cut to a
 tenth the check fails, at 128% and 214% on Metal1 (``make em-check-test``).
