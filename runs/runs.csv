@@ -43,3 +43,5 @@ extra-drc-1-2-1,2026-12-24,8e4353a,6_final_eco,,,,,0,,"make extra-drc on release
 em-1-1-rebuild,2026-12-24,29d172d,6_final,,,,,,,"release 1.1 rebuilt (make finish, 8 threads) with signoff --only parasitics,power,ir and make em-check: VSS 13.8% wire and 14.7% pin as in release-1-1c; on release 1.2's worst strip (y 1357.02, x 1600-1700) 74.5 uW against 211.6 uW and 11.7% against 24.7%: the recon tree buffers that cross the sino channel sit with their parents in a 75 um span between via stacks in 1.2; the unit gate did not move"
 outline-trial-2-0,2026-12-24,5b45acf,3_3_place,-0.060,-0.060,,0,,784779,"release 2.0 outline: core 1963.68 x 1965.60 on a 2,686 um die (synthesis cells x 1.278 plus macros over 0.52); first try stopped in macros (u_path2 to u_path0 179.94 um after snapping), second placed at 51.96% (release 1.2: 56.64%); global route before repair -0.123 ns (1.2: -2.335), after repair +0.043 / hold +0.119; Metal2/Metal3 mean 30.8/28.1% (1.2: 33.3/30.0%); stitch 160 gates joined, 2 kept on test_mode"
 hold-round-2-0,2026-12-24,6481326,6_final,0.066,0.000,0.018,0,0,867691,"first full layout on the 2.0 outline: hold round dropped (func_slow setup -0.016 after routing its 50 buffers), sign-off FAIL on slack (hold -0.238 shift, removal -0.184) and fanout 16 on clkbuf_0__12848_; with -setup_margin 0.1 in the hold repair the round is kept (49 buffers): slack 42 of 42, electrical 19 of 19, clocks 16 of 16, setup +0.066, hold +0.018"
+release-2-0,2026-12-24,5aca749,6_final,0.066,0.000,0.018,0,0,867691,"make signoff on a clean clone of the release 2.0 commit, 8 threads: SIGNOFF OPEN; release run SIGNOFF FAIL on routing alone (29 passed, record 22 of 22); make signoff, open only on the routing tool row (28 passed), OWN CHECKS PASS; die 2,686 um (7,214,596 um2), utilization 51.96% placed and 54.10% final; hold +0.018, port skew 0.313 func / 0.509 shift; idle 12.0%, partial 25.2%; IR 1.79/1.71 mV; EM 17.5/18.7%; mutants 29 of 30 (16 survives), control 20 of 20; test-enable check 2 test gates on test_mode"
+extra-drc-2-0,2026-12-24,5aca749,6_final,,,,,0,,"make extra-drc on release-2-0's GDS (sha256 ebee1325...): PASS drc 3 of 3 (863 rules) in 2,620 s, 0 markers, beside the sign-off run and the release run"
