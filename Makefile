@@ -263,10 +263,10 @@ OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check em-check 
   layer-check layer-check-test utilization-check utilization-check-test clock-check clock-check-test \
   afe-timing afe-timing-test functional-path functional-path-test bist-fault-netlist bist-fault-test \
   idle-clock idle-clock-test coupling-unequal coupling-unequal-test utilization-placed utilization-placed-test \
-  test-enable-check test-enable-check-test
+  test-enable-check test-enable-check-test random-init random-init-test
 
 include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk tests/idle_clock/idle_clock.mk \
-  tests/spi_readahead/spi_readahead.mk
+  tests/spi_readahead/spi_readahead.mk tests/random_init/random_init.mk
 
 xcheck: $(BUILD)/$(FINAL).v
 	tests/run_xcheck.sh $(BUILD)/$(FINAL).v
@@ -373,6 +373,8 @@ ci:
 	$(MAKE) idle-clock-test || failed="$$failed idle-clock-test"; \
 	$(MAKE) spi-readahead || failed="$$failed spi-readahead"; \
 	$(MAKE) spi-readahead-test || failed="$$failed spi-readahead-test"; \
+	$(MAKE) random-init || failed="$$failed random-init"; \
+	$(MAKE) random-init-test || failed="$$failed random-init-test"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
 

@@ -69,7 +69,11 @@
       "+test=registers",
       "+test=reset_spi",
       "+test=idle",
-      "+test=test_entry"
+      "+test=test_entry",
+      "+test=reset_spi +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=idle +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=test_entry +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=bist_afe_errors +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/spec.rst",

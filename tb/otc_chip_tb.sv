@@ -104,7 +104,8 @@ module otc_chip_tb;
   logic [2:0]  emit_slot;
   logic [7:0]  emit_tone;
   logic        spi_sck;
-  logic        spi_cs_n;
+  wire         spi_cs_n;
+  logic        host_cs_n;
   logic        spi_mosi;
   logic        spi_miso;
   logic        irq;
@@ -146,7 +147,7 @@ module otc_chip_tb;
 
   otc_spi_host host (
     .spi_sck  (spi_sck),
-    .spi_cs_n (spi_cs_n),
+    .spi_cs_n (host_cs_n),
     .spi_mosi (spi_mosi),
     .spi_miso (spi_miso)
   );
@@ -268,6 +269,25 @@ module otc_chip_tb;
     reg_write(IRQ_STATUS, bits);
   endtask
 
+  // Power-up and the power-on reset, as a board gives them. The chip powers up with rst_n not yet
+  // pulled low and the host's select line not yet driven high, so spi_cs_n reads low until the host
+  // takes it, inside the power-on reset. Every asynchronous reset net of the chip is then high before
+  // rst_n falls: the SPI frame reset (rst_n high, spi_cs_n low), rst_n itself, and each reset
+  // synchronizer's output, released by two edges of its running clock once the soft reset bits,
+  // random at power-up, have cleared themselves within their 16 core cycles. rst_n falling then gives
+  // each of them a falling edge after time 0, which a two-state simulation needs to take a register
+  // into reset whose clock does not run during the reset (the SPI frame logic, the gated units); a
+  // four-state one sees X to 0 at time 0 instead, and the silicon the level. The power-up lasts 12
+  // afe_clk and 48 clk periods, so both clocks keep their phase to the reset.
+  localparam real POWER_UP_NS = 413.76;
+  logic cs_held_low = 1'b1;
+
+  assign spi_cs_n = host_cs_n && !cs_held_low;
+
+  task automatic power_up();
+    #(POWER_UP_NS);
+  endtask
+
   // chip reset and waits
 
   task automatic check_outputs_known(input string when);
@@ -286,7 +306,9 @@ module otc_chip_tb;
   task automatic reset_chip();
     #20.0;
     rst_n = 1'b0;
-    #417.3;
+    #10.0;
+    cs_held_low = 1'b0;
+    #407.3;
     rst_n = 1'b1;
     #1000.0;
     afe.checking = 1'b1;
@@ -2014,6 +2036,7 @@ module otc_chip_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     load_tables();
+    power_up();
     reset_chip();
     case (test)
       "workload": test_workload();
