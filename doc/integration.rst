@@ -185,6 +185,16 @@ A host brings the chip up as follows.
 7. Enable the interrupts in ``IRQ_ENABLE`` and set ``CTRL.run``. A frame starts at the next rising edge
    of ``vsync``. The first frame sets the baselines and reports no contacts.
 
+The chip leaves ``rst_n`` in a known state whatever its flops powered up with. Every control register
+has an asynchronous reset, held by the level of ``rst_n`` while it is low: the ``clk`` and ``afe_clk``
+domains through their reset synchronizers, and the SPI frame logic through its own reset, low while
+``rst_n`` is low or ``spi_cs_n`` is high, with no ``spi_sck`` edge needed. Only data registers that are
+written before they are read (the SRAMs' read-data flops and the peak finder's window) and the SRAMs
+themselves have no reset, so the path records are loaded at step 6. In run ``release-2-0-1`` every run
+of the testbench passed from 20 seeds of random initial values and from all ones (``make random-init``),
+with every asynchronous reset net of the chip falling with ``rst_n`` in each, and the four-state reset
+run on the final netlist (``make xcheck``) found no control output unknown after reset.
+
 Test
 ----
 

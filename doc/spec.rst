@@ -825,6 +825,30 @@ test clocks, which must have none in ``func``. ``make idle-clock-test`` shows it
 on a gate request held high in ``u_seq``, on both muxes' test gates held open by their test enable and on
 the AFE mux's gate alone held open.
 
+Power-up and random initial values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Silicon powers up with every flop at an arbitrary value, and the reset level clears every register with
+an asynchronous reset, whether or not its clock runs (the SPI frame logic while ``spi_cs_n`` is high, the
+units behind closed clock gates). A two-state simulation takes a register into reset only on a falling
+edge of its reset or on an edge of its clock, and a four-state one counts X to 0 at time 0 as that edge.
+So the testbench powers the chip up as a board does, before its first reset: ``rst_n`` high and
+``spi_cs_n`` low (the host's select line not yet driven) for 413.76 ns, 12 ``afe_clk`` and 48 ``clk``
+periods. In that time every asynchronous reset net of the chip rises: the SPI frame reset at once, each
+reset synchronizer's output after two edges of its clock once the soft reset bits, random at power-up,
+have cleared themselves within their 16 cycles. ``rst_n`` then falls and every one of them falls with it,
+after which the host takes ``spi_cs_n`` high. Both clocks keep their phase to the reset, so every run
+after the reset is the same as before, 413.76 ns later.
+
+Release 2.0's bench raised ``spi_cs_n`` at time 0 with ``rst_n`` high, so the SPI frame reset was low
+from time 0 and never fell, and from some random starts the frame registers reached ``spi_miso`` at the
+first frame (run ``release-2-0-1``). Four of the testbench's twelve runs start from random values
+(Verilator's ``+verilator+rand+reset+2`` with seeds 7, 11, 13 and 4, each of which failed release 2.0's
+bench), so the sign-off bench, gate-level and mutant checks cover power-up. ``make random-init`` runs
+every run of the testbench from seeds 1 to 20 and from all ones, and around the unchanged bench checks
+that each of the twelve asynchronous reset nets (the ``rst_n`` pad's output, the SPI frame reset, and
+each reset synchronizer's flop reset and output) falls after time 0 with ``rst_n``.
+
 Open points
 -----------
 

@@ -83,10 +83,6 @@ another run. Power figures rest on the kit's typical SRAM power tables and are e
   command refuses a bench that reaches inside the chip (`bench/inside`). `make idle-clock` catches it.
   The top-level testbench therefore does not check the idle clock rules themselves; it catches mutant
   21 through the test gate's effect when test mode is entered (bench `test_entry`).
-- With `+verilator+rand+reset+2 +verilator+seed+7` every run of the bench fails at 1,511 ns
-  (`spi_miso high before edge 2, outside read data`), seen while the bench was extended. The seeds
-  that the sign-off command uses pass. The cause was not shown (likely the SPI frame reset without an
-  edge at time 0).
 - Release 2.0's worst setup path is a scan path timed in func (`scan_in[0]` into the head of chain 0,
   +0.066 ns), where the hold repair's buffers sit. The hold round keeps 0.1 ns of setup in its own view
   since run `hold-round-2-0`.
@@ -129,7 +125,8 @@ The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock
 coverage and mutant checks, the flow through placement with its report checks, the early sign-off on
 the placed database, the floorplan check and its region test, the placed utilization band and its
 test, the BIST fault runs on the RTL, the idle clock check, the unequal-strength coupling test with the
-inputs on which it must fail, and the SPI read-ahead test.
+inputs on which it must fail, the SPI read-ahead test, and every bench run from random initial values
+with the reset edge check (`make random-init`) and its test on release 2.0's bench.
 
 | target | what it does |
 |---|---|
@@ -149,6 +146,8 @@ inputs on which it must fail, and the SPI read-ahead test.
 | `make bist-fault`, `bist-fault-netlist` | memory BIST with one stuck SRAM cell a run, on the RTL or the final netlist |
 | `make idle-clock` | the gated clocks of the I/Q and path memories in idle and the clock muxes' test clocks in func, probed inside the chip |
 | `make coupling-unequal` | the weak path's share of a touch on a stronger path on the model, at 4 to 1, 1 to 1 and full scale, over every detector, ordered tone pair and sampling lag. Its `-test` target must fail with the release 1.0 drive, without the pause and with identity weights |
+| `make random-init` | every run of the testbench on the RTL from seeds 1 to 20 of random initial values and from all ones, and around the unchanged bench a check that each of the chip's twelve asynchronous reset nets falls after time 0 with `rst_n`. Its `-test` target must fail on release 2.0's bench (`tests/cases/random_init/bench_2_0.patch`) |
+| `make reset-trace` | the reset nets and the SPI frame state of one run from one seed (`RESET_TRACE_SEED`, optionally `RESET_TRACE_PATCH`), for run records |
 | `make spi-readahead` | the words that an SPI read fetches ahead, on the RTL of `otc_spi`, against the interface specification |
 | `python3 model/otc_model.py --check tests/cases` | the committed cases equal the model's output |
 | `tests/run_lanes.sh`, `tests/run_xcheck.sh [netlist]`, `tests/scan/run_scan.py DATABASE` | reconstruction at 2, 4 and 8 lanes against the model, four-state reset, scan shift through the four chains |
@@ -157,5 +156,5 @@ The own checks are `xcheck`, `scan-check`, lanes, the model, `power-check` (idle
 `ir-check` (drop per rail, supply pads), `em-check`, `layer-check`, `utilization-placed`,
 `utilization-check`, `test-enable-check`, `clock-check` (insertion and skew), `afe-timing` (output time,
 input hold), `functional-path`, the BIST fault runs on the final netlist, the idle clock rule and the
-unequal-strength coupling. Each named check has a `-test` target that must fail on a bad input in
+unequal-strength coupling, and the runs from random initial values. Each named check has a `-test` target that must fail on a bad input in
 `tests/cases/`.
