@@ -14,7 +14,8 @@ CHECK_TCL := env NUM_CORES=4 BUILD_DIR=$(CHECKS_DIR) openroad -no_init -exit
 CORNER_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 .PHONY: layer-check layer-check-test utilization-check utilization-check-test utilization-placed utilization-placed-test \
-  test-enable-check test-enable-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test
+  test-enable-check test-enable-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test \
+  gds-compare gds-compare-test
 
 # Sign-off's top_layer row counts the bond pads' own TopMetal2 as signal wiring, so this check
 # stands in for it.
@@ -139,3 +140,17 @@ functional-path-test: $(FINAL_ODB)
 	  $(CHECK_TCL) flow/checks/functional_path.tcl > $(CHECKS_DIR)/functional_path_bad.log 2>&1
 	grep -q "FAIL functional path slow: .*missing.spef missing" $(CHECKS_DIR)/functional_path_bad.log
 	@echo "PASS the functional path report fails without its extraction ($(CHECKS_DIR)/functional_path_bad.log)"
+
+# A layout's GDS against another stream of the same layout (GDS_REF, e.g. an earlier release's GDS kept
+# outside the repository): same structures and elements, dates and element order aside.
+GDS_REF ?=
+
+gds-compare: $(BUILD)/$(FINAL).gds
+	test -n "$(GDS_REF)" || { echo "GDS COMPARE FAIL: set GDS_REF to the stream to compare with"; exit 1; }
+	python3 flow/checks/gds_compare.py $(GDS_REF) $(BUILD)/$(FINAL).gds
+
+# The comparison must fail on the same layout's stream before the fill (other elements in the top cell).
+gds-compare-test: $(BUILD)/$(FINAL).gds
+	! python3 flow/checks/gds_compare.py $(BUILD)/$(FINAL).gds $(BUILD)/$(FINAL).sealed.gds > $(BUILD)/gds_compare_bad.log 2>&1
+	grep -q "GDS COMPARE FAIL" $(BUILD)/gds_compare_bad.log
+	@echo "PASS the GDS comparison fails on the stream before the fill ($(BUILD)/gds_compare_bad.log)"

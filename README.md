@@ -139,6 +139,7 @@ with the reset edge check (`make random-init`) and its test on release 2.0's ben
 | `make floorplan-check`, `floorplan-region-test` | the floorplan and the placed design against the plan, the ungated sinks inside the east region beside the clock pad, and the test on a sink moved out |
 | `make utilization-placed`, `utilization-check` | utilization after placement within 51.5% to 52.5%, and the final layout under 62% with the placed figure beside it |
 | `make test-enable-check` | every clock gate's test enable in the final netlist traced through the repair's buffers to its pad, against the synthesis netlist |
+| `make gds-compare GDS_REF=...` | the final GDS against another stream of the same layout: the same structures and elements, with the dates and the order of elements set aside (the fill runs in parallel tiles). Its `-test` target must fail on the stream before the fill |
 | `make reports` | timing per mode, design figures and a picture of the placed design |
 | `make congestion-map` | a picture of the global router's usage per gcell of a placed stage (`CONGESTION_STAGE`, default `3_3_place`) |
 | `make functional-path` | the worst func setup path at the slow corner beside the worst that scan neither starts nor ends |
