@@ -45,3 +45,5 @@ outline-trial-2-0,2026-12-24,5b45acf,3_3_place,-0.060,-0.060,,0,,784779,"release
 hold-round-2-0,2026-12-24,6481326,6_final,0.066,0.000,0.018,0,0,867691,"first full layout on the 2.0 outline: hold round dropped (func_slow setup -0.016 after routing its 50 buffers), sign-off FAIL on slack (hold -0.238 shift, removal -0.184) and fanout 16 on clkbuf_0__12848_; with -setup_margin 0.1 in the hold repair the round is kept (49 buffers): slack 42 of 42, electrical 19 of 19, clocks 16 of 16, setup +0.066, hold +0.018"
 release-2-0,2026-12-24,5aca749,6_final,0.066,0.000,0.018,0,0,867691,"make signoff on a clean clone of the release 2.0 commit, 8 threads: SIGNOFF OPEN; release run SIGNOFF FAIL on routing alone (29 passed, record 22 of 22); make signoff, open only on the routing tool row (28 passed), OWN CHECKS PASS; die 2,686 um (7,214,596 um2), utilization 51.96% placed and 54.10% final; hold +0.018, port skew 0.313 func / 0.509 shift; idle 12.0%, partial 25.2%; IR 1.79/1.71 mV; EM 17.5/18.7%; mutants 29 of 30 (16 survives), control 20 of 20; test-enable check 2 test gates on test_mode"
 extra-drc-2-0,2026-12-24,5aca749,6_final,,,,,0,,"make extra-drc on release-2-0's GDS (sha256 ebee1325...): PASS drc 3 of 3 (863 rules) in 2,620 s, 0 markers, beside the sign-off run and the release run"
+release-2-0-1,2026-12-24,fc95ad4,6_final,0.066,0.000,0.018,0,0,867691,"make signoff on a clean clone of the release 2.0.1 commit (testbench power-up and four runs from random values; RTL and flow of 2.0), 8 threads, 130 min: SIGNOFF OPEN on the routing tool row alone (28 passed), OWN CHECKS PASS with random-init 273 of 273; release run SIGNOFF FAIL on routing alone (29 passed, record 22 of 22); every database and flow report has release-2-0's sha256, GDS sha256 3b560556... against ebee1325... (same elements; dates and fill order, make gds-compare); gatesim 24 of 24, mutants 29 of 30, control 20 of 20"
+extra-drc-2-0-1,2026-12-24,fc95ad4,6_final,,,,,0,,"kit's extra DRC rules on release-2-0-1's GDS beside its sign-off run (signoff_extra_drc, 4 threads): PASS drc 3 of 3 (863 rules) in 3,421 s, 0 markers"

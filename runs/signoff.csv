@@ -1,6 +1,6 @@
 name,figure,value
-otc_chip,bench_bp_end_ns,1.11568e+07
-otc_chip,bench_bp_start_ns,1.05973e+07
+otc_chip,bench_bp_end_ns,1.11572e+07
+otc_chip,bench_bp_start_ns,1.05977e+07
 otc_chip,bench_lanes,2
 otc_chip,bench_readout_cycles,789
 otc_chip,bench_ready_cycles,69521

@@ -6,20 +6,25 @@ held for a round in eight slots a frame, demodulates the 12-bit samples of an ex
 lock-in, unmixes the tones of each group by least squares, tracks the baselines of 3,072 light paths,
 builds a 32 x 64 sinogram, reconstructs a 64 x 64 image by filtered backprojection and reports up to
 ten contacts, sized and classed as pen or finger, to a host over SPI. The core runs at 116 MHz with
-ten SRAMs on a die 2,686 um square. Release 2.0 lays out the RTL frozen at release 1.2 again, on the
-outline that gives 52% utilization after placement (the specification's Floorplan section), with the
-scan stitch that leaves both clock muxes' test gates on `test_mode`, as the RTL has them.
+ten SRAMs on a die 2,686 um square. Release 2.0.1 is release 2.0's layout, signed off again with a
+testbench that powers the chip up before its first reset, so that every asynchronous reset sees an edge
+in a two-state simulation, and with bench runs from random initial values. Release 2.0 lays out the RTL
+frozen at release 1.2 again, on the outline that gives 52% utilization after placement (the
+specification's Floorplan section), with the scan stitch that leaves both clock muxes' test gates on
+`test_mode`, as the RTL has them.
 
-![otc_chip after routing, run release-2-0](runs/2026-12-24-release-2-0.png)
+![otc_chip after routing, run release-2-0-1](runs/2026-12-24-release-2-0-1.png)
 
-The final layout of run `release-2-0`, with the path memories along the north edge, the I/Q memories
-and the unmixing in the south-west, the sinogram banks around the reconstruction in the 546 um centre
-channel and the wider east strip, and the image memory in the south-east.
+The final layout of run `release-2-0-1` (the same as release 2.0's), with the path memories along the
+north edge, the I/Q memories and the unmixing in the south-west, the sinogram banks around the
+reconstruction in the 546 um centre channel and the wider east strip, and the image memory in the
+south-east.
 
 ## Releases
 
 | release | commit | sign-off run | `make signoff` | release run (`--release`) | kit's extra DRC rules |
 |---|---|---|---|---|---|
+| 2.0.1 | fc95ad4 (layout of 2.0) | [`release-2-0-1`](runs/2026-12-24-release-2-0-1.rst) | `SIGNOFF OPEN` (open: routing) | `SIGNOFF FAIL` (failed: routing; record 22 of 22) | pass, 0 markers, 863 rules, 3,421 s (`make extra-drc`'s run in `release-2-0-1`) |
 | 2.0 | 5aca749 | [`release-2-0`](runs/2026-12-24-release-2-0.rst) | `SIGNOFF OPEN` (open: routing) | `SIGNOFF FAIL` (failed: routing; record 22 of 22) | pass, 0 markers, 863 rules, 2,620 s (`make extra-drc` in `release-2-0`) |
 | 1.2.1 | 8e4353a (base 1.2 at 9fca972) | [`release-1-2-1`](runs/2026-12-24-release-1-2-1.rst) | `SIGNOFF OPEN` (open: routing) | `SIGNOFF FAIL` (failed: routing; record 22 of 22) | pass, 0 markers, 863 rules, 3,733 s (`make extra-drc` in `release-1-2-1`) |
 | 1.2 | 9fca972 | [`release-1-2b`](runs/2026-12-24-release-1-2b.rst) | `SIGNOFF OPEN` (open: routing) | `SIGNOFF FAIL` (failed: routing) | pass, 0 markers ([`extra-drc-1-2b`](runs/2026-12-24-extra-drc-1-2b.rst), again in `extra-drc-1-2b-alone`) |
@@ -27,7 +32,12 @@ channel and the wider east strip, and the image memory in the south-east.
 | 1.0 | f483b00 | [`release-signoff`](runs/2026-12-22-release-signoff.rst) | `SIGNOFF OPEN` (open: routing) | `SIGNOFF FAIL` (failed: routing) | in the sign-off run's own drc (863 rules), 0 markers (`release-signoff`) |
 
 A release is rebuilt with `git checkout COMMIT && make signoff`. The rows of 1.0 to 1.2.1 are those
-runs' results on their own commits and were not run again for release 2.0. No release is signed off by
+runs' results on their own commits and were not run again for releases 2.0 and 2.0.1. Release 2.0.1
+changes the testbench alone: its power-up (`rst_n` high and `spi_cs_n` low for 413.76 ns before the
+first reset) gives the SPI frame reset, which release 2.0's bench left low from time 0, its falling
+edge, and four of its twelve runs start from random values. The RTL, the flow and the layout are
+release 2.0's: every database and report of the flow has release 2.0's sha256, and the GDS holds the
+same elements (`make gds-compare`; its sha256 differs by the stream's dates and the fill's order). No release is signed off by
 the sign-off command, because `--release` allows nothing open and each release run fails on the
 `tool:` row of the routing check's `top_layer` item alone (Open items). Every other check passed in
 each run, `record` included, and so did every own check (`OWN CHECKS PASS`). Release 1.2.1 was a
@@ -39,43 +49,44 @@ carries the ECO. The release notes in each run record tell how the release was r
 
 ## Targets
 
-Release 2.0 is not signed off, on its `tool:` row alone. Every figure comes from run `release-2-0`
-(commit 5aca749), `make signoff` from a clean checkout with an empty build folder, unless a row names
-another run. Power figures rest on the kit's typical SRAM power tables and are estimates.
+Release 2.0.1 is not signed off, on its `tool:` row alone. Every figure comes from run `release-2-0-1`
+(commit fc95ad4), `make signoff` from a clean checkout with an empty build folder, unless a row names
+another run; each equals run `release-2-0`'s (commit 5aca749) on the same layout. Power figures rest on the kit's typical SRAM power tables and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| weak path's share of a touch on a stronger path of its detector, 4 to 1 and 1 to 1 | +-1% | 0.00% on the model (`make coupling-unequal`) and through the RTL with the sampling lag (bench `soft_afe`) | `release-2-0` |
-| coupling between the tones of a slot | 0.1% | 0.018% worst pair (`tests/cases/coupling.txt`, `make model-check`) | `release-2-0` |
-| core clock setup, slow corner, 3% uncertainty, 5% OCV, extracted | 8.62 ns | +0.066 ns (`scan_in[0]` to `u_afe.sample_data[2]_reg/SCD`); worst functional path +0.471 ns (`u_fifo.g_read_gray_sync[2].u_sync.d_reg` to a register gate) | `release-2-0` |
-| shift setup, 25 MHz | 40 ns | +1.739 ns | `release-2-0` |
-| hold, every corner, func and shift | 0 with 50 ps uncertainty | +0.018 ns | `release-2-0` |
-| AFE and SPI port budgets | 22.4 ns, min 2 ns, and 45% | in the SDC, sdc and constrained checks pass | `release-2-0` |
-| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.548 ns at the slow corner (`emit_tone[7]`) | `release-2-0` |
-| AFE input hold, fast corner | 0 | met by 2.811 ns (`afe_data[10]`) | `release-2-0` |
-| clock insertion delay and skew, slow corner | the specification's bounds | `clk` spread 3.656 ns (6.5) over 5,909 sinks, `afe_clk` skew 0.449 ns (2.55), `spi_sck` skew 0.327 ns | `release-2-0` |
-| port skew, clock-pin slew | 0.5 ns (1.2 in shift), 150 ps typical | 0.313 ns in func, 0.509 ns in shift, 118.03 ps (clocks 16 of 16) | `release-2-0` |
-| slew, capacitance and fanout | Liberty limits | electrical 19 of 19 | `release-2-0` |
-| die | 7,100,000 to 7,400,000 um2 (locked goal) | 2,686 um square, 7,214,596 um2 | `release-2-0` |
-| core utilization | 52% after placement (51.5% to 52.5%), at most 62% final (derived) | 47.5% at the floorplan, 51.96% after placement, 54.10% final (release 1.2: 56.64% and 59.05%) | `release-2-0` |
-| cells | about 38,500 by the plan (limit 64,000) | 39,224 at synthesis, 51,405 with the tree, repair, scan and diodes | `release-2-0` |
-| netlist against the RTL | both clock muxes' test gates' `SCE` on `test_mode` | 160 register gates on `scan_en`, 10 unit gates kept on `scan_en`, 2 test gates kept on `test_mode` (`make test-enable-check`, which fails on release 1.2's netlist) | `release-2-0` |
-| contacts ready after the last sample | 93,000 cycles at 2 lanes | 69,521 cycles (bench `workload`) | `release-2-0` |
-| slot readout within its gap | 1,000 of 1,160 cycles | 789 cycles | `release-2-0` |
-| idle standard-cell power | 15% of full load (release 1.2's goal 13.0%) | 12.0% (1.111 of 9.287 mW) | `release-2-0` |
-| partial-load power, SRAMs included | 35% of full load (release 1.2's goal 26.5%) | 25.2% (3.493 of 13.856 mW) | `release-2-0` |
-| memory BIST on the final netlist, and with one stuck cell | pass, and the faulty macro alone fails | gatesim 16 of 16, 11 of 11 fault runs failing their own macro alone | `release-2-0` |
-| scan shift through every chain, four-state reset | pass | four chains of 1,594 flops, no control output unknown after reset | `release-2-0` |
-| LVS | clean | 26 of 26 items | `release-2-0` |
-| DRC | no marker | 3 of 3 decks (851 `Pad.fR_*` markers of the kit's pad ring noted and not counted), extra rules 0 markers | `release-2-0` |
-| static IR drop per rail | 2% (24 mV) at 1.25 x | VDD 1.79 mV, VSS 1.71 mV (2.24 and 2.14 mV at 1.25 x), IR check 2 of 2 | `release-2-0` |
-| electromigration per rail | LEF limits | worst wire 17.5% (VDD) and 18.7% (VSS), 15.0% on a cell pin's Metal1 | `release-2-0` |
-| signal wiring above Metal5 | none | 0 of 51,811 signal and clock nets (`make layer-check`) | `release-2-0` |
-| mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | 29 of 30 caught (21 now by bench `test_entry`), control 20 of 20, survivor 16 (Open items) | `release-2-0` |
+| weak path's share of a touch on a stronger path of its detector, 4 to 1 and 1 to 1 | +-1% | 0.00% on the model (`make coupling-unequal`) and through the RTL with the sampling lag (bench `soft_afe`) | `release-2-0-1` |
+| coupling between the tones of a slot | 0.1% | 0.018% worst pair (`tests/cases/coupling.txt`, `make model-check`) | `release-2-0-1` |
+| core clock setup, slow corner, 3% uncertainty, 5% OCV, extracted | 8.62 ns | +0.066 ns (`scan_in[0]` to `u_afe.sample_data[2]_reg/SCD`); worst functional path +0.471 ns (`u_fifo.g_read_gray_sync[2].u_sync.d_reg` to a register gate) | `release-2-0-1` |
+| shift setup, 25 MHz | 40 ns | +1.739 ns | `release-2-0-1` |
+| hold, every corner, func and shift | 0 with 50 ps uncertainty | +0.018 ns | `release-2-0-1` |
+| AFE and SPI port budgets | 22.4 ns, min 2 ns, and 45% | in the SDC, sdc and constrained checks pass | `release-2-0-1` |
+| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.548 ns at the slow corner (`emit_tone[7]`) | `release-2-0-1` |
+| AFE input hold, fast corner | 0 | met by 2.811 ns (`afe_data[10]`) | `release-2-0-1` |
+| clock insertion delay and skew, slow corner | the specification's bounds | `clk` spread 3.656 ns (6.5) over 5,909 sinks, `afe_clk` skew 0.449 ns (2.55), `spi_sck` skew 0.327 ns | `release-2-0-1` |
+| port skew, clock-pin slew | 0.5 ns (1.2 in shift), 150 ps typical | 0.313 ns in func, 0.509 ns in shift, 118.03 ps (clocks 16 of 16) | `release-2-0-1` |
+| slew, capacitance and fanout | Liberty limits | electrical 19 of 19 | `release-2-0-1` |
+| die | 7,100,000 to 7,400,000 um2 (locked goal) | 2,686 um square, 7,214,596 um2 | `release-2-0-1` |
+| core utilization | 52% after placement (51.5% to 52.5%), at most 62% final (derived) | 47.5% at the floorplan, 51.96% after placement, 54.10% final (release 1.2: 56.64% and 59.05%) | `release-2-0-1` |
+| cells | about 38,500 by the plan (limit 64,000) | 39,224 at synthesis, 51,405 with the tree, repair, scan and diodes | `release-2-0-1` |
+| netlist against the RTL | both clock muxes' test gates' `SCE` on `test_mode` | 160 register gates on `scan_en`, 10 unit gates kept on `scan_en`, 2 test gates kept on `test_mode` (`make test-enable-check`, which fails on release 1.2's netlist) | `release-2-0-1` |
+| contacts ready after the last sample | 93,000 cycles at 2 lanes | 69,521 cycles (bench `workload`) | `release-2-0-1` |
+| slot readout within its gap | 1,000 of 1,160 cycles | 789 cycles | `release-2-0-1` |
+| idle standard-cell power | 15% of full load (release 1.2's goal 13.0%) | 12.0% (1.111 of 9.287 mW) | `release-2-0-1` |
+| partial-load power, SRAMs included | 35% of full load (release 1.2's goal 26.5%) | 25.2% (3.493 of 13.856 mW) | `release-2-0-1` |
+| memory BIST on the final netlist, and with one stuck cell | pass, and the faulty macro alone fails | gatesim 24 of 24 (16 in release 2.0; the four runs from random values added 8), 11 of 11 fault runs failing their own macro alone | `release-2-0-1` |
+| scan shift through every chain, four-state reset | pass | four chains of 1,594 flops, no control output unknown after reset | `release-2-0-1` |
+| LVS | clean | 26 of 26 items | `release-2-0-1` |
+| DRC | no marker | 3 of 3 decks (851 `Pad.fR_*` markers of the kit's pad ring noted and not counted), extra rules 0 markers | `release-2-0-1` |
+| static IR drop per rail | 2% (24 mV) at 1.25 x | VDD 1.79 mV, VSS 1.71 mV (2.24 and 2.14 mV at 1.25 x), IR check 2 of 2 | `release-2-0-1` |
+| electromigration per rail | LEF limits | worst wire 17.5% (VDD) and 18.7% (VSS), 15.0% on a cell pin's Metal1 | `release-2-0-1` |
+| signal wiring above Metal5 | none | 0 of 51,811 signal and clock nets (`make layer-check`) | `release-2-0-1` |
+| power-up from random initial values | every run passes, every asynchronous reset falls with `rst_n` | 273 of 273 runs from seeds 1 to 20 and all ones (`make random-init`); sign-off bench 17 of 17 with four runs from random values, gatesim 24 of 24 | `release-2-0-1` |
+| mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | 29 of 30 caught (21 now by bench `test_entry`), control 20 of 20, survivor 16 (Open items) | `release-2-0-1` |
 
 ## Open items
 
-- `otc_chip:routing:top_layer` is a `tool:` row, tried again on release 2.0's layout with the same 46
+- `otc_chip:routing:top_layer` is a `tool:` row, tried again by run `release-2-0-1` with the same 46
   nets. The check counts each port's pin as signal wiring ('ports count too' in its help), and the 46
   signal ports are bond pads on their own TopMetal2. `make layer-check` stands in for it.
 - Mutant 16 (`u_cg_iq.enable_q` stuck at 1) survives the testbench. It holds the I/Q memories' clock
@@ -97,7 +108,7 @@ another run. Power figures rest on the kit's typical SRAM power tables and are e
   the clock pad's height (`make floorplan-region-test` in CI).
 - The sign-off command holds the ungated clock tree's nets to the LEF's spacing, not to the project's
   rule of twice the minimum spacing, so it does not judge that rule.
-- In run `release-2-0` the sign-off command left out these checks: equivalence other than with
+- In run `release-2-0-1` the sign-off command left out these checks: equivalence other than with
   `scan_en` and `test_mode` at 0 and of `scan_out[3:0]`, antenna at the inputs of `sg13g2_IOPadOut30mA`
   and `bondpad_70x70` (no ANTENNAGATEAREA), glitch power, corner extraction (max and min RC are nominal
   times 1.12 and 0.88), some LEF58_ENCLOSURE rules in the router's checker, Gray coding, pulse widths
@@ -119,7 +130,7 @@ OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with matplotlib (for the 
 SG13G2 kit in `$PDK_ROOT`. Every stage reruns when the content of its inputs changes, so a fresh
 checkout rebuilds from the committed files. `build/` may be a link to a scratch folder. `runs/` holds
 the table of runs, a record of each run that decided something, and in `signoff.csv` the figures that
-`signoff run --record` wrote in run `release-2-0`.
+`signoff run --record` wrote in run `release-2-0-1`.
 
 The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through placement with its report checks, the early sign-off on
