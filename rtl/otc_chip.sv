@@ -830,6 +830,7 @@ module otc_chip #(
   logic        bist_refused;
   logic [15:0] frame_count;
   logic [15:0] readout_cycles;
+  logic        bist_active;
   logic        bist_start;
   logic        bist_busy;
   logic        bist_done;
@@ -875,6 +876,7 @@ module otc_chip #(
     .bins_illegal      (bins_illegal),
     .frame_count       (frame_count),
     .readout_cycles    (readout_cycles),
+    .bist_active       (bist_active),
     .bist_busy         (bist_busy),
     .bist_done         (bist_done),
     .bist_pass         (bist_pass),
@@ -936,6 +938,7 @@ module otc_chip #(
     .peak_done           (peak_done),
     .bist_request        (bist_request),
     .bist_refused        (bist_refused),
+    .bist_active         (bist_active),
     .bist_start          (bist_start),
     .bist_busy           (bist_busy),
     .bist_done           (bist_done),

@@ -51,6 +51,7 @@ module otc_regs #(
   input  logic [15:0]        readout_cycles,
 
   // memory BIST
+  input  logic               bist_active,
   input  logic               bist_busy,
   input  logic               bist_done,
   input  logic               bist_pass,
@@ -347,21 +348,34 @@ module otc_regs #(
   end
 
   // BIST start and completion
-  logic bist_busy_previous;
-  logic bist_ended;
+  // A run counts as busy from the accepted start, which may wait in u_seq for a clear or a drain. We
+  // keep the last result here, since the units reset clears u_mbist.
+  logic       bist_running;
+  logic       bist_running_previous;
+  logic       bist_ended;
+  logic       bist_passed;
+  logic [9:0] bist_failed;
+
+  assign bist_running = bist_active | bist_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 1'b0;
-      bist_busy_previous <= 1'b0;
+      bist_running_previous <= 1'b0;
       bist_ended <= 1'b0;
+      bist_passed <= 1'b0;
+      bist_failed <= 10'd0;
     end else begin
       bist_request <= register_write && access_address == ADDRESS_BIST && spi_wdata[0];
-      bist_busy_previous <= bist_busy;
+      bist_running_previous <= bist_running;
       if (bist_done) begin
         bist_ended <= 1'b1;
-      end else if (bist_busy && !bist_busy_previous) begin
+        bist_passed <= bist_pass;
+        bist_failed <= bist_fail;
+      end else if (bist_running && !bist_running_previous) begin
         bist_ended <= 1'b0;
+        bist_passed <= 1'b0;
+        bist_failed <= 10'd0;
       end
     end
   end
@@ -423,7 +437,7 @@ module otc_regs #(
         register_value[0] = run;
       end
       ADDRESS_STATUS: begin
-        register_value[9:0] = {bist_busy, afe_busy, cleared, slot, phase, frame_active};
+        register_value[9:0] = {bist_running, afe_busy, cleared, slot, phase, frame_active};
       end
       ADDRESS_IRQ_STATUS: begin
         register_value[8:0] = irq_status;
@@ -452,8 +466,8 @@ module otc_regs #(
         register_value[12:8] = cfg_pen_size;
       end
       ADDRESS_BIST_STATUS: begin
-        register_value[2:0] = {bist_pass, bist_ended, bist_busy};
-        register_value[25:16] = bist_fail;
+        register_value[2:0] = {bist_passed, bist_ended, bist_running};
+        register_value[25:16] = bist_failed;
       end
       ADDRESS_FRAME_COUNT: begin
         register_value[15:0] = frame_count;

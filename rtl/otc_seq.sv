@@ -59,6 +59,7 @@ module otc_seq #(
   // memory BIST
   input  logic               bist_request,
   output logic               bist_refused,
+  output logic               bist_active,
   output logic               bist_start,
   input  logic               bist_busy,
   input  logic               bist_done,
@@ -291,7 +292,7 @@ module otc_seq #(
 
   assign drop = (frame_live & error_rise) | (capture_live & (soft_afe | (busy_fall & ~all_slots)));
 
-  assign start_ok = run & cleared & ~busy_sync & fifo_empty & ~bist_busy & vsync_rise;
+  assign start_ok = run & cleared & ~busy_sync & ~soft_afe & fifo_empty & ~bist_busy & vsync_rise;
   assign frame_start = (state == S_IDLE) & start_ok & ~bist_pending & bins_legal;
   assign start_refused = (state == S_IDLE) & start_ok & ~bist_pending & ~bins_legal;
 
@@ -403,6 +404,22 @@ module otc_seq #(
     end
   end
 
+  // AFE reset after the last readout
+  // The AFE side starts a frame on a rise of its synchronized frame_run, and its reset clears that
+  // synchronizer. So once the AFE domain is reset late in a frame we hold frame_run low until the
+  // frame ends, or the AFE side would take the level as a new start when its reset ends.
+  logic afe_reset_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      afe_reset_late <= 1'b0;
+    end else if (soft_afe && frame_live) begin
+      afe_reset_late <= 1'b1;
+    end else if (!frame_live) begin
+      afe_reset_late <= 1'b0;
+    end
+  end
+
   // unit control pulses and levels
   // All of them are zero while the engine stays in S_IDLE (S_READ never returns there directly), so we
   // load them only when the engine is or will be elsewhere, and synthesis gates their clock in idle.
@@ -420,14 +437,15 @@ module otc_seq #(
       peak_start <= 1'b0;
       bist_start <= 1'b0;
     end else if (control_update) begin
-      frame_run <= (state_next == S_SLOT)
-                 | (state_next == S_READ_LEAD)
-                 | (state_next == S_READ)
-                 | (state_next == S_RECON_LEAD)
-                 | (state_next == S_FILTER)
-                 | (state_next == S_BACKPROJECT)
-                 | (state_next == S_PEAK_LEAD)
-                 | (state_next == S_PEAK);
+      frame_run <= ((state_next == S_SLOT)
+                  | (state_next == S_READ_LEAD)
+                  | (state_next == S_READ)
+                  | (state_next == S_RECON_LEAD)
+                  | (state_next == S_FILTER)
+                  | (state_next == S_BACKPROJECT)
+                  | (state_next == S_PEAK_LEAD)
+                  | (state_next == S_PEAK))
+                 & ~soft_afe & ~afe_reset_late;
       lockin_enable <= (state_next == S_SLOT) | (state_next == S_READ_LEAD) | (state_next == S_READ);
       pathproc_start <= (state == S_READ_LEAD) & (state_next == S_READ);
       readout_done <= (state == S_READ) & (state_next != S_READ) & (state_next != S_DRAIN);
@@ -467,8 +485,9 @@ module otc_seq #(
   // BIST requests
   logic bist_accept;
 
-  // A request during a clear or a drain waits, and runs once the engine is idle
-  assign bist_accept = bist_request & ~frame_live & (state != S_BIST_LEAD) & (state != S_BIST);
+  // A request during a clear or a drain waits, and runs once the engine is idle. One that meets a
+  // frame start is refused like one during the frame.
+  assign bist_accept = bist_request & ~frame_live & ~frame_start & (state != S_BIST_LEAD) & (state != S_BIST);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -568,6 +587,7 @@ module otc_seq #(
 
   assign frame_active = frame_live;
   assign afe_busy_status = busy_sync;
+  assign bist_active = bist_pending | (state == S_BIST_LEAD) | (state == S_BIST);
 
   always_comb begin
     case (state)

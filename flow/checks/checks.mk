@@ -13,7 +13,7 @@ CHECK_PYTHON := openroad -no_init -exit -python
 CHECK_TCL := env NUM_CORES=4 BUILD_DIR=$(CHECKS_DIR) openroad -no_init -exit
 CORNER_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-.PHONY: layer-check layer-check-test utilization-check utilization-check-test utilization-placed utilization-placed-test \
+.PHONY: handoff-sdc-check handoff-sdc-check-test layer-check layer-check-test utilization-check utilization-check-test utilization-placed utilization-placed-test \
   test-enable-check test-enable-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test \
   gds-compare gds-compare-test
 
@@ -154,3 +154,24 @@ gds-compare-test: $(BUILD)/$(FINAL).gds
 	! python3 flow/checks/gds_compare.py $(BUILD)/$(FINAL).gds $(BUILD)/$(FINAL).sealed.gds > $(BUILD)/gds_compare_bad.log 2>&1
 	grep -q "GDS COMPARE FAIL" $(BUILD)/gds_compare_bad.log
 	@echo "PASS the GDS comparison fails on the stream before the fill ($(BUILD)/gds_compare_bad.log)"
+
+# The hand-off SDC of each mode in a fresh timer on the hand-off netlist and slow parasitics: every
+# clock must be propagated without the flow's own settings.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_SDC_CHECK := env CHECK_HANDOFF=$(HANDOFF_DIR) sta -no_init -exit flow/checks/handoff_sdc_check.tcl
+
+handoff-sdc-check: $(HANDOFF_DIR)/otc_chip.lef
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for mode in func shift; do \
+	  CHECK_SDC=$(HANDOFF_DIR)/otc_chip.$$mode.sdc $(HANDOFF_SDC_CHECK) > $(CHECKS_DIR)/handoff_sdc.$$mode.log 2>&1 || failed="$$failed $$mode"; \
+	  tail -n 1 $(CHECKS_DIR)/handoff_sdc.$$mode.log; \
+	done; \
+	test -z "$$failed"
+
+# The check must fail on the flow's own SDC, which leaves the clocks ideal outside the flow.
+handoff-sdc-check-test: $(HANDOFF_DIR)/otc_chip.lef
+	@mkdir -p $(CHECKS_DIR)
+	! CHECK_SDC=flow/constraints/func.sdc $(HANDOFF_SDC_CHECK) > $(CHECKS_DIR)/handoff_sdc_bad.log 2>&1
+	grep -q "FAIL hand-off SDC check func.sdc: ideal clocks clk afe_clk spi_sck" $(CHECKS_DIR)/handoff_sdc_bad.log
+	@echo "PASS the hand-off SDC check fails on the flow's own SDC ($(CHECKS_DIR)/handoff_sdc_bad.log)"

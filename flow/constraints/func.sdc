@@ -39,8 +39,10 @@ set_output_delay -clock afe_clk -max 22.4 $afe_outputs
 set_output_delay -clock afe_clk -min 0.0 $afe_outputs
 
 # SPI host, spi_sck
-set_input_delay -clock spi_sck -max 22.5 [get_ports spi_mosi]
-set_input_delay -clock spi_sck -min 0.0 [get_ports spi_mosi]
+# Mode 0: the host launches each MOSI bit on the falling edge of spi_sck and the chip samples it
+# on the next rising edge, so the input budget of 45% of the period counts from the falling edge.
+set_input_delay -clock spi_sck -clock_fall -max 22.5 [get_ports spi_mosi]
+set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports spi_mosi]
 set_output_delay -clock spi_sck -max 22.5 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 

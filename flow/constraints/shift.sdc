@@ -34,10 +34,15 @@ set_output_delay -clock clk -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # functional ports, 40% of the shift period
-set inputs [get_ports {afe_data[*] afe_valid afe_first spi_mosi}]
+set inputs [get_ports {afe_data[*] afe_valid afe_first}]
 set outputs [get_ports {afe_conv afe_sync emit_slot[*] emit_tone[*] spi_miso irq}]
 set_input_delay -clock clk -max 16.0 $inputs
 set_input_delay -clock clk -min 0.0 $inputs
+# The tester drives spi_mosi as a mode-0 host does, from the falling edge of the clock that the SPI
+# domain runs on. A hold check against the rising edge would put delay cells on the input, where
+# they cost the functional setup time that a mode-0 host leaves.
+set_input_delay -clock clk -clock_fall -max 16.0 [get_ports spi_mosi]
+set_input_delay -clock clk -clock_fall -min 0.0 [get_ports spi_mosi]
 set_output_delay -clock clk -max 16.0 $outputs
 set_output_delay -clock clk -min 0.0 $outputs
 

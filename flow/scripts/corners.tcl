@@ -105,3 +105,24 @@ proc scene_figures {label} {
   }
   return $figures
 }
+
+# Constraints that leave the flow
+# The flow's SDC keeps the clocks ideal until the tree is built. The copies for the routed netlist
+# propagate every clock on their own, since a timer outside the flow never sets that switch.
+proc write_routed_sdc {mode path} {
+  set file [open flow/constraints/$mode.sdc]
+  set text [read $file]
+  close $file
+  set switch "if {\[info exists ::clock_tree_built\] && \$::clock_tree_built} {\n  set_propagated_clock \[all_clocks\]\n}\n"
+  set index [string first $switch $text]
+  if {$index < 0 || [string first $switch $text [expr {$index + 1}]] >= 0} {
+    error "flow/constraints/$mode.sdc: the clock propagation switch is not there exactly once"
+  }
+  set end [expr {$index + [string length $switch] - 1}]
+  set text [string replace $text $index $end "set_propagated_clock \[all_clocks\]\n"]
+  set first [string first \n $text]
+  set note "# Written by flow/scripts/corners.tcl from flow/constraints/$mode.sdc for the routed netlist, with every clock propagated"
+  set file [open $path w]
+  puts -nonewline $file "[string range $text 0 $first]$note\n[string range $text [expr {$first + 1}] end]"
+  close $file
+}

@@ -10,5 +10,5 @@ write_stage 6_final
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 bondpad_70x70} $build/6_final.v
 write_def $build/6_final.def
 foreach mode {func shift} {
-  file copy -force flow/constraints/$mode.sdc $build/6_final.$mode.sdc
+  write_routed_sdc $mode $build/6_final.$mode.sdc
 }

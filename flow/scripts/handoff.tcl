@@ -11,7 +11,7 @@ if {$step eq "views"} {
   write_abstract_lef -bloat_occupied_layers $handoff/otc_chip.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 bondpad_70x70} $handoff/otc_chip.v
   foreach mode {func shift} {
-    file copy -force flow/constraints/$mode.sdc $handoff/otc_chip.$mode.sdc
+    write_routed_sdc $mode $handoff/otc_chip.$mode.sdc
   }
   write_routed_spef $handoff/otc_chip {slow typ fast}
   exit
