@@ -66,10 +66,10 @@
       "+test=soft_units",
       "+test=soft_afe",
       "+test=bist_afe_errors",
-      "+test=registers",
-      "+test=reset_spi",
-      "+test=idle",
-      "+test=test_entry",
+      "+test=registers +then=bist_units_reset",
+      "+test=reset_spi +then=bist_pending_status",
+      "+test=idle +then=afe_reset_late",
+      "+test=test_entry +then=bist_frame_start",
       "+test=reset_spi +verilator+rand+reset+2 +verilator+seed+7",
       "+test=idle +verilator+rand+reset+2 +verilator+seed+11",
       "+test=test_entry +verilator+rand+reset+2 +verilator+seed+13",

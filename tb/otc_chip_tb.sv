@@ -216,6 +216,15 @@ module otc_chip_tb;
     if (idle_watch)
       fail("an output toggled while the chip was idle");
 
+  // AFE outputs held idle with no frame started
+  logic afe_idle_watch = 1'b0;
+  string afe_idle_reason = "";
+
+  always @(afe_conv, afe_sync, emit_slot, emit_tone)
+    if (afe_idle_watch)
+      fail($sformatf("AFE outputs left idle %s (afe_conv %b afe_sync %b emit_slot %0d emit_tone %02h)",
+                     afe_idle_reason, afe_conv, afe_sync, emit_slot, emit_tone));
+
   initial begin
     #(WATCHDOG_NS);
     fail("watchdog");
@@ -371,20 +380,29 @@ module otc_chip_tb;
     #100.0;
   endtask
 
-  // A units reset, then a vsync edge in the middle of the given clk cycle, counted from the write's last SCK edge
-  task automatic vsync_after_units_reset(input int cycles);
+  // A register write, then a vsync edge in the middle of the given clk cycle, counted from the write's
+  // last SCK edge. The cycles are counted beside the write, so the edge may come before its SPI frame ends.
+  task automatic vsync_after_write(input logic [15:0] address, input logic [31:0] data, input int cycles,
+                                   input realtime high_ns);
     int write_cycle;
     fork
-      reg_write(SOFT_RESET, 1);
+      reg_write(address, data);
       begin
         wait (host.edge_count == 0);
         wait (host.edge_count == 56);
         write_cycle = clk_cycles;
+        wait (clk_cycles == write_cycle + cycles);
+        @(negedge clk);
+        vsync = 1'b1;
+        #(high_ns);
+        vsync = 1'b0;
       end
     join
-    wait (clk_cycles == write_cycle + cycles);
-    @(negedge clk);
-    pulse_vsync();
+    #100.0;
+  endtask
+
+  task automatic vsync_after_units_reset(input int cycles);
+    vsync_after_write(SOFT_RESET, 1, cycles, 200.0);
   endtask
 
   task automatic start_frame(input int set, input string what);
@@ -705,40 +723,49 @@ module otc_chip_tb;
   // Every path of a point has baseline 0xFFFF, so it adds the clamped 1,023 whatever the panel, into
   // the bin whose offset is nearest the point at the path's angle. The contact list must match the
   // image that the frame leaves, and that image must hold exactly the six peaks.
-  task automatic point_frame(input string what);
-    int dx [32];
-    int dy [32];
+  localparam int POINT_RECORDS = 32 * POINT_COUNT;
+
+  // record 32 i + a, of point i at angle a
+  function automatic logic [31:0] point_record(input int index);
+    int a;
+    int dx;
+    int dy;
     int u;
     int offset;
-    int p;
+    a = index % 32;
+    dx = int'(46340.95 * $cos(3.14159265358979323846 * a / 32.0));
+    dy = int'(46340.95 * $sin(3.14159265358979323846 * a / 32.0));
+    u = 2097152 - ((63 * (dx + dy)) >>> 1) + POINT_X[index / 32] * dx + POINT_Y[index / 32] * dy;
+    offset = (u + 32768) >>> 16;
+    if (offset > 63)
+      offset = 63;
+    return 32'h1800_FFFF | (32'(64 * a + offset) << 16);
+  endfunction
+
+  task automatic load_point_records();
+    for (int p = 0; p < POINT_RECORDS; p++)
+      host.buffer[p] = point_record(p);
+    host.write_burst(PATH_WINDOW, POINT_RECORDS);
+  endtask
+
+  task automatic check_point_records(input string what);
+    host.read_burst(PATH_WINDOW, POINT_RECORDS);
+    for (int p = 0; p < POINT_RECORDS; p++)
+      check_value(host.buffer[p], point_record(p), $sformatf("%s: path record %0d", what, p));
+  endtask
+
+  task automatic load_points();
+    load_point_records();
+    reg_write(IMAGE, POINT_SHIFT);
+    reg_write(PEAK, 32'h0000_0600 | POINT_THRESHOLD);
+  endtask
+
+  task automatic check_points(input string what);
     logic [7:0] pixels [4096];
     logic [31:0] expected [11];
     logic [31:0] words [11];
     logic [31:0] list_sequence;
     logic found;
-
-    for (int a = 0; a < 32; a++) begin
-      dx[a] = int'(46340.95 * $cos(3.14159265358979323846 * a / 32.0));
-      dy[a] = int'(46340.95 * $sin(3.14159265358979323846 * a / 32.0));
-    end
-    p = 0;
-    for (int i = 0; i < POINT_COUNT; i++)
-      for (int a = 0; a < 32; a++) begin
-        u = 2097152 - ((63 * (dx[a] + dy[a])) >>> 1) + POINT_X[i] * dx[a] + POINT_Y[i] * dy[a];
-        offset = (u + 32768) >>> 16;
-        if (offset > 63)
-          offset = 63;
-        host.buffer[p] = 32'h1800_FFFF | (32'(64 * a + offset) << 16);
-        p++;
-      end
-    host.write_burst(PATH_WINDOW, p);
-    reg_write(IMAGE, POINT_SHIFT);
-    reg_write(PEAK, 32'h0000_0600 | POINT_THRESHOLD);
-    reg_write(IRQ_ENABLE, FRAME_DONE);
-    reg_write(CTRL, 1);
-    start_frame(BASELINE, what);
-    wait_frame_done(what);
-    reg_write(CTRL, 0);
 
     host.read_burst(IMAGE_WINDOW, 1024);
     for (int i = 0; i < 4096; i++)
@@ -756,6 +783,16 @@ module otc_chip_tb;
     read_contacts(words, list_sequence);
     for (int i = 0; i < 11; i++)
       check_value(words[i], expected[i], (i == 0) ? {what, ": CONTACT_COUNT"} : $sformatf("%s: CONTACT%0d", what, i - 1));
+  endtask
+
+  task automatic point_frame(input string what);
+    load_points();
+    reg_write(IRQ_ENABLE, FRAME_DONE);
+    reg_write(CTRL, 1);
+    start_frame(BASELINE, what);
+    wait_frame_done(what);
+    reg_write(CTRL, 0);
+    check_points(what);
   endtask
 
   // The paths of the attenuated path's detector in its slot, against the bench's own arithmetic
@@ -2030,9 +2067,304 @@ module otc_chip_tb;
     expect_reg(CTRL, 0, "CTRL after test mode in an AFE round");
   endtask
 
+  // SOFT_RESET.afe in the filter or backprojection of a frame on host-drawn points, the frame after it,
+  // then idle AFE domain resets with a vsync edge swept from the write to well after the domain is
+  // ready. An edge raised before the reset starts, 5 cycles after the write's last SCK edge, may start a
+  // frame that the reset drops. A later one is ignored without a flag while the engine waits for the
+  // AFE side, or starts a frame. Whatever the outcome, the engine returns to idle, the next edge reaches
+  // slot 0 at the AFE pins, and a frame after the sweep completes.
+  localparam int AFE_RESET_SWEEP = 60;
+  localparam int SOFT_RESET_START = 5;
+
+  task automatic test_afe_reset_late();
+    logic [31:0] value;
+    logic [31:0] flags;
+    int started;
+    realtime deadline;
+    string outcomes;
+
+    reg_write(IRQ_ENABLE, FRAME_DONE | FRAME_DROPPED);
+    run_bist("BIST before the point records");
+    clear_irq(BIST_DONE);
+    wait_ready(50.0e3, "engine ready after BIST");
+
+    // SOFT_RESET.afe once the gap after slot 7 has ended
+    load_points();
+    reg_write(CTRL, 1);
+    start_frame(BASELINE, "frame with an AFE domain reset after its last readout");
+    deadline = $realtime + 9 * SLOT_NS;
+    while (afe.frames_completed == completed_before) begin
+      if ($realtime > deadline)
+        fail("the frame with an AFE domain reset after its last readout never ended at the AFE pins");
+      #100.0;
+    end
+    deadline = $realtime + 200.0e3;
+    forever begin
+      reg_read(STATUS, value);
+      if (value[3:1] == 3'd3 || value[3:1] == 3'd4)
+        break;
+      if ($realtime > deadline)
+        fail($sformatf("STATUS reads %08h after the gap of slot 7, expected the filter or backprojection", value));
+    end
+    check({afe_conv, afe_sync, emit_slot, emit_tone} === '0, "AFE outputs not idle after the gap of slot 7");
+    afe_idle_reason = $sformatf("after SOFT_RESET.afe in phase %0d", value[3:1]);
+    afe_idle_watch = 1'b1;
+    reg_write(SOFT_RESET, 2);
+    wait_frame_done("frame with an AFE domain reset after its last readout");
+    #5000.0;
+    reg_write(CTRL, 0);
+    expect_reg(FRAME_COUNT, 1, "FRAME_COUNT after the frame with an AFE domain reset after its last readout");
+    check_points("frame with an AFE domain reset after its last readout");
+
+    // the next frame
+    reg_write(CTRL, 1);
+    afe_idle_watch = 1'b0;
+    start_frame(BASELINE, "frame after an AFE domain reset after the last readout");
+    wait_frame_done("frame after an AFE domain reset after the last readout");
+    expect_reg(FRAME_COUNT, 2, "FRAME_COUNT after the frame that followed the AFE domain reset");
+
+    // vsync edges around an idle AFE domain reset, each frame at the pins dropped in slot 0
+    for (int cycles = 0; cycles <= AFE_RESET_SWEEP; cycles++) begin
+      started = afe.frames_started;
+      completed_before = afe.frames_completed;
+      afe.next_set = BASELINE;
+      vsync_after_write(SOFT_RESET, 2, cycles, 200.0);
+      deadline = $realtime + 10.0e3;
+      while (afe.frames_started == started && $realtime < deadline)
+        #50.0;
+      if (afe.frames_started == started) begin
+        deadline = $realtime + 20.0e3;
+        forever begin
+          reg_read(STATUS, value);
+          if ((value & ~STATUS_SLOT) == STATUS_READY)
+            break;
+          if ($realtime > deadline)
+            fail($sformatf("STATUS stays %08h with no frame at the AFE pins, vsync edge %0d cycles after an idle AFE domain reset",
+                           value, cycles));
+        end
+        reg_read(IRQ_STATUS, flags);
+        check(flags == 0 || (flags == FRAME_DROPPED && cycles < SOFT_RESET_START),
+              $sformatf("IRQ_STATUS reads %08h with no frame at the AFE pins, vsync edge %0d cycles after an idle AFE domain reset",
+                        flags, cycles));
+        outcomes = {outcomes, (flags == 0) ? "i" : "d"};
+        clear_irq(flags);
+        start_frame(BASELINE, $sformatf("vsync edge after one %0d cycles after an idle AFE domain reset", cycles));
+      end else begin
+        outcomes = {outcomes, "f"};
+      end
+      wait_position(0, 100, $sformatf("frame from a vsync edge %0d cycles after an idle AFE domain reset", cycles));
+      afe.abort();
+      reg_write(SOFT_RESET, 2);
+      expect_drop(FRAME_DROPPED, 50.0e3, $sformatf("AFE domain reset in the frame of sweep cycle %0d", cycles));
+    end
+    $display("vsync edges 0 to %0d cycles after an idle AFE domain reset: %s (d dropped by the reset, i ignored, f frame)",
+             AFE_RESET_SWEEP, outcomes);
+
+    start_frame(BASELINE, "frame after the AFE domain reset sweep");
+    wait_frame_done("frame after the AFE domain reset sweep");
+    reg_write(CTRL, 0);
+  endtask
+
+  // BIST written k cycles before a vsync edge, from an idle engine with the sinogram cleared and run set.
+  // Each k has one outcome: the start is refused and flagged and the frame runs to its end with no BIST
+  // after it, or BIST runs first and the edge starts nothing. Only the point records are loaded, and a
+  // frame leaves them as they are, since their baseline of 0xFFFF is never tracked.
+  localparam int BIST_START_SWEEP = 5;
+
+  task automatic test_bist_frame_start();
+    logic [31:0] value;
+    logic loaded;
+    int started;
+    realtime deadline;
+    string outcomes;
+
+    reg_write(IRQ_ENABLE, FRAME_DONE);
+    run_bist("BIST before the starts");
+    clear_irq(BIST_DONE);
+    wait_ready(50.0e3, "engine ready after BIST");
+    reg_write(IMAGE, POINT_SHIFT);
+    reg_write(PEAK, 32'h0000_0600 | POINT_THRESHOLD);
+
+    loaded = 1'b0;
+    for (int cycles = 0; cycles <= BIST_START_SWEEP; cycles++) begin
+      if (!loaded) begin
+        reg_write(CTRL, 0);
+        load_point_records();
+        loaded = 1'b1;
+      end
+      reg_write(CTRL, 1);
+      wait_ready(50.0e3, $sformatf("engine ready before BIST %0d cycles before a vsync edge", cycles));
+      started = afe.frames_started;
+      completed_before = afe.frames_completed;
+      afe.next_set = BASELINE;
+      vsync_after_write(BIST, 1, cycles, 40.0);
+      reg_read(STATUS, value);
+
+      if (value[3:1] == 3'd1) begin
+        // refused, and the frame runs undisturbed with no BIST after it
+        check(!value[9], $sformatf("STATUS %08h in a frame started %0d cycles after BIST was written", value, cycles));
+        expect_reg(IRQ_STATUS, BIST_REFUSED,
+                   $sformatf("IRQ_STATUS in a frame started %0d cycles after BIST was written", cycles));
+        expect_reg(BIST_STATUS, 32'h6, $sformatf("BIST_STATUS in a frame started %0d cycles after BIST was written", cycles));
+        deadline = $realtime + 9 * SLOT_NS + 1.0e6;
+        while (irq !== 1'b1) begin
+          reg_read(STATUS, value);
+          check(value[3:1] != 3'd7 && !value[9],
+                $sformatf("STATUS %08h in a frame started %0d cycles after BIST was written", value, cycles));
+          if ($realtime > deadline)
+            fail($sformatf("no frame_done from a frame started %0d cycles after BIST was written", cycles));
+        end
+        check(afe.frames_completed == completed_before + 1,
+              $sformatf("frame_done before the AFE outputs completed, BIST written %0d cycles before", cycles));
+        expect_reg(IRQ_STATUS, FRAME_DONE | BIST_REFUSED,
+                   $sformatf("IRQ_STATUS after a frame started %0d cycles after BIST was written", cycles));
+        clear_irq(FRAME_DONE | BIST_REFUSED);
+        repeat (8) begin
+          reg_read(STATUS, value);
+          check(value[3:1] != 3'd7 && !value[9],
+                $sformatf("STATUS %08h after a frame started %0d cycles after BIST was written", value, cycles));
+        end
+        expect_reg(IRQ_STATUS, 0, $sformatf("IRQ_STATUS after a frame started %0d cycles after BIST was written", cycles));
+        expect_reg(BIST_STATUS, 32'h6,
+                   $sformatf("BIST_STATUS after a frame started %0d cycles after BIST was written", cycles));
+        expect_reg(CONTACT_COUNT, POINT_COUNT,
+                   $sformatf("CONTACT_COUNT after a frame started %0d cycles after BIST was written", cycles));
+        reg_write(CTRL, 0);
+        check_point_records($sformatf("frame started %0d cycles after BIST was written", cycles));
+        outcomes = {outcomes, "r"};
+      end else begin
+        // run first, and the vsync edge used up
+        check(value[3:1] == 3'd7 && value[9],
+              $sformatf("STATUS %08h after BIST written %0d cycles before a vsync edge: neither a frame nor BIST",
+                        value, cycles));
+        expect_reg(IRQ_STATUS, 0, $sformatf("IRQ_STATUS in BIST written %0d cycles before a vsync edge", cycles));
+        run_bist_wait($sformatf("BIST written %0d cycles before a vsync edge", cycles));
+        expect_reg(IRQ_STATUS, BIST_DONE, $sformatf("IRQ_STATUS after BIST written %0d cycles before a vsync edge", cycles));
+        clear_irq(BIST_DONE);
+        wait_ready(50.0e3, $sformatf("engine ready after BIST written %0d cycles before a vsync edge", cycles));
+        expect_no_frame(10.0e3, $sformatf("vsync edge %0d cycles after BIST was written", cycles));
+        check(afe.frames_started == started, $sformatf("a frame started from a vsync edge %0d cycles after BIST", cycles));
+        outcomes = {outcomes, "b"};
+        loaded = 1'b0;
+      end
+    end
+    $display("BIST written 0 to %0d cycles before a vsync edge: %s (r refused and the frame run, b BIST first)",
+             BIST_START_SWEEP, outcomes);
+    reg_write(CTRL, 0);
+  endtask
+
+  // BIST_STATUS and STATUS from a start just written: busy alone until the run ends, then a pass
+  task automatic bist_wait_pending(input string what);
+    logic [31:0] value;
+    realtime deadline;
+    reg_read(BIST_STATUS, value);
+    check_value(value, 32'h1, {"BIST_STATUS right after BIST written ", what});
+    reg_read(STATUS, value);
+    check(value[9] == 1'b1, $sformatf("STATUS %08h right after BIST written %s", value, what));
+    deadline = $realtime + 200.0e3;
+    forever begin
+      reg_read(BIST_STATUS, value);
+      if (value[0] == 1'b0)
+        break;
+      check_value(value, 32'h1, {"BIST_STATUS in the run of BIST written ", what});
+      if ($realtime > deadline)
+        fail({"BIST never finished, written ", what});
+    end
+    check_value(value, 32'h6, {"BIST_STATUS after BIST written ", what});
+  endtask
+
+  // BIST started in the clear after SOFT_RESET.units and in the drain after a frame dropped by
+  // SOFT_RESET.afe, each polled as the integration notes ask.
+  task automatic test_bist_pending_status();
+    reg_write(IRQ_ENABLE, FRAME_DROPPED | BIST_DONE);
+    run_bist("BIST before the units reset");
+    expect_reg(IRQ_STATUS, BIST_DONE, "IRQ_STATUS after the first BIST");
+    clear_irq(BIST_DONE);
+    wait_ready(50.0e3, "engine ready after the first BIST");
+
+    // BIST in the next SPI frame after an idle units reset, inside the sinogram clear
+    reg_write(SOFT_RESET, 1);
+    reg_write(BIST, 1);
+    bist_wait_pending("in the clear after a units reset");
+    expect_reg(IRQ_STATUS, BIST_DONE, "IRQ_STATUS after BIST written in the clear after a units reset");
+    clear_irq(BIST_DONE);
+    wait_ready(50.0e3, "engine ready after BIST written in the clear");
+
+    // BIST right after a frame dropped in slot 1 by an AFE domain reset
+    reg_write(CTRL, 1);
+    start_frame(BASELINE, "frame dropped before BIST");
+    wait_position(1, 1000, "frame dropped before BIST");
+    afe.abort();
+    reg_write(SOFT_RESET, 2);
+    reg_write(BIST, 1);
+    bist_wait_pending("after a frame dropped by an AFE domain reset");
+    expect_reg(IRQ_STATUS, FRAME_DROPPED | BIST_DONE, "IRQ_STATUS after BIST written after a dropped frame");
+    clear_irq(FRAME_DROPPED | BIST_DONE);
+    #2000.0;
+    afe.settle();
+    wait_ready(50.0e3, "engine ready after BIST written after a dropped frame");
+    reg_write(CTRL, 0);
+  endtask
+
+  // The result of the last finished BIST run kept over soft resets with no run active, and a run cut
+  // off by SOFT_RESET.units without done.
+  task automatic test_bist_units_reset();
+    logic [31:0] value;
+
+    run_bist("BIST before the soft resets");
+    clear_irq(BIST_DONE);
+    wait_ready(50.0e3, "engine ready after BIST");
+    reg_write(SOFT_RESET, 1);
+    expect_reg(BIST_STATUS, 32'h6, "BIST_STATUS right after an idle units reset");
+    wait_ready(50.0e3, "engine ready after an idle units reset");
+    expect_reg(BIST_STATUS, 32'h6, "BIST_STATUS after the clear of an idle units reset");
+    reg_write(SOFT_RESET, 2);
+    expect_reg(BIST_STATUS, 32'h6, "BIST_STATUS after an idle AFE domain reset");
+    wait_ready(50.0e3, "engine ready after an idle AFE domain reset");
+
+    // a run cut off, then one that ends
+    reg_write(BIST, 1);
+    reg_read(BIST_STATUS, value);
+    check(value[0] == 1'b1, $sformatf("BIST_STATUS after a BIST start reads %08h", value));
+    reg_write(SOFT_RESET, 1);
+    expect_reg(BIST_STATUS, 0, "BIST_STATUS after a units reset in BIST");
+    wait_ready(50.0e3, "engine ready after a units reset in BIST");
+    expect_reg(IRQ_STATUS, 0, "IRQ_STATUS after a units reset in BIST");
+    run_bist("BIST after a run cut off");
+    reg_write(SOFT_RESET, 1);
+    expect_reg(BIST_STATUS, 32'h6, "BIST_STATUS after a units reset that follows a run");
+  endtask
+
+  // Tests that may also follow the first test of a run (+then=NAME,NAME), each from a chip reset
+  task automatic run_added_test(input string test);
+    case (test)
+      "afe_reset_late": test_afe_reset_late();
+      "bist_frame_start": test_bist_frame_start();
+      "bist_pending_status": test_bist_pending_status();
+      "bist_units_reset": test_bist_units_reset();
+      default: fail({"unknown test ", test});
+    endcase
+  endtask
+
+  task automatic run_further_tests(input string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names.getc(i) == ",") begin
+        afe.settle();
+        afe.lag = 0;
+        afe.next_set = BASELINE;
+        afe.next_bins = DEFAULT_BINS;
+        reset_chip();
+        run_added_test(names.substr(first, i - 1));
+        first = i + 1;
+      end
+  endtask
+
   // Test selection
   initial begin
     string test;
+    string further;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     load_tables();
@@ -2047,8 +2379,10 @@ module otc_chip_tb;
       "reset_spi": test_reset_spi();
       "idle": test_idle();
       "test_entry": test_test_entry();
-      default: fail({"unknown test ", test});
+      default: run_added_test(test);
     endcase
+    if ($value$plusargs("then=%s", further))
+      run_further_tests(further);
     check_outputs_defined("at the end");
     if (!failed)
       $display("BENCH PASS");
