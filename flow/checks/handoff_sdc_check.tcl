@@ -29,8 +29,9 @@ if {[catch {
     }
   }
 
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
+  # the timer's own unit is the second
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   puts [format "worst setup slack %.3f ns, worst hold slack %.3f ns (slow corner)" $setup $hold]
 } message]} {
   puts "FAIL hand-off SDC check [file tail $sdc]: $message"
