@@ -13,7 +13,7 @@ CHECK_PYTHON := openroad -no_init -exit -python
 CHECK_TCL := env NUM_CORES=4 BUILD_DIR=$(CHECKS_DIR) openroad -no_init -exit
 CORNER_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-.PHONY: handoff-sdc-check handoff-sdc-check-test layer-check layer-check-test utilization-check utilization-check-test utilization-placed utilization-placed-test \
+.PHONY: mosi-report handoff-sdc-check handoff-sdc-check-test layer-check layer-check-test utilization-check utilization-check-test utilization-placed utilization-placed-test \
   test-enable-check test-enable-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test \
   gds-compare gds-compare-test
 
@@ -175,3 +175,9 @@ handoff-sdc-check-test: $(HANDOFF_DIR)/otc_chip.lef
 	! CHECK_SDC=flow/constraints/func.sdc $(HANDOFF_SDC_CHECK) > $(CHECKS_DIR)/handoff_sdc_bad.log 2>&1
 	grep -q "FAIL hand-off SDC check func.sdc: ideal clocks clk afe_clk spi_sck" $(CHECKS_DIR)/handoff_sdc_bad.log
 	@echo "PASS the hand-off SDC check fails on the flow's own SDC ($(CHECKS_DIR)/handoff_sdc_bad.log)"
+
+# The MOSI setup path at the slow corner, for the run record
+mosi-report: $(FINAL_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(PARASITICS)/slow_1p08V_125C.spef $(CHECK_TCL) flow/checks/mosi_report.tcl > $(CHECKS_DIR)/mosi_report.log 2>&1
+	tail -n 1 $(CHECKS_DIR)/mosi_report.log
