@@ -1937,9 +1937,14 @@ module otc_chip_tb;
 
     // test mode without a shift resets no domain
     run_bist("BIST before test mode");
+    wait_ready(20.0e3, "sinogram clear after BIST before test mode");
     test_mode = 1'b1;
     #2000.0;
     test_mode = 1'b0;
+
+    // A units reset on leaving test mode would start a sinogram clear of 516 cycles, and the read
+    // below samples STATUS well inside it. The register file keeps everything else checked here.
+    expect_status(STATUS_READY, "STATUS right after test mode, idle with no sinogram clear");
     #1000.0;
     expect_reg(BIST_STATUS, 32'h6, "BIST_STATUS kept over test mode");
     expect_reg(IMAGE, 7, "IMAGE kept over test mode");
