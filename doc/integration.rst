@@ -29,17 +29,20 @@ netlist         ``otc_chip.v``                           ``make handoff``  fill 
 parasitics      ``otc_chip.slow.spef``,                  ``make handoff``  routed extraction, one file a
                 ``otc_chip.typ.spef``,                                     corner
                 ``otc_chip.fast.spef``
-constraints     ``otc_chip.func.sdc``,                   ``make handoff``  the flow's own constraints of
-                ``otc_chip.shift.sdc``                                     each mode
+constraints     ``otc_chip.func.sdc``,                   ``make handoff``  each mode's constraints, every
+                ``otc_chip.shift.sdc``                                     clock propagated
 ==============  =======================================  ================  ===============================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The timing models
 are made in func mode from ``func_views.sdc``, which is written beside them and leaves out the board
-driver, because the model would otherwise count the driver into every arc. Shift is timed on the
-netlist with the SPEF and ``otc_chip.shift.sdc``. The three SPEF files come from one extraction with the
-kit's rules. The typical file is nominal, and the slow and fast files scale the capacitance unit by
-1.12 and 0.88 and leave the resistance nominal. Sign-off's own extraction is kept in
-``build/signoff/otc_chip/parasitics/``.
+driver, because the model would otherwise count the driver into every arc. The hand-off constraints,
+``otc_chip.func.sdc`` and ``otc_chip.shift.sdc`` here and ``6_final.func.sdc`` and ``6_final.shift.sdc``
+beside the final database, propagate every clock unconditionally, so each stands alone on the routed
+netlist with a SPEF. The flow's own constraints in ``flow/constraints`` keep the clocks ideal until the
+tree is built. Shift is timed on the netlist with the SPEF and ``otc_chip.shift.sdc``. The three SPEF
+files come from one extraction with the kit's rules. The typical file is nominal, and the slow and fast
+files scale the capacitance unit by 1.12 and 0.88 and leave the resistance nominal. Sign-off's own
+extraction is kept in ``build/signoff/otc_chip/parasitics/``.
 
 A release hands over the views of the release run named in the README. That run's final database stays
 in ``build/otc_chip/`` beside them, its sign-off report in ``build/signoff/otc_chip/``
@@ -75,6 +78,7 @@ east    ``spi_cs_n``                       in      IOPadIn       asynchronous, 8
                                                                  25 ns before the first and after the last
                                                                  SCK edge
 east    ``spi_mosi``                       in      IOPadIn       input delay 45% of ``spi_sck`` (22.5 ns)
+                                                                 from its falling edge
 east    ``spi_miso``                       out     IOPadOut30mA  output delay 45% of ``spi_sck`` (22.5 ns)
 east    ``irq``                            out     IOPadOut30mA  output delay 0 ns on ``clk``, read as a level
 east    ``clk``                            in      IOPadIn       clock, 8.62 ns (40 ns in shift)
@@ -203,14 +207,16 @@ Scan
 
 Four chains run from ``scan_in[i]`` to ``scan_out[i]`` and are shifted at 25 MHz on ``clk`` in shift
 mode. They are balanced to within one flop, and the scan report (``build/otc_chip/reports/scan.txt``)
-gives their lengths. In run ``closure-signoff`` each chain holds 1,363 flops, two lockup latches sit
-where a chain passes from one clock domain to another, and a full load takes 54.5 us.
+gives their lengths. In run ``release-2-1`` each chain holds 1,597 flops, two lockup latches sit
+where a chain passes from one clock domain to another, and a full load takes 63.9 us. In shift the
+tester changes ``spi_mosi`` only after a falling edge of ``clk``, as a mode-0 host does after a falling
+edge of ``spi_sck``, and the other inputs within 40% of the period after a rising edge.
 
 ``make scan-check`` simulates the shift on the final netlist with Verilator. It flushes every chain
 with a single marker, then 0011, all ones, all zeros and random bits, and compares what comes out. It
 fails on a broken or corrupted chain, on chains that differ by more than one flop or from the scan
 report, on a synchronizer stage that does not take both 0 and 1, and on any reset net seen low during
-the shift. It passed in run ``closure-signoff``.
+the shift. It passed in run ``release-2-1``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -219,7 +225,8 @@ BIST runs in func mode through SPI while the frame engine is idle. Writing 1 to 
 C- over all ten SRAMs at once, then a read of every word through port B of the two-port macros. A run
 takes about 5,700 core cycles (49 us at 116 MHz). The host polls ``BIST_STATUS`` until ``busy`` (bit 0)
 is 0 or waits for ``IRQ_STATUS.bist_done``, then reads ``done`` (bit 1), ``pass`` (bit 2) and one
-failing bit per macro in bits 25:16.
+failing bit per macro in bits 25:16. ``busy`` reads 1 from the accepted start, also while the start
+waits for a clear or a drain to end, so the poll returns this run's result.
 
 =====  ===========  ===================================
 bit    instance     macro
@@ -236,7 +243,7 @@ bit    instance     macro
 =====  ===========  ===================================
 
 A start while a frame runs is refused and sets ``bist_refused``. After a run the sinogram is cleared
-before the next frame. In run ``closure-signoff`` the BIST run of the testbench passed on the final
+before the next frame. In run ``release-2-1`` the BIST runs of the testbench passed on the final
 netlist.
 
 ``make bist-fault`` runs BIST on the RTL once without a fault and once for each stuck cell of
@@ -244,7 +251,7 @@ netlist.
 SRAM models. Each run must report exactly its own macro, so a cell of ``u_path1`` stuck at 0 must read
 ``BIST_STATUS`` 0x00080002 (``done`` with bit 19 alone). ``make bist-fault-netlist`` does the same on
 the final netlist ``build/otc_chip/6_final.v``, and ``make bist-fault-test`` shows the check failing on
-``tests/cases/bist/faults_bad.txt``. In run ``closure-signoff`` the netlist runs passed, 11 of 11, and
+``tests/cases/bist/faults_bad.txt``. In run ``release-2-1`` the netlist runs passed, 11 of 11, and
 the bad cases failed as they must.
 
 IR drop and power

@@ -2,8 +2,8 @@ Hematite-OTC interface
 ======================
 
 This page gives what the host, the AFE, the panel and the tester see at the pins of ``otc_chip`` in
-release 1.1 (``ID`` version 2). The function behind it is in the specification, and the last section
-lists where release 1.0 differs.
+release 2.1 (``ID`` version 2). The function behind it is in the specification, and the last sections
+list where releases 1.1 to 2.0.1 and release 1.0 differ.
 
 Pads
 ----
@@ -33,7 +33,8 @@ port                dir  clock        function
 ==================  ===  ===========  ====================================================================
 ``clk``             in   (clock)      core clock, 116 MHz; 25 MHz in shift mode
 ``rst_n``           in   (async)      chip reset, active low
-``vsync``           in   (async)      display frame sync; a rising edge starts a frame
+``vsync``           in   (async)      display frame sync; a rising edge starts a frame, and the level is
+                                      held high and low for at least two ``clk`` periods
 ``afe_clk``         in   (clock)      AFE clock, 29 MHz
 ``afe_data[11:0]``  in   ``afe_clk``  AFE sample, unsigned
 ``afe_valid``       in   ``afe_clk``  a sample is on ``afe_data``
@@ -66,6 +67,7 @@ round. Tone ``t`` is high in round ``r`` when
     ``level(t, r) = ((k[t] * r) mod 34) < 17``
 
 with ``k[t]`` the bin of tone ``t`` in the frame (the ``TONE_BINS`` registers at the frame start).
+Slot 0 starts at the AFE pins 5 to 7 AFE cycles after the ``vsync`` edge that starts the frame.
 
 ==============================  ============  ============  ==========================================
 cycle                           ``afe_conv``  ``afe_sync``  ``emit_tone[t]``
@@ -147,10 +149,11 @@ and address + ``n`` + 2 (a four-word read from 0x13FE reads up to 0x1403), and e
 (an SCK far above 20 MHz), the word reads as 0.
 
 The input and output budgets of ``spi_mosi`` and ``spi_miso`` are 45% of the SPI period (22.5 ns at
-20 MHz) against the ``spi_sck`` pad. ``spi_cs_n`` is never sampled on ``spi_sck``: it resets the frame
-logic directly and reaches the core clock through a synchronizer, so it is timed as an asynchronous
-input. The host lets at least 25 ns pass from ``spi_cs_n`` falling to the first rising SCK edge, and
-from the last falling SCK edge to ``spi_cs_n`` rising.
+20 MHz) against the ``spi_sck`` pad. The input budget counts from the falling edge, on which a mode-0
+host launches each bit, and the output budget from the rising edge. ``spi_cs_n`` is never sampled on
+``spi_sck``: it resets the frame logic directly and reaches the core clock through a synchronizer, so it
+is timed as an asynchronous input. The host lets at least 25 ns pass from ``spi_cs_n`` falling to the
+first rising SCK edge, and from the last falling SCK edge to ``spi_cs_n`` rising.
 
 Reads and writes of registers and windows act in the ``clk`` domain between the end of a word and about
 20 core cycles later, well before the next word ends.
@@ -205,17 +208,24 @@ to                                  ``i``, only while stopped
 
 ``STATUS.slot`` is the slot of the running frame. Between frames it keeps the slot that the last frame
 reached, which is 7 after a completed frame and the slot of the drop after a dropped one. It reads 0 after
-``rst_n`` or ``SOFT_RESET.units`` until the next frame starts.
+``rst_n`` or ``SOFT_RESET.units`` until the next frame starts. For ``s`` below 7 it steps to ``s`` + 1
+when the readout of slot ``s`` ends, so ``STATUS`` shows phase 1 with slot ``s`` + 1 for the rest of
+that gap, and a drop there shows ``s`` + 1.
+
+Of ``CONTACT0`` to ``CONTACT9``, the entries from ``CONTACT_COUNT`` up read 0.
 
 ``IRQ_STATUS`` bits are set by their events and cleared by writing 1. An event in the same cycle as a
 write of 1 to its bit leaves the bit set. ``BIST`` reads 0. A ``SOFT_RESET`` write with a bit at 1 holds
-that reset for 16 core cycles, and a write of 0 does nothing. ``BIST_STATUS.done`` is set when a run ends
-and cleared when the next run starts, and a run cut off by ``SOFT_RESET.units`` leaves it at 0. ``irq``
-is the registered OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and the host reads it as a level.
+that reset for 16 core cycles, and a write of 0 does nothing. ``irq`` is the registered OR of the bits
+of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, and the host reads it as a level.
 
-The failing-macro bits of ``BIST_STATUS`` are, from bit 16 up, ``u_iq_i``, ``u_iq_q``, ``u_path0`` to
-``u_path2``, ``u_sino0`` to ``u_sino3`` and ``u_image``. ``pass`` is 1 when the last run ended with no
-failing macro.
+``BIST_STATUS.busy`` and ``STATUS`` bit 9 read 1 from an accepted ``BIST`` start, also one that waits
+for a clear or a drain to end, until the run ends. ``done``, ``pass`` and the failing-macro bits read 0
+from the accepted start and give the run's result when it ends. ``pass`` is 1 when the run ended with no
+failing macro. The failing-macro bits are, from bit 16 up, ``u_iq_i``, ``u_iq_q``, ``u_path0`` to
+``u_path2``, ``u_sino0`` to ``u_sino3`` and ``u_image``. The register file holds the result of the last
+run that ended, so ``SOFT_RESET.units`` leaves it, while a run cut off by ``SOFT_RESET.units`` leaves
+``done`` at 0.
 
 The path record layout is given in the specification's Path processor section. The host loads every
 record after power-up, since the path memory is not initialized: the bin, ``enable``, and ``valid`` at 0
@@ -320,6 +330,15 @@ a clear, the AFE or BIST                after the wait ends
 ``BIST.start`` while a frame runs       refused and flagged (``bist_refused``)
 ``BIST.start`` while idle               accepted; the sinogram is no longer cleared, and no frame starts
                                         until the BIST run and the clear that follows have finished
+``BIST.start`` while BIST runs          refused and flagged (``bist_refused``), and the run goes on
+(``STATUS.phase`` 7)
+``BIST.start`` while an accepted start  taken as the same start, no flag
+waits for a clear or a drain
+``BIST.start`` in the cycle in which a  refused and flagged (``bist_refused``), and the frame runs
+``vsync`` edge starts a frame
+a ``vsync`` edge and a write of 0 to    the order is free, and exactly one outcome takes effect, as if the
+``CTRL.run``, or ``SOFT_RESET.units``   other came later
+and the end of a frame, in one cycle
 ``CTRL.run`` set to 0 during a frame    the frame completes, no new one starts
 ``TONE_BINS`` or ``UNMIX`` write while  dropped and flagged (``config_refused``); the frame and the
 the engine is not stopped               stored values are not disturbed. The host clears ``CTRL.run``
@@ -330,7 +349,8 @@ track, image or peak settings written   take effect at the next frame start, sin
 during a frame                          copy taken at its start
 ``vsync`` that would start a frame on   the frame does not start, the edge is used up and
 an illegal bin set                      ``bins_illegal`` is set; the next edge is judged again
-a ``SOFT_RESET`` write during a frame   the reset acts at once and the frame is dropped
+a ``SOFT_RESET`` write during a frame   the reset acts at once and the frame is dropped, except by
+                                        ``SOFT_RESET.afe`` after the last readout has ended (Resets)
 the two ports of an I/Q memory          never on one word in one cycle, by the lock-in's schedule; the
                                         host has no access
 ======================================  ================================================================
@@ -353,15 +373,19 @@ reset                     effect
                           ``u_mbist`` are reset for 16 core cycles. The register file keeps its state.
                           A frame in flight is dropped (``frame_dropped``), ``u_afe`` returns to idle,
                           the FIFO is reset on both sides, the contact list is emptied and a BIST run
-                          is cut off without ``done``. The sinogram is cleared afterwards. SPI access
-                          goes on throughout. A slot readout in progress is abandoned with the frame.
-                          ``TONE_BINS`` and the ``UNMIX`` weights keep their values.
-``SOFT_RESET.afe``        The AFE domain is reset for 16 core cycles and the FIFO on both sides. A frame
-                          in flight is dropped (``frame_dropped``) and the sinogram cleared. The AFE
-                          outputs are low while the domain is in reset, and the domain returns to idle
-                          with ``emit_tone`` low and its round and pause counts cleared, so the next
-                          frame starts with the pause of round 0. ``TONE_BINS`` and the ``UNMIX``
-                          weights are not affected.
+                          is cut off. ``FRAME_COUNT``, ``READOUT_CYCLES`` and ``CONTACT_SEQ`` return
+                          to 0. The sinogram is cleared afterwards. SPI access goes on throughout. A
+                          slot readout in progress is abandoned with the frame. ``TONE_BINS`` and the
+                          ``UNMIX`` weights keep their values.
+``SOFT_RESET.afe``        The AFE domain is reset for 16 core cycles and the FIFO on both sides. A
+                          reset before the last readout of a frame ends drops the frame
+                          (``frame_dropped``) and the sinogram is cleared, and a reset after it leaves
+                          the frame to run to its end. The AFE outputs are low while the domain is in
+                          reset, and the domain returns to idle with ``emit_tone`` low and its round
+                          and pause counts cleared. The AFE pins stay idle until the next frame
+                          starts, which begins with the pause of round 0. A ``vsync`` edge while the
+                          reset is held starts no frame. ``TONE_BINS`` and the ``UNMIX`` weights are
+                          not affected.
 ``spi_cs_n`` high         The SPI frame logic is reset, which ends any frame.
 ========================  =============================================================================
 
@@ -386,6 +410,24 @@ In shift mode (``test_mode`` and ``scan_en`` high, ``rst_n`` high, ``clk`` at 25
 chains run from ``scan_in[i]`` to ``scan_out[i]``. ``afe_clk`` and ``spi_sck`` domains are clocked by
 ``clk`` through clock muxes, every reset synchronizer is bypassed, and every clock gate is open. The chains
 are balanced to within one flop and their lengths are given in the scan report of each run.
+
+Releases 1.1 to 2.0.1
+---------------------
+
+Releases 1.1 to 2.0.1 (also ``ID`` version 2) differ from release 2.1 as follows. Everything else on
+this page holds for them.
+
+=========================================  ===========================================================
+case                                       releases 1.1 to 2.0.1
+=========================================  ===========================================================
+``SOFT_RESET.afe`` after the last readout  the AFE pins run the frame's slots again from slot 0 while
+of a frame has ended                       the frame ends, and stop in the middle of a round
+``BIST.start`` in the cycle in which a     not refused: the frame runs, then the BIST run, which leaves
+``vsync`` edge starts a frame              every memory at 0
+a ``BIST.start`` accepted while a clear    ``BIST_STATUS.busy`` and ``STATUS`` bit 9 read 0, with the
+or a drain runs                            last run's ``done`` and ``pass``, until the run begins
+``SOFT_RESET.units`` after a run           ``pass`` and the failing-macro bits read 0
+=========================================  ===========================================================
 
 Release 1.0
 -----------

@@ -12,8 +12,9 @@ The ports, registers and protocols are in the interface specification. This docu
 function, exactly enough for the reference model in ``model/`` to match the RTL bit for bit, and then the
 clocking, floorplan and power plan with the sizes and margins derived from the targets.
 
-This is release 2.0 (``ID`` version 2), release 1.2's RTL laid out again on a larger outline (Floorplan).
-Release 1.1 removed the coupling between the tones of a slot that release
+This is release 2.1 (``ID`` version 2). Release 2.0 laid out release 1.2's RTL again on a larger outline
+(Floorplan), and release 2.1 repairs four controls of ``u_seq`` and ``u_regs`` on that outline (RTL
+freeze). Release 1.1 removed the coupling between the tones of a slot that release
 1.0 (the design of commit f483b00, ``ID`` version 1) left open: the emitters hold their drive for a round
 and change it in a short pause, and the path processor unmixes the tones of a slot before it takes their
 magnitude. The Tones and Path processor sections describe both changes and what 1.0 did instead, and the
@@ -317,12 +318,19 @@ Sequencing
 ~~~~~~~~~~
 
 The frame engine is stopped while ``CTRL.run`` is 0. With ``CTRL.run`` at 1 a frame starts at the next
-rising edge of ``vsync`` once the sinogram is cleared, ``u_afe`` reports idle, the sample FIFO is empty and
-no BIST run is active. At the start ``u_seq`` copies the tone bins, tracking and image settings into a
-held frame configuration that neither the host nor the AFE domain can change until the frame ends, and
-``u_afe`` loads its own copy of the bins from it before it leaves idle. The frame ends with the contact
-list, ``IRQ_STATUS.frame_done`` and an increment of ``FRAME_COUNT``. A ``vsync`` edge while a frame runs
-is counted in ``IRQ_STATUS.vsync_overrun`` and otherwise ignored.
+rising edge of ``vsync`` once the sinogram is cleared, ``u_afe`` reports idle, ``SOFT_RESET.afe`` is
+not held, the sample FIFO is empty and no BIST run is active. At the start
+``u_seq`` copies the tone bins, tracking and image settings into a held frame configuration that
+neither the host nor the AFE domain can change until the frame ends, and ``u_afe`` loads its own copy
+of the bins from it before it leaves idle. The frame ends with the contact list,
+``IRQ_STATUS.frame_done`` and an increment of ``FRAME_COUNT``. A ``vsync`` edge while a frame runs is
+counted in ``IRQ_STATUS.vsync_overrun`` and otherwise ignored.
+
+``u_afe`` starts a frame on a rise of the synchronized ``frame_run``, the level that ``u_seq`` holds high
+from slot 0 to the end of the frame. A reset of the AFE domain clears that synchronizer, so once the AFE
+domain is reset during a frame, ``u_seq`` holds ``frame_run`` low until the frame ends, and ``u_afe``
+sees no rise before the next frame. A frame that starts while the AFE domain is still leaving its reset
+reaches ``u_afe`` as a rise when the reset ends.
 
 The bin set is judged on the ``vsync`` edge that would start a frame, and never on a register write, so
 the host can change a set with its two ``TONE_BINS`` writes in either order. If the set is not legal, the
@@ -332,12 +340,12 @@ the frame engine is stopped, and the path processor reads them straight from the
 path processor takes its groups from the frame's copy of the bins.
 
 A frame is dropped on an AFE framing error or a FIFO overflow, on a reset of the AFE domain before the
-last readout, and on a reset of the ``clk`` processing units at any time. A drop stops ``u_afe`` (it
-returns to idle within a few AFE cycles), sets ``IRQ_STATUS.frame_dropped``, lets a unit that has
+last readout ends, and on a reset of the ``clk`` processing units at any time. A drop stops ``u_afe`` (it
+returns to idle within four AFE cycles), sets ``IRQ_STATUS.frame_dropped``, lets a unit that has
 already started run to its end, drains the sample FIFO and leads to a clear of the sinogram. The peak
 finder is not started for a dropped frame, so the contact list of the last good frame stays, except
-after a units reset, which empties it. A reset of the AFE domain after the last readout does not touch
-the frame.
+after a units reset, which empties it. A reset of the AFE domain after the last readout has ended leaves
+the frame to run to its end, and ``u_afe`` stays idle until the next frame starts.
 
 Frame timing
 ~~~~~~~~~~~~
@@ -366,7 +374,8 @@ clock        pad     period                              domain
 ``spi_sck``  east    50 ns (20 MHz)                      ``u_spi``
 ===========  ======  ==================================  =================================
 
-The three clocks are asynchronous. The crossings are:
+The three clocks are asynchronous. ``clk`` and ``afe_clk`` may each be up to 1% from their nominal
+frequencies, in any phase. The crossings are:
 
 ================================  =====================================================================
 crossing                          scheme
@@ -455,9 +464,14 @@ fast       0.13 ns   -0.10 ns   2.18 ns
 
 The SPI port bounds ``spi_sck`` only loosely. ``spi_miso`` is launched on the rising edge and must
 arrive within 50 - 1.5 - 22.5 = 26 ns, and its path from the clock pin (clock to output, a buffer and
-the pad into 10 pF) takes 5.96 ns at the slow corner, so the tree may take 20 ns. ``spi_mosi`` has a
-minimum input delay of 0, which no tree meets on its own, so its hold rests on delay cells on the input
-path and is left to the sign-off hold check.
+the pad into 10 pF) takes 5.96 ns at the slow corner, so the tree may take 20 ns. ``spi_mosi`` is
+constrained from the falling edge of ``spi_sck``, on which a mode-0 host launches each bit, and the chip
+samples it on the next rising edge. Its input budget of 45% of the period counts from that falling edge,
+so at 20 MHz the bit reaches the pad 2.5 ns before the capturing edge, 1.0 ns after the 1.5 ns setup
+uncertainty. Its hold is checked against the rising edge half a period before the launch, so the input
+path needs no delay cells for hold. Shift mode times it from the falling edge of ``clk`` in the same way,
+because a hold check against the rising edge there would put those cells back. Its setup slack at the slow corner is +0.702 ns, into
+``u_spi.reading_reg`` (``make mosi-report``, run ``release-2-1``).
 
 No budget bounds the skew of ``afe_clk`` and ``spi_sck`` beyond their port registers, which sign-off
 holds within 0.5 ns of the mean clock arrival over all of their clock's registers (1.2 ns in shift).
@@ -529,7 +543,8 @@ cycles that use a memory.
 
 Memory BIST runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) over all ten macros at
 once through their BIST ports, port A of the 2P macros, followed by a read of every word through port B
-of the 2P macros. It takes about 5,700 cycles. A start is refused while a frame runs.
+of the 2P macros. It takes about 5,700 cycles. A start is refused while a frame runs. ``u_mbist`` hands
+the result of each run to ``u_regs``, which holds that of the last run that ended for ``BIST_STATUS``.
 
 Floorplan
 ---------
@@ -592,7 +607,11 @@ The RTL is frozen at release 1.2's commit (9fca972). A later change to the RTL n
 report, a review or a failing test, and its run record names that reason. Release 1.1 changed
 ``u_afe``, ``u_pathproc``, ``u_regs``, ``u_seq`` and their wiring in ``otc_chip`` for design review case
 S3, and release 1.2 changed ``otc_clock_mux`` alone, for idle power (Power): each wrapper gates its test
-clock with ``test_mode``. Release 2.0 lays that RTL out again on the outline above.
+clock with ``test_mode``. Release 2.0 lays that RTL out again on the outline above. Release 2.1 changes
+``u_seq``, ``u_regs`` and their wiring in ``otc_chip`` for four failing tests of the testbench
+(``afe_reset_late``, ``bist_frame_start``, ``bist_pending_status`` and ``bist_units_reset``, Verification):
+``u_seq`` holds ``frame_run`` low after an AFE reset late in a frame and refuses a BIST start that meets
+a frame start, and ``u_regs`` shows a waiting BIST start as busy and holds the last BIST result.
 
 Macros are placed R0 (pins on the south edge) or MX (pins north) only, so that their Metal2 pins are
 reached straight, and every pin edge faces the logic that uses it across a channel of at least 180 um.
@@ -652,7 +671,7 @@ partial load from 28.3% to 23.9% (run ``register-gating``). On the routed layout
 wires, idle reads 15.1% and partial load 26.7% (run ``clean-signoff``), since the repeaters on the long
 branches of the ungated tree and its root wires toggle in idle too.
 
-In idle the ungated root of ``clk`` drives 114 sinks. They stay on it because each must see every
+In idle the ungated root of ``clk`` drives 115 sinks (run ``release-2-1``). They stay on it because each must see every
 cycle or loads too rarely in too small a group for a gate of its own to pay:
 
 =================================  =====  ===========================================================
@@ -660,12 +679,12 @@ sinks                              count  reason
 =================================  =====  ===========================================================
 unit gates and their enable flops     18  they open the gated trees
 ``u_regs.u_cg_unmix``                  2  as the unit gates, for the ``UNMIX`` weights
-register gates from synthesis         19  one per group of four or more flops of ``u_seq`` and
+register gates from synthesis         20  one per group of four or more flops of ``u_seq`` and
                                           ``u_regs`` that share a load enable
-``u_seq`` flops                       34  synchronizers of ``vsync``, AFE busy and error, edge
+``u_seq`` flops                       35  synchronizers of ``vsync``, AFE busy and error, edge
                                           detectors, and control bits that load in every cycle or
                                           in groups of fewer than four
-``u_regs`` flops                      22  the ``spi_cs_n`` and SPI request synchronizers, the
+``u_regs`` flops                      21  the ``spi_cs_n`` and SPI request synchronizers, the
                                           interrupt and BIST handshake bits, the soft reset bits
 ``u_clk_rst``, ``u_units_rst``         4  reset synchronizers
 FIFO read side                        13  the write pointer's Gray synchronizers, ``u_fifo_rd_rst``
@@ -812,6 +831,16 @@ outputs must hold until the next rising edge of ``clk`` and then step once an ed
 already open in ``func`` passes the rest of the ``clk`` pulse at once, and the outputs move early. This
 catches mutant 21 of the sign-off command's draw (``u_afe_clk_mux.test_mode`` stuck at 1 at the gate's
 ``SCE``), which changes nothing at the ports in steady ``func``.
+
+Sign-off takes at most twelve runs, so four runs follow their first test, after a chip reset, with a
+second one named by ``+then=``. ``afe_reset_late`` resets the AFE domain in the filter phase, where the
+AFE pins must stay idle until the next frame, and then raises ``vsync`` 0 to 60 cycles after an idle AFE
+reset, where the engine must either start the frame or ignore the edge and start the next one.
+``bist_frame_start`` raises ``vsync`` 0 to 5 cycles after a ``BIST`` write, and each case must give
+exactly one of the two outcomes of the interface specification's Conflicts table.
+``bist_pending_status`` starts BIST in the clear after a units reset and in the drain after a dropped
+frame, and ``BIST_STATUS`` must read busy from the write on. ``bist_units_reset`` checks that the last
+result survives both soft resets and that a run cut off by a units reset leaves ``done`` at 0.
 
 Mutant 16 (``u_cg_iq.enable_q`` stuck at 1) holds the I/Q memories' clock gate open. ``clk_iq`` clocks
 only the two I/Q macros and their read-data flops, which copy the macros' outputs, and those change only
