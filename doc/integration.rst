@@ -102,8 +102,8 @@ Pad places
 
 Each edge's pads are spread evenly between the corner cells. The table gives each pad's centre along
 its edge in um from the die's south-west corner (y on the west and east edges, x on the north and
-south edges), from release 2.0's final layout (run ``release-2-0``). Pad cells are 80 um wide and
-180 um deep, and their bond pads (70 x 70 um) lie 70 um in from the die edge.
+south edges), from release 2.0's final layout (run ``release-2-0``), which release 2.1 keeps. Pad cells
+are 80 um wide and 180 um deep, and their bond pads (70 x 70 um) lie 70 um in from the die edge.
 
 ======  =======  ==================================================================================
 edge    pitch    centres
@@ -194,7 +194,7 @@ has an asynchronous reset, held by the level of ``rst_n`` while it is low: the `
 domains through their reset synchronizers, and the SPI frame logic through its own reset, low while
 ``rst_n`` is low or ``spi_cs_n`` is high, with no ``spi_sck`` edge needed. Only data registers that are
 written before they are read (the SRAMs' read-data flops and the peak finder's window) and the SRAMs
-themselves have no reset, so the path records are loaded at step 6. In run ``release-2-0-1`` every run
+themselves have no reset, so the path records are loaded at step 6. In run ``release-2-1`` every run
 of the testbench passed from 20 seeds of random initial values and from all ones (``make random-init``),
 with every asynchronous reset net of the chip falling with ``rst_n`` in each, and the four-state reset
 run on the final netlist (``make xcheck``) found no control output unknown after reset.
@@ -261,31 +261,32 @@ The core has one supply, so VDD and VSS each carry the whole core current and th
 same on both rails. Drop and power are solved at the typical corner on extracted wires, the drop at the
 power of the backprojection phase with each rail fed at its pads alone. Power figures that include the
 SRAMs rest on the kit's typical SRAM power tables and are estimates. The electromigration figures are
-at 1.25 times the backprojection power of sign-off's IR run. Every row is release 2.0's, from run
-``release-2-0`` (commit 5aca749, record ``runs/2026-12-24-release-2-0.rst``).
+at 1.25 times the backprojection power of sign-off's IR run. Every row is release 2.1's, from run
+``release-2-1`` (record ``runs/2026-12-25-release-2-1.rst``).
 
 ==================================  ===================  ===================  =========  ===================
 figure                              VDD                  VSS                  limit      run
 ==================================  ===================  ===================  =========  ===================
-power in the drop solve             22.400 mW            22.400 mW                       ``release-2-0``
-worst static drop at that power     1.79 mV (0.149%)     1.71 mV (0.142%)     19.2 mV    ``release-2-0``
-average static drop at that power   1.04 mV              1.10 mV                         ``release-2-0``
-worst static drop at 1.25 times     2.24 mV              2.14 mV              24 mV      ``release-2-0``
-supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-2-0``
-worst drop fed from one pad alone   6.05 mV (west)       5.43 mV (west)                  ``release-2-0``
-instances off the grid              0                    0                    0          ``release-2-0``
-solve power against the workload    +0.02%               +0.02%               5%         ``release-2-0``
-EM, worst wire share at 1.25 times  17.5% (Metal1)       18.7% (Metal1)       100%       ``release-2-0``
-EM, worst via share at 1.25 times   1.1% (Via1 to Via4)  1.2% (TopVia1)       100%       ``release-2-0``
-full load, core (cells 9.287 mW)    13.856 mW            13.856 mW                       ``release-2-0``
-idle, core (cells 1.111 mW)         1.115 mW             1.115 mW                        ``release-2-0``
-idle cells against full-load cells  12.0%                12.0%                15%        ``release-2-0``
-partial load, core                  3.493 mW (25.2%)     3.493 mW (25.2%)     35%        ``release-2-0``
-slot phase, core                    11.473 mW            11.473 mW                       ``release-2-0``
-readout phase, core                 29.948 mW            29.948 mW                       ``release-2-0``
-filter phase, core                  24.353 mW            24.353 mW                       ``release-2-0``
-backprojection phase, core          22.395 mW            22.395 mW                       ``release-2-0``
-peak finder phase, core             15.362 mW            15.362 mW                       ``release-2-0``
+power in the drop solve             22.300 mW            22.300 mW                       ``release-2-1``
+worst static drop at that power     1.69 mV (0.141%)     1.73 mV (0.144%)     19.2 mV    ``release-2-1``
+average static drop at that power   1.04 mV              1.10 mV                         ``release-2-1``
+worst static drop at 1.25 times     2.11 mV              2.16 mV              24 mV      ``release-2-1``
+supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-2-1``
+worst drop fed from one pad alone   6.02 mV (west)       5.41 mV (west)                  ``release-2-1``
+instances off the grid              0                    0                    0          ``release-2-1``
+solve power against the workload    +0.21%               +0.21%               5%         ``release-2-1``
+EM, worst wire share at 1.25 times  11.7% (Metal1)       18.0% (Metal1)       100%       ``release-2-1``
+EM, worst via share at 1.25 times   1.1% (Via1 to Via4)  1.2% (TopVia1)       100%       ``release-2-1``
+full load, core (cells 9.288 mW)    13.857 mW            13.857 mW                       ``release-2-1``
+idle, core (cells 1.122 mW)         1.126 mW             1.126 mW                        ``release-2-1``
+idle cells against full-load cells  12.1%                12.1%                15%        ``release-2-1``
+partial load, core                  3.502 mW (25.3%)     3.502 mW (25.3%)     35%        ``release-2-1``
+slot phase, core                    11.504 mW            11.504 mW                       ``release-2-1``
+readout phase, core                 30.125 mW            30.125 mW                       ``release-2-1``
+filter phase, core                  24.289 mW            24.289 mW                       ``release-2-1``
+backprojection phase, core          22.254 mW            22.254 mW                       ``release-2-1``
+peak finder phase, core             15.489 mW            15.489 mW                       ``release-2-1``
 ==================================  ===================  ===================  =========  ===================
 
-The pads draw 0.013 to 0.155 mW by phase on their own (run ``release-2-0``) and are left out of every figure above.
+The pads draw 0.013 to 0.155 mW by phase on their own (run ``release-2-1``) and are left out of every
+figure above.

@@ -773,24 +773,24 @@ TopVia1               1.4 mA per cut
 TopVia2               10 mA per cut
 ====================  ==============================
 
-On release 2.0's layout (run ``release-2-0``) the worst shares at 1.25 times the backprojection power
+On release 2.1's layout (run ``release-2-1``) the worst shares at 1.25 times the backprojection power
 are:
 
 ====  =============================================  =============================================
 rail  worst wire                                     worst via
 ====  =============================================  =============================================
-VDD   Metal1 rail at (1663.6, 1444.0) um under       Via1 to Via4 stack under a TopMetal1 strap
-      ``u_sino1``, 0.077 mA in 0.44 um, 17.5%        at (1736.0, 1444.0) um, 4.5 uA per cut, 1.1%
-VSS   Metal1 rail at (2323.6, 578.3) um, between     TopVia1 array, 17 uA per cut, 1.2%
-      the last strap and the ring, 0.082 mA, 18.7%
+VDD   Metal1 rail at (2061.8, 1179.4) um in the      Via1 to Via4 stack under a TopMetal1 strap
+      east strip, 0.052 mA in 0.44 um, 11.7%         at (2136.0, 1194.5) um, 4.4 uA per cut, 1.1%
+VSS   Metal1 rail at (2324.1, 578.3) um, between     TopVia1 array, 16 uA per cut, 1.2%
+      the last strap and the ring, 0.079 mA, 18.0%
 ====  =============================================  =============================================
 
-The VDD rail feeds 16 cells of the bank's wrapper and six buffers of the ``clk_recon`` and ``clk_sino``
-trees in the centre channel, and the VSS rail nine image read registers at the core's east edge. The
-narrower pin metal of the cells next to the rails reaches 14.2% (VDD) and 15.0% (VSS), and every
-TopMetal wire stays under 3%. The LEF gives no unit for the cut layers. We read their values per cut,
-and read per um2 of cut area instead they would put the worst via at 31%. With every limit cut to a
-tenth the check fails, at 128% and 214% on Metal1 (``make em-check-test``).
+The VDD rail feeds about 20 gates and four registers of lane 1 of ``u_recon`` and three clock leaf
+buffers, and the VSS rail seven image read registers at the core's east edge. The narrower pin metal of
+the cells next to the rails reaches 16.2% (VDD) and 17.6% (VSS), and every TopMetal wire stays under
+3%. The LEF gives no unit for the cut layers. We read their values per cut, and read per um2 of cut
+area instead they would put the worst via at about 30%. With every limit cut to a
+tenth the check fails, at 117% and 180% on Metal1 (``make em-check-test``).
 
 Scan stitch and test enables
 ----------------------------
