@@ -104,15 +104,39 @@ proc move_into_region {insts} {
   }
 }
 
-proc report_region {insts} {
+# whole cell inside the region's box
+proc outside_region {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign $::ungated_region rx1 ry1 rx2 ry2
+  set box [$inst getBBox]
+  return [expr {[$box xMin] < $rx1 * $dbu || [$box xMax] > $rx2 * $dbu || [$box yMin] < $ry1 * $dbu
+    || [$box yMax] > $ry2 * $dbu}]
+}
+
+# Moves the sinks that legalization left outside the region back in, and returns how many it moved.
+# The rows along the region's edges are full, so each goes to the region's middle row at its own x.
+proc return_to_region {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $::ungated_region rx1 ry1 rx2 ry2
+  set middle [expr {round(($ry1 + $ry2) / 2.0 * $dbu)}]
+  set moved 0
+  foreach inst $insts {
+    if {![outside_region $inst]} {
+      continue
+    }
+    set x [lindex [$inst getLocation] 0]
+    set left [expr {round(($rx1 + 5.0) * $dbu)}]
+    set right [expr {round(($rx2 - 5.0) * $dbu) - [[$inst getMaster] getWidth]}]
+    $inst setLocation [expr {min(max($x, $left), $right)}] $middle
+    incr moved
+  }
+  return $moved
+}
+
+proc report_region {insts} {
   set outside 0
   foreach inst $insts {
-    lassign [$inst getLocation] x y
-    if {$x < $rx1 * $dbu || $x > $rx2 * $dbu || $y < $ry1 * $dbu || $y > $ry2 * $dbu} {
-      incr outside
-    }
+    incr outside [outside_region $inst]
   }
   puts "ungated sinks outside the east region: $outside of [llength $insts]"
 }
@@ -154,11 +178,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # legalization
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+# The legalizer does not hold cells to a region, and on the first layout of release 2.1 it left two
+# of the 115 sinks in the rows under the region's bottom edge. Such sinks are moved back in and the
+# design is legalized again.
 set region [[ord::get_db_block] findRegion ungated_east]
 if {$region eq "NULL"} {
   error "the database has no region ungated_east"
@@ -166,6 +188,19 @@ if {$region eq "NULL"} {
 set box [lindex [$region getBoundaries] 0]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set ungated_region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+for {set round 1} {$round <= 3} {incr round} {
+  set moved [return_to_region [$region getRegionInsts]]
+  if {$moved == 0} {
+    break
+  }
+  puts "ungated sinks moved back into the east region after legalization: $moved"
+  detailed_placement
+}
+optimize_mirroring
+check_placement -verbose
+global_connect
 report_region [$region getRegionInsts]
 
 estimate_parasitics -placement
