@@ -471,7 +471,7 @@ so at 20 MHz the bit reaches the pad 2.5 ns before the capturing edge, 1.0 ns af
 uncertainty. Its hold is checked against the rising edge half a period before the launch, so the input
 path needs no delay cells for hold. Shift mode times it from the falling edge of ``clk`` in the same way,
 because a hold check against the rising edge there would put those cells back. Its setup slack at the slow corner is +0.702 ns, into
-``u_spi.reading_reg`` (``make mosi-report``, run ``release-2-1``).
+``u_spi.reading_reg`` (``make mosi-report``, run ``candidate-2-1``).
 
 No budget bounds the skew of ``afe_clk`` and ``spi_sck`` beyond their port registers, which sign-off
 holds within 0.5 ns of the mean clock arrival over all of their clock's registers (1.2 ns in shift).
@@ -671,7 +671,7 @@ partial load from 28.3% to 23.9% (run ``register-gating``). On the routed layout
 wires, idle reads 15.1% and partial load 26.7% (run ``clean-signoff``), since the repeaters on the long
 branches of the ungated tree and its root wires toggle in idle too.
 
-In idle the ungated root of ``clk`` drives 115 sinks (run ``release-2-1``). They stay on it because each must see every
+In idle the ungated root of ``clk`` drives 115 sinks (run ``candidate-2-1``). They stay on it because each must see every
 cycle or loads too rarely in too small a group for a gate of its own to pay:
 
 =================================  =====  ===========================================================
@@ -773,7 +773,7 @@ TopVia1               1.4 mA per cut
 TopVia2               10 mA per cut
 ====================  ==============================
 
-On release 2.1's layout (run ``release-2-1``) the worst shares at 1.25 times the backprojection power
+On release 2.1's candidate layout (run ``candidate-2-1``) the worst shares at 1.25 times the backprojection power
 are:
 
 ====  =============================================  =============================================

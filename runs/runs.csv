@@ -47,3 +47,7 @@ release-2-0,2026-12-24,5aca749,6_final,0.066,0.000,0.018,0,0,867691,"make signof
 extra-drc-2-0,2026-12-24,5aca749,6_final,,,,,0,,"make extra-drc on release-2-0's GDS (sha256 ebee1325...): PASS drc 3 of 3 (863 rules) in 2,620 s, 0 markers, beside the sign-off run and the release run"
 release-2-0-1,2026-12-24,fc95ad4,6_final,0.066,0.000,0.018,0,0,867691,"make signoff on a clean clone of the release 2.0.1 commit (testbench power-up and four runs from random values; RTL and flow of 2.0), 8 threads, 130 min: SIGNOFF OPEN on the routing tool row alone (28 passed), OWN CHECKS PASS with random-init 273 of 273; release run SIGNOFF FAIL on routing alone (29 passed, record 22 of 22); every database and flow report has release-2-0's sha256, GDS sha256 3b560556... against ebee1325... (same elements; dates and fill order, make gds-compare); gatesim 24 of 24, mutants 29 of 30, control 20 of 20"
 extra-drc-2-0-1,2026-12-24,fc95ad4,6_final,,,,,0,,"kit's extra DRC rules on release-2-0-1's GDS beside its sign-off run (signoff_extra_drc, 4 threads): PASS drc 3 of 3 (863 rules) in 3,421 s, 0 markers"
+trial-mosi-2-1,2026-12-25,e4b5c2a,4_2_shift,,,,,,,"release 2.0.1's RTL with spi_mosi from the falling spi_sck edge in func.sdc alone, stopped after the tree stage: MOSI setup -2.058 ns at the slow corner through four dlygate4sd3 (2.62 ns), which the shift mode's rising-edge hold check (+0.080 ns at fast) had put there; shift.sdc then also times spi_mosi from the falling clk edge"
+first-layout-2-1,2026-12-25,8be0173,6_final,0.196,0.000,0.005,0,0,870988,"first layout of the repaired RTL (bench without the four new tests), make signoff, 8 threads: SIGNOFF OPEN on the routing tool row alone (28 passed), OWN CHECKS PASS; control mutant 105 (test_rst_n inverted in u_units_rst's flop reset) survived, control 19 of 20; MOSI setup +0.702 ns with no delay cell; hand-off func SDC +0.196/+0.124 ns, flow func.sdc outside the flow -1.075/-0.413 ns; same 6_final.odb sha256 as release-2-1"
+candidate-2-1,2026-12-25,2eb2dbe,6_final,0.196,0.000,0.005,0,0,870988,"make signoff on a clean clone of 47c3918 (8 threads, 144 min beside other runs): SIGNOFF OPEN on the routing tool row alone (28 passed), OWN CHECKS PASS; --record run at 31e86dc SIGNOFF OPEN, mutants 29 of 30 and control 20 of 20; random-init 273 of 273; release run at 2eb2dbe SIGNOFF FAIL on routing alone (29 passed, record 22 of 22); MOSI +0.702 ns; not the release: CI's floorplan check found 2 of 115 ungated sinks under the east region's bottom edge after legalization (fixed in the flow at 74f9d71)"
+extra-drc-candidate-2-1,2026-12-25,47c3918,6_final,,,,,0,,"kit's extra DRC rules on candidate-2-1's GDS beside its sign-off runs (4 threads): PASS drc 3 of 3 (863 rules) in 3,552 s, 0 markers"
