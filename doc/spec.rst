@@ -470,8 +470,8 @@ samples it on the next rising edge. Its input budget of 45% of the period counts
 so at 20 MHz the bit reaches the pad 2.5 ns before the capturing edge, 1.0 ns after the 1.5 ns setup
 uncertainty. Its hold is checked against the rising edge half a period before the launch, so the input
 path needs no delay cells for hold. Shift mode times it from the falling edge of ``clk`` in the same way,
-because a hold check against the rising edge there would put those cells back. Its setup slack at the slow corner is +0.702 ns, into
-``u_spi.reading_reg`` (``make mosi-report``, run ``candidate-2-1``).
+because a hold check against the rising edge there would put those cells back. Its setup slack at the slow corner is +0.641 ns, into
+``u_spi.reading_reg`` (``make mosi-report``, run ``release-2-1``).
 
 No budget bounds the skew of ``afe_clk`` and ``spi_sck`` beyond their port registers, which sign-off
 holds within 0.5 ns of the mean clock arrival over all of their clock's registers (1.2 ns in shift).
@@ -671,7 +671,7 @@ partial load from 28.3% to 23.9% (run ``register-gating``). On the routed layout
 wires, idle reads 15.1% and partial load 26.7% (run ``clean-signoff``), since the repeaters on the long
 branches of the ungated tree and its root wires toggle in idle too.
 
-In idle the ungated root of ``clk`` drives 115 sinks (run ``candidate-2-1``). They stay on it because each must see every
+In idle the ungated root of ``clk`` drives 115 sinks (run ``release-2-1``). They stay on it because each must see every
 cycle or loads too rarely in too small a group for a gate of its own to pay:
 
 =================================  =====  ===========================================================
@@ -773,24 +773,24 @@ TopVia1               1.4 mA per cut
 TopVia2               10 mA per cut
 ====================  ==============================
 
-On release 2.1's candidate layout (run ``candidate-2-1``) the worst shares at 1.25 times the backprojection power
+On release 2.1's layout (run ``release-2-1``) the worst shares at 1.25 times the backprojection power
 are:
 
 ====  =============================================  =============================================
 rail  worst wire                                     worst via
 ====  =============================================  =============================================
-VDD   Metal1 rail at (2061.8, 1179.4) um in the      Via1 to Via4 stack under a TopMetal1 strap
-      east strip, 0.052 mA in 0.44 um, 11.7%         at (2136.0, 1194.5) um, 4.4 uA per cut, 1.1%
+VDD   Metal1 rail at (1664.1, 1444.0) um under       Via1 to Via4 stack under a TopMetal1 strap
+      ``u_sino1``, 0.065 mA in 0.44 um, 14.7%        at (2136.0, 1156.7) um, 4.0 uA per cut, 1.0%
 VSS   Metal1 rail at (2324.1, 578.3) um, between     TopVia1 array, 16 uA per cut, 1.2%
-      the last strap and the ring, 0.079 mA, 18.0%
+      the last strap and the ring, 0.080 mA, 18.1%
 ====  =============================================  =============================================
 
-The VDD rail feeds about 20 gates and four registers of lane 1 of ``u_recon`` and three clock leaf
-buffers, and the VSS rail seven image read registers at the core's east edge. The narrower pin metal of
-the cells next to the rails reaches 16.2% (VDD) and 17.6% (VSS), and every TopMetal wire stays under
+The VDD rail feeds 15 tie cells of the bank's wrapper, a read register and six buffers, three of them in
+the ``clk_recon`` and ``clk_sino`` trees, and the VSS rail seven image read registers at the core's east
+edge. The narrower pin metal of the cells next to the rails reaches 18.9% (VDD) and 17.7% (VSS), and every TopMetal wire stays under
 3%. The LEF gives no unit for the cut layers. We read their values per cut, and read per um2 of cut
 area instead they would put the worst via at about 30%. With every limit cut to a
-tenth the check fails, at 117% and 180% on Metal1 (``make em-check-test``).
+tenth the check fails, at 147% and 181% on Metal1 (``make em-check-test``).
 
 Scan stitch and test enables
 ----------------------------

@@ -51,3 +51,5 @@ trial-mosi-2-1,2026-12-25,e4b5c2a,4_2_shift,,,,,,,"release 2.0.1's RTL with spi_
 first-layout-2-1,2026-12-25,8be0173,6_final,0.196,0.000,0.005,0,0,870988,"first layout of the repaired RTL (bench without the four new tests), make signoff, 8 threads: SIGNOFF OPEN on the routing tool row alone (28 passed), OWN CHECKS PASS; control mutant 105 (test_rst_n inverted in u_units_rst's flop reset) survived, control 19 of 20; MOSI setup +0.702 ns with no delay cell; hand-off func SDC +0.196/+0.124 ns, flow func.sdc outside the flow -1.075/-0.413 ns; same 6_final.odb sha256 as release-2-1"
 candidate-2-1,2026-12-25,2eb2dbe,6_final,0.196,0.000,0.005,0,0,870988,"make signoff on a clean clone of 47c3918 (8 threads, 144 min beside other runs): SIGNOFF OPEN on the routing tool row alone (28 passed), OWN CHECKS PASS; --record run at 31e86dc SIGNOFF OPEN, mutants 29 of 30 and control 20 of 20; random-init 273 of 273; release run at 2eb2dbe SIGNOFF FAIL on routing alone (29 passed, record 22 of 22); MOSI +0.702 ns; not the release: CI's floorplan check found 2 of 115 ungated sinks under the east region's bottom edge after legalization (fixed in the flow at 74f9d71)"
 extra-drc-candidate-2-1,2026-12-25,47c3918,6_final,,,,,0,,"kit's extra DRC rules on candidate-2-1's GDS beside its sign-off runs (4 threads): PASS drc 3 of 3 (863 rules) in 3,552 s, 0 markers"
+release-2-1,2026-12-25,f364ebc,6_final,0.156,0.000,0.020,0,0,870792,"make signoff on a clean clone of 74f9d71 (the placement step takes back the ungated sinks that legalization leaves outside the east region), 8 threads, 151 min: SIGNOFF OPEN on the routing tool row alone (28 passed), OWN CHECKS PASS (random-init 273 of 273, MOSI setup +0.641 ns, hand-off SDC propagated in both modes); floorplan check 115 of 115 sinks in the region; release run at f364ebc SIGNOFF FAIL on routing alone (29 passed, record 22 of 22); gatesim 24 of 24, mutants 29 of 30, control 20 of 20"
+extra-drc-2-1,2026-12-25,74f9d71,6_final,,,,,0,,"kit's extra DRC rules on release-2-1's GDS beside its sign-off runs (4 threads): PASS drc 3 of 3 (863 rules) in 3,488 s, 0 markers"

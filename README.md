@@ -15,9 +15,9 @@ on which a mode-0 host launches it, and the hand-off SDC files propagate their c
 Release 2.0 laid out the RTL frozen at release 1.2 on the outline that gives 52% utilization after
 placement (the specification's Floorplan section).
 
-![otc_chip after routing, run candidate-2-1](runs/2026-12-25-candidate-2-1.png)
+![otc_chip after routing, run release-2-1](runs/2026-12-25-release-2-1.png)
 
-The final layout of run `candidate-2-1`, with the path memories along the
+The final layout of run `release-2-1`, with the path memories along the
 north edge, the I/Q memories and the unmixing in the south-west, the sinogram banks around the
 reconstruction in the 546 um centre channel and the wider east strip, and the image memory in the
 south-east.
@@ -26,6 +26,7 @@ south-east.
 
 | release | commit | sign-off run | `make signoff` | release run (`--release`) | kit's extra DRC rules |
 |---|---|---|---|---|---|
+| 2.1 | f364ebc (layout built at 74f9d71) | [`release-2-1`](runs/2026-12-25-release-2-1.rst) | `SIGNOFF OPEN` (open: routing) | `SIGNOFF FAIL` (failed: routing; record 22 of 22) | pass, 0 markers, 863 rules, 3,488 s (`make extra-drc`'s run in `release-2-1`) |
 | 2.1 candidate | 2eb2dbe (layout built at 47c3918) | [`candidate-2-1`](runs/2026-12-25-candidate-2-1.rst) | `SIGNOFF OPEN` (open: routing) | `SIGNOFF FAIL` (failed: routing; record 22 of 22) | pass, 0 markers, 863 rules, 3,552 s (`make extra-drc`'s run in `candidate-2-1`) |
 | 2.0.1 | fc95ad4 (layout of 2.0) | [`release-2-0-1`](runs/2026-12-24-release-2-0-1.rst) | `SIGNOFF OPEN` (open: routing) | `SIGNOFF FAIL` (failed: routing; record 22 of 22) | pass, 0 markers, 863 rules, 3,421 s (`make extra-drc`'s run in `release-2-0-1`) |
 | 2.0 | 5aca749 | [`release-2-0`](runs/2026-12-24-release-2-0.rst) | `SIGNOFF OPEN` (open: routing) | `SIGNOFF FAIL` (failed: routing; record 22 of 22) | pass, 0 markers, 863 rules, 2,620 s (`make extra-drc` in `release-2-0`) |
@@ -40,10 +41,10 @@ runs' results on their own commits and were not run again for release 2.1. Relea
 both modes and the hand-off SDC files. Its testbench adds four tests that fail on release 2.0.1, each run
 after an existing test (`+then=`), since the sign-off command takes at most twelve runs. Release 2.0.1
 changed the testbench alone: its power-up gives every asynchronous reset a falling edge in a two-state
-simulation, and four of its runs start from random values. The candidate layout of release 2.1 fails
-the floorplan check (`make floorplan-check`, in CI): legalization left two of the 115 ungated clock
-sinks in the rows under the east region's bottom edge. The flow moves them back in from commit
-74f9d71, whose layout has not yet been built. No release is signed off by
+simulation, and four of its runs start from random values. Release 2.1's first full layout (run
+`candidate-2-1`, commit 2eb2dbe) failed the floorplan check in CI: legalization left two of the 115
+ungated clock sinks under the east region's bottom edge. From commit 74f9d71 the flow moves such sinks
+back in and legalizes again, and run `release-2-1` is that layout. No release is signed off by
 the sign-off command, because `--release` allows nothing open and each release run fails on the
 `tool:` row of the routing check's `top_layer` item alone (Open items). Every other check passed in
 each run, `record` included, and so did every own check (`OWN CHECKS PASS`). Release 1.2.1 was a
@@ -55,50 +56,47 @@ carries the ECO. The release notes in each run record tell how the release was r
 
 ## Targets
 
-Release 2.1 has no layout of its own yet. Every figure comes from the candidate layout, run `candidate-2-1`
-(`make signoff` from a clean checkout of commit 47c3918 with an empty build folder, then on that build the sign-off run with `--record` and `make random-init` at commit 31e86dc and the release run at commit 2eb2dbe, which change the testbench and documents only) unless a row names another run. Power figures rest on the kit's typical SRAM power tables and are estimates.
+Release 2.1 is not signed off, on its `tool:` row alone. Every figure comes from run `release-2-1`
+(`make signoff` from a clean checkout of commit 74f9d71 with an empty build folder, and the release run
+at commit f364ebc on that build, which adds `runs/signoff.csv`) unless a row names another run. Power figures rest on the kit's typical SRAM power tables and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| weak path's share of a touch on a stronger path of its detector, 4 to 1 and 1 to 1 | +-1% | 0.00% on the model (`make coupling-unequal`) and through the RTL with the sampling lag (bench `soft_afe`) | `candidate-2-1` |
-| coupling between the tones of a slot | 0.1% | 0.018% worst pair (`tests/cases/coupling.txt`, `make model-check`) | `candidate-2-1` |
-| core clock setup, slow corner, 3% uncertainty, 5% OCV, extracted | 8.62 ns | +0.196 ns (`scan_in[0]` to `u_afe.sample_data[0]_reg/SCD`); worst functional path +0.516 ns (`u_regs.irq_reg` to `irq`) | `candidate-2-1` |
-| SPI input setup, slow corner, from the falling `spi_sck` edge | 50 ns, 45% input budget | +0.702 ns (`spi_mosi` to `u_spi.reading_reg`, `make mosi-report`), no delay cell on the input | `candidate-2-1` |
-| shift setup, 25 MHz | 40 ns | +2.468 ns | `candidate-2-1` |
-| hold, every corner, func and shift | 0 with 50 ps uncertainty | +0.005 ns (fast corner) | `candidate-2-1` |
-| AFE and SPI port budgets | 22.4 ns, min 2 ns, and 45% | in the SDC, sdc and constrained checks pass | `candidate-2-1` |
-| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.494 ns at the slow corner (`emit_tone[7]`) | `candidate-2-1` |
-| AFE input hold, fast corner | 0 | met by 2.843 ns (`afe_data[10]`) | `candidate-2-1` |
-| clock insertion delay and skew, slow corner | the specification's bounds | `clk` spread 3.678 ns (6.5) over 5,921 sinks, `afe_clk` skew 0.420 ns (2.55), `spi_sck` skew 0.337 ns | `candidate-2-1` |
-| port skew, clock-pin slew | 0.5 ns (1.2 in shift), 150 ps typical | 0.321 ns in func, 0.371 ns in shift, 138.98 ps (clocks 16 of 16) | `candidate-2-1` |
-| slew, capacitance and fanout | Liberty limits | electrical 19 of 19 | `candidate-2-1` |
-| hand-off constraints on the routed netlist | every clock propagated without the flow | both modes' SDC in a fresh timer on the hand-off netlist and SPEF, func setup +0.196 ns (`make handoff-sdc-check`, which fails on the flow's own SDC) | `candidate-2-1` |
-| die | 7,100,000 to 7,400,000 um2 (locked goal) | 2,686 um square, 7,214,596 um2 | `candidate-2-1` |
-| ungated clock sinks in the east region beside the clock pad | every one | 113 of 115: `u_cg_path.u_gate` and `u_cg_sino.enable_q_reg` lie under the region's bottom edge (`make floorplan-check` fails) | `candidate-2-1` |
-| core utilization | 52% after placement (51.5% to 52.5%), at most 62% final (derived) | 47.5% at the floorplan, 51.98% after placement, 54.18% final | `candidate-2-1` |
-| cells | about 38,500 by the plan (limit 64,000) | 39,249 at synthesis, 51,478 with the tree, repair, scan and diodes | `candidate-2-1` |
-| netlist against the RTL | both clock muxes' test gates' `SCE` on `test_mode` | 161 register gates on `scan_en`, 10 unit gates kept on `scan_en`, 2 test gates kept on `test_mode` (`make test-enable-check`, which fails on release 1.2's netlist) | `candidate-2-1` |
-| contacts ready after the last sample | 93,000 cycles at 2 lanes | 69,521 cycles (bench `workload`) | `candidate-2-1` |
-| slot readout within its gap | 1,000 of 1,160 cycles | 789 cycles | `candidate-2-1` |
-| idle standard-cell power | 15% of full load (release 1.2's goal 13.0%) | 12.1% (1.122 of 9.288 mW) | `candidate-2-1` |
-| partial-load power, SRAMs included | 35% of full load (release 1.2's goal 26.5%) | 25.3% (3.502 of 13.857 mW) | `candidate-2-1` |
-| memory BIST on the final netlist, and with one stuck cell | pass, and the faulty macro alone fails | gatesim 24 of 24, 11 of 11 fault runs failing their own macro alone | `candidate-2-1` |
-| scan shift through every chain, four-state reset | pass | four chains of 1,597 flops, no control output unknown after reset | `candidate-2-1` |
-| LVS | clean | 26 of 26 items | `candidate-2-1` |
-| DRC | no marker | 3 of 3 decks (851 `Pad.fR_*` markers of the kit's pad ring noted and not counted), extra rules 0 markers (863 rules, 3,552 s) | `candidate-2-1` |
-| static IR drop per rail | 2% (24 mV) at 1.25 x | VDD 1.69 mV, VSS 1.73 mV (2.11 and 2.16 mV at 1.25 x), IR check 2 of 2 | `candidate-2-1` |
-| electromigration per rail | LEF limits | worst wire 11.7% (VDD) and 18.0% (VSS), 17.6% on a cell pin's Metal1 | `candidate-2-1` |
-| signal wiring above Metal5 | none | 0 of 51,823 signal and clock nets (`make layer-check`) | `candidate-2-1` |
-| power-up from random initial values | every run passes, every asynchronous reset falls with `rst_n` | 273 of 273 runs from seeds 1 to 20 and all ones (`make random-init` at commit 31e86dc); sign-off bench 17 of 17 with four runs from random values, gatesim 24 of 24 | `candidate-2-1` |
-| mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | 29 of 30 caught, control 20 of 20 (105 by bench `reset_spi`), survivor 16 (Open items) | `candidate-2-1` |
+| weak path's share of a touch on a stronger path of its detector, 4 to 1 and 1 to 1 | +-1% | 0.00% on the model (`make coupling-unequal`) and through the RTL with the sampling lag (bench `soft_afe`) | `release-2-1` |
+| coupling between the tones of a slot | 0.1% | 0.018% worst pair (`tests/cases/coupling.txt`, `make model-check`) | `release-2-1` |
+| core clock setup, slow corner, 3% uncertainty, 5% OCV, extracted | 8.62 ns | +0.156 ns (`scan_in[0]` to `u_afe.sample_data[0]_reg/SCD`); worst functional path +0.553 ns (`u_regs.irq_reg` to `irq`) | `release-2-1` |
+| SPI input setup, slow corner, from the falling `spi_sck` edge | 50 ns, 45% input budget | +0.641 ns (`spi_mosi` to `u_spi.reading_reg`, `make mosi-report`), no delay cell on the input | `release-2-1` |
+| shift setup, 25 MHz | 40 ns | +2.375 ns | `release-2-1` |
+| hold, every corner, func and shift | 0 with 50 ps uncertainty | +0.020 ns (fast corner) | `release-2-1` |
+| AFE and SPI port budgets | 22.4 ns, min 2 ns, and 45% | in the SDC, sdc and constrained checks pass | `release-2-1` |
+| AFE outputs after the `afe_clk` pad edge, into 10 pF | 12 ns | 7.657 ns at the slow corner (`emit_slot[0]`) | `release-2-1` |
+| AFE input hold, fast corner | 0 | met by 2.842 ns (`afe_data[10]`) | `release-2-1` |
+| clock insertion delay and skew, slow corner | the specification's bounds | `clk` spread 3.701 ns (6.5) over 5,921 sinks, `afe_clk` skew 0.420 ns (2.55), `spi_sck` skew 0.333 ns | `release-2-1` |
+| port skew, clock-pin slew | 0.5 ns (1.2 in shift), 150 ps typical | 0.322 ns in func, 0.437 ns in shift, 123.22 ps (clocks 16 of 16) | `release-2-1` |
+| slew, capacitance and fanout | Liberty limits | electrical 19 of 19 | `release-2-1` |
+| hand-off constraints on the routed netlist | every clock propagated without the flow | both modes' SDC in a fresh timer on the hand-off netlist and SPEF, func setup +0.156 ns (`make handoff-sdc-check`, which fails on the flow's own SDC) | `release-2-1` |
+| die | 7,100,000 to 7,400,000 um2 (locked goal) | 2,686 um square, 7,214,596 um2 | `release-2-1` |
+| ungated clock sinks in the east region beside the clock pad | every one | 115 of 115 (`make floorplan-check` on this placement; run `candidate-2-1`: 113 of 115) | `release-2-1` |
+| core utilization | 52% after placement (51.5% to 52.5%), at most 62% final (derived) | 47.5% at the floorplan, 51.98% after placement, 54.17% final | `release-2-1` |
+| cells | about 38,500 by the plan (limit 64,000) | 39,249 at synthesis, 51,449 with the tree, repair, scan and diodes | `release-2-1` |
+| netlist against the RTL | both clock muxes' test gates' `SCE` on `test_mode` | 161 register gates on `scan_en`, 10 unit gates kept on `scan_en`, 2 test gates kept on `test_mode` (`make test-enable-check`, which fails on release 1.2's netlist) | `release-2-1` |
+| contacts ready after the last sample | 93,000 cycles at 2 lanes | 69,521 cycles (bench `workload`) | `release-2-1` |
+| slot readout within its gap | 1,000 of 1,160 cycles | 789 cycles | `release-2-1` |
+| idle standard-cell power | 15% of full load (release 1.2's goal 13.0%) | 12.0% (1.121 of 9.302 mW) | `release-2-1` |
+| partial-load power, SRAMs included | 35% of full load (release 1.2's goal 26.5%) | 25.3% (3.504 of 13.871 mW) | `release-2-1` |
+| memory BIST on the final netlist, and with one stuck cell | pass, and the faulty macro alone fails | gatesim 24 of 24, 11 of 11 fault runs failing their own macro alone | `release-2-1` |
+| scan shift through every chain, four-state reset | pass | four chains of 1,597 flops, no control output unknown after reset | `release-2-1` |
+| LVS | clean | 26 of 26 items | `release-2-1` |
+| DRC | no marker | 3 of 3 decks (851 `Pad.fR_*` markers of the kit's pad ring noted and not counted), extra rules 0 markers (863 rules, 3,488 s) | `release-2-1` |
+| static IR drop per rail | 2% (24 mV) at 1.25 x | VDD 1.89 mV, VSS 1.73 mV (2.36 and 2.16 mV at 1.25 x), IR check 2 of 2 | `release-2-1` |
+| electromigration per rail | LEF limits | worst wire 14.7% (VDD) and 18.1% (VSS), 18.9% on a cell pin's Metal1 | `release-2-1` |
+| signal wiring above Metal5 | none | 0 of 51,821 signal and clock nets (`make layer-check`) | `release-2-1` |
+| power-up from random initial values | every run passes, every asynchronous reset falls with `rst_n` | 273 of 273 runs from seeds 1 to 20 and all ones (`make random-init`); sign-off bench 17 of 17 with four runs from random values, gatesim 24 of 24 | `release-2-1` |
+| mutants of the sign-off command's draw | 26 of 30 and 14 of 20 | 29 of 30 caught, control 20 of 20 (105 by bench `reset_spi`), survivor 16 (Open items) | `release-2-1` |
 
 ## Open items
 
-- The candidate layout of release 2.1 misses the floorplan's region rule by two sinks (Targets). The
-  flow at commit 74f9d71 moves sinks that legalization leaves outside back in (0 of 115 outside on the
-  same placement), and release 2.1's layout from it is not yet built or signed off.
-
-- `otc_chip:routing:top_layer` is a `tool:` row, tried again by run `candidate-2-1` with the same 46
+- `otc_chip:routing:top_layer` is a `tool:` row, tried again by run `release-2-1` with the same 46
   nets. The check counts each port's pin as signal wiring ('ports count too' in its help), and the 46
   signal ports are bond pads on their own TopMetal2. `make layer-check` stands in for it.
 - Mutant 16 (`u_cg_iq.enable_q` stuck at 1) survives the testbench. It holds the I/Q memories' clock
@@ -107,8 +105,8 @@ Release 2.1 has no layout of its own yet. Every figure comes from the candidate 
   The top-level testbench therefore does not check the idle clock rules themselves; it catches mutant
   21 through the test gate's effect when test mode is entered (bench `test_entry`).
 - Release 2.1's worst setup path is a scan path timed in func (`scan_in[0]` into the head of chain 0,
-  +0.196 ns), where the hold repair's buffers sit. The hold round keeps 0.1 ns of setup in its own view
-  since run `hold-round-2-0`. Hold is met by 5 ps at the fast corner (release 2.0.1: 18 ps).
+  +0.156 ns), where the hold repair's buffers sit. The hold round keeps 0.1 ns of setup in its own view
+  since run `hold-round-2-0`. Hold is met by 20 ps at the fast corner.
 - The four tests of release 2.1's repairs run at 2 lanes only, at nominal clocks. The late AFE reset is
   tested in the filter phase only, not in backprojection or the peak finder, and the BIST start after a
   drop only after a drop in slot 1, not after one in backprojection. The `vsync` sweep after an idle AFE
@@ -116,8 +114,9 @@ Release 2.1 has no layout of its own yet. Every figure comes from the candidate 
 - A frame that starts in the last few cycles of an AFE domain reset (a `vsync` edge 18 or more cycles
   after the `SOFT_RESET` write's last SCK edge) reaches `u_afe` as a rise of `frame_run` when the reset
   ends. Its slot 0 can then start up to one AFE cycle later than after an idle AFE domain.
-- The worst EM shares lie on a VDD Metal1 rail in the east strip (2,061.8, 1,179.4), loaded by about
-  20 gates and four registers of lane 1 of `u_recon` and three clock leaf buffers, and on a VSS rail at
+- The worst EM shares lie on a VDD Metal1 rail in the centre channel under `u_sino1` (1,664.1,
+  1,444.0), loaded by 15 tie cells of the bank's wrapper, a read register and six buffers, three of
+  them in the `clk_recon` and `clk_sino` trees, and on a VSS rail at
   the core's east edge between the last strap and the ring (2,324.1, 578.3), loaded by seven image read
   registers. Both are far under the limit.
 - The release configuration leaves the kit's extra DRC rules out (`decks.extra_rules = false`, as in a
@@ -127,7 +126,7 @@ Release 2.1 has no layout of its own yet. Every figure comes from the candidate 
   the clock pad's height (`make floorplan-region-test` in CI).
 - The sign-off command holds the ungated clock tree's nets to the LEF's spacing, not to the project's
   rule of twice the minimum spacing, so it does not judge that rule.
-- In run `candidate-2-1` the sign-off command left out these checks: equivalence other than with
+- In run `release-2-1` the sign-off command left out these checks: equivalence other than with
   `scan_en` and `test_mode` at 0 and of `scan_out[3:0]`, antenna at the inputs of `sg13g2_IOPadOut30mA`
   and `bondpad_70x70` (no ANTENNAGATEAREA), glitch power, corner extraction (max and min RC are nominal
   times 1.12 and 0.88), some LEF58_ENCLOSURE rules in the router's checker, Gray coding, pulse widths
@@ -149,7 +148,7 @@ OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with matplotlib (for the 
 SG13G2 kit in `$PDK_ROOT`. Every stage reruns when the content of its inputs changes, so a fresh
 checkout rebuilds from the committed files. `build/` may be a link to a scratch folder. `runs/` holds
 the table of runs, a record of each run that decided something, and in `signoff.csv` the figures that
-`signoff run --record` wrote in run `candidate-2-1`.
+`signoff run --record` wrote in run `release-2-1`.
 
 The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through placement with its report checks, the early sign-off on
