@@ -67,7 +67,7 @@
       "+test=soft_afe",
       "+test=bist_afe_errors",
       "+test=registers +then=bist_units_reset",
-      "+test=reset_spi +then=bist_pending_status",
+      "+test=reset_spi +then=bist_pending_status,afe_drop_ready",
       "+test=idle +then=afe_reset_late",
       "+test=test_entry +then=bist_frame_start",
       "+test=reset_spi +verilator+rand+reset+2 +verilator+seed+7",

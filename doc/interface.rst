@@ -397,6 +397,13 @@ from that SCK edge, a ``vsync`` edge that rises before ``clk`` edge 535 is ignor
 after edge 540 starts a frame when ``CTRL.run`` is 1 and the AFE is idle. The two limits leave room for
 a cycle in each of the synchronizers of the SPI request and of ``vsync``.
 
+A frame dropped in a slot (``STATUS.phase`` 1) by ``SOFT_RESET.afe`` is timed in the same way. The write
+starts the AFE domain reset 5 core cycles after the SCK edge that completes it, and the frame is dropped
+in that cycle. The FIFO is reset with the domain and no ``clk`` unit is left to end, so the drain takes
+its least, 64 cycles, and the sinogram clear 516 cycles after it. Counting rising ``clk`` edges from that
+SCK edge, a ``vsync`` edge that rises before ``clk`` edge 580 is ignored, and one that rises after edge 586
+starts a frame when ``CTRL.run`` is 1. A drop at any other time drains for at least as long.
+
 No port accepts a transfer while the logic behind it is in reset. AFE samples are ignored while the AFE
 domain or the ``clk`` processing units are in reset, and SPI frames while the ``clk`` domain is. A
 register access that reaches the register file in the first cycle after a reset ends is served as at

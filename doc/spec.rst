@@ -823,8 +823,8 @@ lag of 0) or in the next cycle (a lag of 1), the latest sampling instant that th
 model's unequal-strength and full-scale cases run with both lags, and the testbench runs them with a lag
 of 1 (``soft_afe``).
 
-The testbench times ``vsync`` edges against a units reset (the interface specification's Resets
-section) and reads ``STATUS.slot`` after completed and dropped frames. The run ``test_entry`` enters
+The testbench times ``vsync`` edges against a units reset and against the drain and clear after a frame
+dropped by an AFE domain reset (the interface specification's Resets section) and reads ``STATUS.slot`` after completed and dropped frames. The run ``test_entry`` enters
 test mode in the middle of an SPI read and of an AFE round, with ``clk`` high and the domain's own clock
 low. The test gate's latch takes ``test_mode`` only while ``clk`` is low, so ``spi_miso`` and the AFE
 outputs must hold until the next rising edge of ``clk`` and then step once an edge. A test gate that is
@@ -832,8 +832,8 @@ already open in ``func`` passes the rest of the ``clk`` pulse at once, and the o
 catches mutant 21 of the sign-off command's draw (``u_afe_clk_mux.test_mode`` stuck at 1 at the gate's
 ``SCE``), which changes nothing at the ports in steady ``func``.
 
-Sign-off takes at most twelve runs, so four runs follow their first test, after a chip reset, with a
-second one named by ``+then=``. ``afe_reset_late`` resets the AFE domain in the filter phase, where the
+Sign-off takes at most twelve runs, so four runs follow their first test, after a chip reset, with
+further tests named by ``+then=``: one each, and two after ``reset_spi``. ``afe_reset_late`` resets the AFE domain in the filter phase, where the
 AFE pins must stay idle until the next frame, and then raises ``vsync`` 0 to 60 cycles after an idle AFE
 reset, where the engine must either start the frame or ignore the edge and start the next one.
 ``bist_frame_start`` raises ``vsync`` 0 to 5 cycles after a ``BIST`` write, and each case must give
@@ -841,6 +841,9 @@ exactly one of the two outcomes of the interface specification's Conflicts table
 ``bist_pending_status`` starts BIST in the clear after a units reset and in the drain after a dropped
 frame, and ``BIST_STATUS`` must read busy from the write on. ``bist_units_reset`` checks that the last
 result survives both soft resets and that a run cut off by a units reset leaves ``done`` at 0.
+``afe_drop_ready`` drops a frame in slot 0 by ``SOFT_RESET.afe`` and raises ``vsync`` in ``clk`` cycle
+579 and, after another such drop, in cycle 586 counted from the write's last SCK edge: the first edge
+must be ignored and the second must start a frame.
 
 Mutant 16 (``u_cg_iq.enable_q`` stuck at 1) holds the I/Q memories' clock gate open. ``clk_iq`` clocks
 only the two I/Q macros and their read-data flops, which copy the macros' outputs, and those change only

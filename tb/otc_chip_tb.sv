@@ -405,6 +405,30 @@ module otc_chip_tb;
     vsync_after_write(SOFT_RESET, 1, cycles, 200.0);
   endtask
 
+  // SOFT_RESET.afe in a slot, then a vsync edge in the middle of the given clk cycle, counted from the
+  // write's last SCK edge. The AFE model stopped checking at the drop and takes up the next frame once
+  // the AFE outputs are idle, 100 cycles after that edge.
+  task automatic vsync_after_afe_reset(input int cycles);
+    int write_cycle;
+    afe.abort();
+    fork
+      reg_write(SOFT_RESET, 2);
+      begin
+        wait (host.edge_count == 0);
+        wait (host.edge_count == 56);
+        write_cycle = clk_cycles;
+        wait (clk_cycles == write_cycle + 100);
+        afe.settle();
+        wait (clk_cycles == write_cycle + cycles);
+        @(negedge clk);
+        vsync = 1'b1;
+        #200.0;
+        vsync = 1'b0;
+      end
+    join
+    #100.0;
+  endtask
+
   task automatic start_frame(input int set, input string what);
     int started;
     realtime deadline;
@@ -2340,6 +2364,42 @@ module otc_chip_tb;
     expect_reg(BIST_STATUS, 32'h6, "BIST_STATUS after a units reset that follows a run");
   endtask
 
+  // The drain and the clear after a frame dropped in slot 0 by SOFT_RESET.afe, timed by vsync edges just
+  // before and just after the engine is ready (interface specification, Resets).
+  task automatic test_afe_drop_ready();
+    int started;
+    realtime deadline;
+    reg_write(IRQ_ENABLE, FRAME_DROPPED);
+    reg_write(CTRL, 1);
+
+    start_frame(BASELINE, "frame dropped before a vsync at clk edge 579");
+    wait_position(0, 300, "frame dropped before a vsync at clk edge 579");
+    afe.next_set = BASELINE;
+    started = afe.frames_started;
+    vsync_after_afe_reset(579);
+    expect_no_frame(20.0e3, "vsync before clk edge 580 after a drop by an AFE domain reset");
+    expect_drop(FRAME_DROPPED, 50.0e3, "AFE domain reset in slot 0, vsync before clk edge 580");
+
+    start_frame(BASELINE, "frame dropped before a vsync at clk edge 586");
+    wait_position(0, 300, "frame dropped before a vsync at clk edge 586");
+    afe.next_set = BASELINE;
+    started = afe.frames_started;
+    vsync_after_afe_reset(586);
+    deadline = $realtime + 20.0e3;
+    while (afe.frames_started == started) begin
+      if ($realtime > deadline)
+        fail("no frame from a vsync after clk edge 586 after a drop by an AFE domain reset");
+      #50.0;
+    end
+    expect_reg(IRQ_STATUS, FRAME_DROPPED, "IRQ_STATUS in the frame started 586 cycles after an AFE domain reset");
+    clear_irq(FRAME_DROPPED);
+    wait_position(0, 300, "frame started 586 cycles after an AFE domain reset");
+    afe.abort();
+    reg_write(SOFT_RESET, 2);
+    expect_drop(FRAME_DROPPED, 50.0e3, "AFE domain reset in the frame started 586 cycles after one");
+    reg_write(CTRL, 0);
+  endtask
+
   // Tests that may also follow the first test of a run (+then=NAME,NAME), each from a chip reset
   task automatic run_added_test(input string test);
     case (test)
@@ -2347,6 +2407,7 @@ module otc_chip_tb;
       "bist_frame_start": test_bist_frame_start();
       "bist_pending_status": test_bist_pending_status();
       "bist_units_reset": test_bist_units_reset();
+      "afe_drop_ready": test_afe_drop_ready();
       default: fail({"unknown test ", test});
     endcase
   endtask
