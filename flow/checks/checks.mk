@@ -15,7 +15,7 @@ CORNER_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 .PHONY: mosi-report handoff-sdc-check handoff-sdc-check-test layer-check layer-check-test utilization-check utilization-check-test utilization-placed utilization-placed-test \
   test-enable-check test-enable-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test \
-  gds-compare gds-compare-test
+  gds-compare gds-compare-test recommended-drc recommended-drc-test
 
 # Sign-off's top_layer row counts the bond pads' own TopMetal2 as signal wiring, so this check
 # stands in for it.
@@ -28,6 +28,24 @@ layer-check-test: $(FINAL_ODB)
 	! $(CHECK_PYTHON) flow/checks/layer_check.py $(CHECKS_DIR)/layer_bad.odb >> $(CHECKS_DIR)/layer_bad.log 2>&1
 	grep -q "FAIL layer check: .* 1 nets with 1 shapes above Metal5" $(CHECKS_DIR)/layer_bad.log
 	@echo "PASS the layer check fails on a TopMetal1 wire ($(CHECKS_DIR)/layer_bad.log)"
+
+# The kit's recommended rules TM2.bR, MIM.gR and the npn counts, with the rest of their tables, on the
+# final GDS: the sign-off command does not show TM2.bR's markers, so this check stands in. Pad.fR is
+# left out, since its markers lie in the kit's pad cells.
+FINAL_GDS ?= $(BUILD)/$(FINAL).gds
+
+recommended-drc: $(FINAL_GDS)
+	python3 flow/checks/recommended_drc.py $(FINAL_GDS) otc_chip $(CHECKS_DIR)/recommended_drc
+
+# The check must fail on a TopMetal2 line 4 um from a wider one over 60 um (TM2.bR).
+recommended-drc-test:
+	@mkdir -p $(CHECKS_DIR)
+	klayout -zz -r tests/cases/tm2_space_bad.py -rd output=$(CHECKS_DIR)/tm2_space_bad.gds > $(CHECKS_DIR)/tm2_space_bad.log 2>&1
+	! python3 flow/checks/recommended_drc.py $(CHECKS_DIR)/tm2_space_bad.gds otc_chip $(CHECKS_DIR)/tm2_space_bad \
+	  >> $(CHECKS_DIR)/tm2_space_bad.log 2>&1
+	grep -q "^TM2.bR: 1 markers" $(CHECKS_DIR)/tm2_space_bad.log
+	grep -q "^RECOMMENDED DRC FAIL: 1 markers of 1 rules" $(CHECKS_DIR)/tm2_space_bad.log
+	@echo "PASS the recommended-rule check fails on tests/cases/tm2_space_bad.py ($(CHECKS_DIR)/tm2_space_bad.log)"
 
 utilization-check: $(PLACED_ODB) $(FINAL_ODB)
 	$(CHECK_PYTHON) flow/checks/utilization_check.py --placed $(PLACED_ODB) $(FINAL_ODB)

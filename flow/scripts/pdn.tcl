@@ -19,9 +19,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# The ring sits just outside the core; the supply pads join it further down.
+# The ring sits just outside the core; the supply pads join it further down. Its two lines are
+# 10 um wide and run the core's length side by side, so they keep the 5 um that the kit recommends
+# beside a TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR); TopMetal1 takes the
+# same spacing, so the lines of both layers meet at the corners.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {3.0 3.0} -core_offsets {5.0 5.0}
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {5.0 5.0} -core_offsets {5.0 5.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 100.0 -offset 25.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 100.0 -offset 25.0 -extend_to_core_ring
