@@ -264,7 +264,7 @@ OWN_CHECKS ?= xcheck scan-check lanes model-check power-check ir-check em-check 
   afe-timing afe-timing-test functional-path functional-path-test bist-fault-netlist bist-fault-test \
   idle-clock idle-clock-test coupling-unequal coupling-unequal-test utilization-placed utilization-placed-test \
   test-enable-check test-enable-check-test random-init random-init-test handoff-sdc-check handoff-sdc-check-test mosi-report \
-  recommended-drc recommended-drc-test
+  tm2-space-check tm2-space-check-test
 
 include flow/checks/checks.mk signoff/scripts/power.mk tests/bist/bist.mk tests/coupling.mk tests/idle_clock/idle_clock.mk \
   tests/spi_readahead/spi_readahead.mk tests/random_init/random_init.mk

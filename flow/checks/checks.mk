@@ -15,7 +15,7 @@ CORNER_SPEFS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 .PHONY: mosi-report handoff-sdc-check handoff-sdc-check-test layer-check layer-check-test utilization-check utilization-check-test utilization-placed utilization-placed-test \
   test-enable-check test-enable-check-test clock-check clock-check-test afe-timing afe-timing-test functional-path functional-path-test \
-  gds-compare gds-compare-test recommended-drc recommended-drc-test
+  gds-compare gds-compare-test tm2-space-check tm2-space-check-test
 
 # Sign-off's top_layer row counts the bond pads' own TopMetal2 as signal wiring, so this check
 # stands in for it.
@@ -29,23 +29,23 @@ layer-check-test: $(FINAL_ODB)
 	grep -q "FAIL layer check: .* 1 nets with 1 shapes above Metal5" $(CHECKS_DIR)/layer_bad.log
 	@echo "PASS the layer check fails on a TopMetal1 wire ($(CHECKS_DIR)/layer_bad.log)"
 
-# The kit's recommended rules TM2.bR, MIM.gR and the npn counts, with the rest of their tables, on the
-# final GDS: the sign-off command does not show TM2.bR's markers, so this check stands in. Pad.fR is
-# left out, since its markers lie in the kit's pad cells.
+# TM2.bR as the kit's rule text gives it, on the final GDS: the sign-off command's DRC runs the kit's
+# deck, which gave no marker for two wide TopMetal2 lines side by side, so this check stands in.
 FINAL_GDS ?= $(BUILD)/$(FINAL).gds
 
-recommended-drc: $(FINAL_GDS)
-	python3 flow/checks/recommended_drc.py $(FINAL_GDS) otc_chip $(CHECKS_DIR)/recommended_drc
+tm2-space-check: $(FINAL_GDS)
+	python3 flow/checks/tm2_space_check.py $(FINAL_GDS) otc_chip $(CHECKS_DIR)/tm2_space.lyrdb
 
-# The check must fail on a TopMetal2 line 4 um from a wider one over 60 um (TM2.bR).
-recommended-drc-test:
+# The check must fail on a 4 um line beside a 6 um one and on two 6 um lines, each 4 um apart over 60 um.
+tm2-space-check-test:
 	@mkdir -p $(CHECKS_DIR)
 	klayout -zz -r tests/cases/tm2_space_bad.py -rd output=$(CHECKS_DIR)/tm2_space_bad.gds > $(CHECKS_DIR)/tm2_space_bad.log 2>&1
-	! python3 flow/checks/recommended_drc.py $(CHECKS_DIR)/tm2_space_bad.gds otc_chip $(CHECKS_DIR)/tm2_space_bad \
+	! python3 flow/checks/tm2_space_check.py $(CHECKS_DIR)/tm2_space_bad.gds otc_chip $(CHECKS_DIR)/tm2_space_bad.lyrdb \
 	  >> $(CHECKS_DIR)/tm2_space_bad.log 2>&1
-	grep -q "^TM2.bR: 1 markers" $(CHECKS_DIR)/tm2_space_bad.log
-	grep -q "^RECOMMENDED DRC FAIL: 1 markers of 1 rules" $(CHECKS_DIR)/tm2_space_bad.log
-	@echo "PASS the recommended-rule check fails on tests/cases/tm2_space_bad.py ($(CHECKS_DIR)/tm2_space_bad.log)"
+	grep -q "^TM2.bR marker at 8,30 " $(CHECKS_DIR)/tm2_space_bad.log
+	grep -q "^TM2.bR marker at 208,30 " $(CHECKS_DIR)/tm2_space_bad.log
+	grep -q "^TM2 SPACE CHECK FAIL: TM2.bR 2 markers" $(CHECKS_DIR)/tm2_space_bad.log
+	@echo "PASS the TM2.bR check fails on both pairs of tests/cases/tm2_space_bad.py ($(CHECKS_DIR)/tm2_space_bad.log)"
 
 utilization-check: $(PLACED_ODB) $(FINAL_ODB)
 	$(CHECK_PYTHON) flow/checks/utilization_check.py --placed $(PLACED_ODB) $(FINAL_ODB)
