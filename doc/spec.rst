@@ -644,9 +644,10 @@ Power
 
 The grid uses Metal1 rails, Metal5 stripes over the SRAMs (crossing their Metal4 supply pins), and
 TopMetal1 and TopMetal2 meshes tied to a core ring that every supply pad joins. The mesh is denser over
-the centre. The ring is 10 um wide on both top metals, and each mesh has 6 um straps of each rail
-every 100 um, with a second set halfway between them over the box of the four sinogram banks. Every
-supply pad's strap meets the ring. Signals use Metal1 to Metal5.
+the centre. The ring's lines are 10 um wide on both top metals and 5 um apart, the least space that the
+kit recommends beside a TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR), and each
+mesh has 6 um straps of each rail every 100 um, with a second set halfway between them over the box of
+the four sinogram banks. Every supply pad's strap meets the ring. Signals use Metal1 to Metal5.
 
 The static drop is at most 2% (24 mV) per rail at 1.25 times the backprojection-phase power of a
 full-load frame. Static drop is linear in current, so at the measured power the limit is 1.6%, and it is
