@@ -102,7 +102,7 @@ Pad places
 
 Each edge's pads are spread evenly between the corner cells. The table gives each pad's centre along
 its edge in um from the die's south-west corner (y on the west and east edges, x on the north and
-south edges), from release 2.0's final layout (run ``release-2-0``), which release 2.1 keeps. Pad cells
+south edges), from release 2.0's final layout (run ``release-2-0``), which releases 2.1 and 2.2 keep. Pad cells
 are 80 um wide and 180 um deep, and their bond pads (70 x 70 um) lie 70 um in from the die edge.
 
 ======  =======  ==================================================================================
@@ -194,7 +194,7 @@ has an asynchronous reset, held by the level of ``rst_n`` while it is low: the `
 domains through their reset synchronizers, and the SPI frame logic through its own reset, low while
 ``rst_n`` is low or ``spi_cs_n`` is high, with no ``spi_sck`` edge needed. Only data registers that are
 written before they are read (the SRAMs' read-data flops and the peak finder's window) and the SRAMs
-themselves have no reset, so the path records are loaded at step 6. In run ``release-2-1`` every run
+themselves have no reset, so the path records are loaded at step 6. In run ``release-2-2`` every run
 of the testbench passed from 20 seeds of random initial values and from all ones (``make random-init``),
 with every asynchronous reset net of the chip falling with ``rst_n`` in each, and the four-state reset
 run on the final netlist (``make xcheck``) found no control output unknown after reset.
@@ -207,7 +207,7 @@ Scan
 
 Four chains run from ``scan_in[i]`` to ``scan_out[i]`` and are shifted at 25 MHz on ``clk`` in shift
 mode. They are balanced to within one flop, and the scan report (``build/otc_chip/reports/scan.txt``)
-gives their lengths. In run ``release-2-1`` each chain holds 1,597 flops, two lockup latches sit
+gives their lengths. In run ``release-2-2`` each chain holds 1,597 flops, two lockup latches sit
 where a chain passes from one clock domain to another, and a full load takes 63.9 us. In shift the
 tester changes ``spi_mosi`` only after a falling edge of ``clk``, as a mode-0 host does after a falling
 edge of ``spi_sck``, and the other inputs within 40% of the period after a rising edge.
@@ -216,7 +216,7 @@ edge of ``spi_sck``, and the other inputs within 40% of the period after a risin
 with a single marker, then 0011, all ones, all zeros and random bits, and compares what comes out. It
 fails on a broken or corrupted chain, on chains that differ by more than one flop or from the scan
 report, on a synchronizer stage that does not take both 0 and 1, and on any reset net seen low during
-the shift. It passed in run ``release-2-1``.
+the shift. It passed in run ``release-2-2``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -243,7 +243,7 @@ bit    instance     macro
 =====  ===========  ===================================
 
 A start while a frame runs is refused and sets ``bist_refused``. After a run the sinogram is cleared
-before the next frame. In run ``release-2-1`` the BIST runs of the testbench passed on the final
+before the next frame. In run ``release-2-2`` the BIST runs of the testbench passed on the final
 netlist.
 
 ``make bist-fault`` runs BIST on the RTL once without a fault and once for each stuck cell of
@@ -251,7 +251,7 @@ netlist.
 SRAM models. Each run must report exactly its own macro, so a cell of ``u_path1`` stuck at 0 must read
 ``BIST_STATUS`` 0x00080002 (``done`` with bit 19 alone). ``make bist-fault-netlist`` does the same on
 the final netlist ``build/otc_chip/6_final.v``, and ``make bist-fault-test`` shows the check failing on
-``tests/cases/bist/faults_bad.txt``. In run ``release-2-1`` the netlist runs passed, 11 of 11, and
+``tests/cases/bist/faults_bad.txt``. In run ``release-2-2`` the netlist runs passed, 11 of 11, and
 the bad cases failed as they must.
 
 IR drop and power
@@ -261,32 +261,32 @@ The core has one supply, so VDD and VSS each carry the whole core current and th
 same on both rails. Drop and power are solved at the typical corner on extracted wires, the drop at the
 power of the backprojection phase with each rail fed at its pads alone. Power figures that include the
 SRAMs rest on the kit's typical SRAM power tables and are estimates. The electromigration figures are
-at 1.25 times the backprojection power of sign-off's IR run. Every row is release 2.1's, from run
-``release-2-1`` (record ``runs/2026-12-25-release-2-1.rst``).
+at 1.25 times the backprojection power of sign-off's IR run. Every row is release 2.2's, from run
+``release-2-2`` (record ``runs/2026-12-26-release-2-2.rst``).
 
 ==================================  ===================  ===================  =========  ===================
 figure                              VDD                  VSS                  limit      run
 ==================================  ===================  ===================  =========  ===================
-power in the drop solve             22.300 mW            22.300 mW                       ``release-2-1``
-worst static drop at that power     1.89 mV (0.158%)     1.73 mV (0.144%)     19.2 mV    ``release-2-1``
-average static drop at that power   1.04 mV              1.10 mV                         ``release-2-1``
-worst static drop at 1.25 times     2.36 mV              2.16 mV              24 mV      ``release-2-1``
-supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-2-1``
-worst drop fed from one pad alone   6.04 mV (west)       5.42 mV (west)                  ``release-2-1``
-instances off the grid              0                    0                    0          ``release-2-1``
-solve power against the workload    +0.02%               +0.02%               5%         ``release-2-1``
-EM, worst wire share at 1.25 times  14.7% (Metal1)       18.1% (Metal1)       100%       ``release-2-1``
-EM, worst via share at 1.25 times   1.0% (Via1)          1.2% (TopVia1)       100%       ``release-2-1``
-full load, core (cells 9.302 mW)    13.871 mW            13.871 mW                       ``release-2-1``
-idle, core (cells 1.121 mW)         1.125 mW             1.125 mW                        ``release-2-1``
-idle cells against full-load cells  12.0%                12.0%                15%        ``release-2-1``
-partial load, core                  3.504 mW (25.3%)     3.504 mW (25.3%)     35%        ``release-2-1``
-slot phase, core                    11.511 mW            11.511 mW                       ``release-2-1``
-readout phase, core                 30.145 mW            30.145 mW                       ``release-2-1``
-filter phase, core                  24.308 mW            24.308 mW                       ``release-2-1``
-backprojection phase, core          22.295 mW            22.295 mW                       ``release-2-1``
-peak finder phase, core             15.499 mW            15.499 mW                       ``release-2-1``
+power in the drop solve             22.300 mW            22.300 mW                       ``release-2-2``
+worst static drop at that power     1.89 mV (0.158%)     1.74 mV (0.145%)     19.2 mV    ``release-2-2``
+average static drop at that power   1.04 mV              1.11 mV                         ``release-2-2``
+worst static drop at 1.25 times     2.36 mV              2.17 mV              24 mV      ``release-2-2``
+supply pads joined to the grid      5 of 5               5 of 5               every pad  ``release-2-2``
+worst drop fed from one pad alone   6.05 mV (west)       5.42 mV (west)                  ``release-2-2``
+instances off the grid              0                    0                    0          ``release-2-2``
+solve power against the workload    +0.03%               +0.03%               5%         ``release-2-2``
+EM, worst wire share at 1.25 times  15.4% (Metal1)       18.4% (Metal1)       100%       ``release-2-2``
+EM, worst via share at 1.25 times   1.0% (Via1)          1.1% (TopVia1)       100%       ``release-2-2``
+full load, core (cells 9.318 mW)    13.887 mW            13.887 mW                       ``release-2-2``
+idle, core (cells 1.120 mW)         1.124 mW             1.124 mW                        ``release-2-2``
+idle cells against full-load cells  12.0%                12.0%                15%        ``release-2-2``
+partial load, core                  3.506 mW (25.2%)     3.506 mW (25.2%)     35%        ``release-2-2``
+slot phase, core                    11.531 mW            11.531 mW                       ``release-2-2``
+readout phase, core                 30.155 mW            30.155 mW                       ``release-2-2``
+filter phase, core                  24.309 mW            24.309 mW                       ``release-2-2``
+backprojection phase, core          22.294 mW            22.294 mW                       ``release-2-2``
+peak finder phase, core             15.501 mW            15.501 mW                       ``release-2-2``
 ==================================  ===================  ===================  =========  ===================
 
-The pads draw 0.013 to 0.155 mW by phase on their own (run ``release-2-1``) and are left out of every
+The pads draw 0.013 to 0.155 mW by phase on their own (run ``release-2-2``) and are left out of every
 figure above.

@@ -2,8 +2,8 @@ Hematite-OTC interface
 ======================
 
 This page gives what the host, the AFE, the panel and the tester see at the pins of ``otc_chip`` in
-release 2.1 (``ID`` version 2). The function behind it is in the specification, and the last sections
-list where releases 1.1 to 2.0.1 and release 1.0 differ.
+releases 2.1 and 2.2 (``ID`` version 2), which differ only inside the chip. The function behind it is in
+the specification, and the last sections list where releases 1.1 to 2.0.1 and release 1.0 differ.
 
 Pads
 ----
@@ -421,7 +421,7 @@ are balanced to within one flop and their lengths are given in the scan report o
 Releases 1.1 to 2.0.1
 ---------------------
 
-Releases 1.1 to 2.0.1 (also ``ID`` version 2) differ from release 2.1 as follows. Everything else on
+Releases 1.1 to 2.0.1 (also ``ID`` version 2) differ from releases 2.1 and 2.2 as follows. Everything else on
 this page holds for them.
 
 =========================================  ===========================================================

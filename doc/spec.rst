@@ -12,9 +12,10 @@ The ports, registers and protocols are in the interface specification. This docu
 function, exactly enough for the reference model in ``model/`` to match the RTL bit for bit, and then the
 clocking, floorplan and power plan with the sizes and margins derived from the targets.
 
-This is release 2.1 (``ID`` version 2). Release 2.0 laid out release 1.2's RTL again on a larger outline
-(Floorplan), and release 2.1 repairs four controls of ``u_seq`` and ``u_regs`` on that outline (RTL
-freeze). Release 1.1 removed the coupling between the tones of a slot that release
+This is release 2.2 (``ID`` version 2). Release 2.0 laid out release 1.2's RTL again on a larger outline
+(Floorplan), release 2.1 repairs four controls of ``u_seq`` and ``u_regs`` on that outline (RTL
+freeze), and release 2.2 lays release 2.1's RTL out again with the core ring's lines further apart
+(Power). Release 1.1 removed the coupling between the tones of a slot that release
 1.0 (the design of commit f483b00, ``ID`` version 1) left open: the emitters hold their drive for a round
 and change it in a short pause, and the path processor unmixes the tones of a slot before it takes their
 magnitude. The Tones and Path processor sections describe both changes and what 1.0 did instead, and the
@@ -470,8 +471,8 @@ samples it on the next rising edge. Its input budget of 45% of the period counts
 so at 20 MHz the bit reaches the pad 2.5 ns before the capturing edge, 1.0 ns after the 1.5 ns setup
 uncertainty. Its hold is checked against the rising edge half a period before the launch, so the input
 path needs no delay cells for hold. Shift mode times it from the falling edge of ``clk`` in the same way,
-because a hold check against the rising edge there would put those cells back. Its setup slack at the slow corner is +0.641 ns, into
-``u_spi.reading_reg`` (``make mosi-report``, run ``release-2-1``).
+because a hold check against the rising edge there would put those cells back. Its setup slack at the slow corner is +0.640 ns, into
+``u_spi.reading_reg`` (``make mosi-report``, run ``release-2-2``).
 
 No budget bounds the skew of ``afe_clk`` and ``spi_sck`` beyond their port registers, which sign-off
 holds within 0.5 ns of the mean clock arrival over all of their clock's registers (1.2 ns in shift).
@@ -672,7 +673,7 @@ partial load from 28.3% to 23.9% (run ``register-gating``). On the routed layout
 wires, idle reads 15.1% and partial load 26.7% (run ``clean-signoff``), since the repeaters on the long
 branches of the ungated tree and its root wires toggle in idle too.
 
-In idle the ungated root of ``clk`` drives 115 sinks (run ``release-2-1``). They stay on it because each must see every
+In idle the ungated root of ``clk`` drives 115 sinks (run ``release-2-2``). They stay on it because each must see every
 cycle or loads too rarely in too small a group for a gate of its own to pay:
 
 =================================  =====  ===========================================================
@@ -774,21 +775,21 @@ TopVia1               1.4 mA per cut
 TopVia2               10 mA per cut
 ====================  ==============================
 
-On release 2.1's layout (run ``release-2-1``) the worst shares at 1.25 times the backprojection power
+On release 2.2's layout (run ``release-2-2``) the worst shares at 1.25 times the backprojection power
 are:
 
 ====  =============================================  =============================================
 rail  worst wire                                     worst via
 ====  =============================================  =============================================
 VDD   Metal1 rail at (1664.1, 1444.0) um under       Via1 to Via4 stack under a TopMetal1 strap
-      ``u_sino1``, 0.065 mA in 0.44 um, 14.7%        at (2136.0, 1156.7) um, 4.0 uA per cut, 1.0%
-VSS   Metal1 rail at (2324.1, 578.3) um, between     TopVia1 array, 16 uA per cut, 1.2%
-      the last strap and the ring, 0.080 mA, 18.1%
+      ``u_sino1``, 0.068 mA in 0.44 um, 15.4%        at (2136.0, 1156.7) um, 4.0 uA per cut, 1.0%
+VSS   Metal1 rail at (2324.1, 578.3) um, between     TopVia1 array, 16 uA per cut, 1.1%
+      the last strap and the ring, 0.081 mA, 18.4%
 ====  =============================================  =============================================
 
 The VDD rail feeds 15 tie cells of the bank's wrapper, a read register and six buffers, three of them in
 the ``clk_recon`` and ``clk_sino`` trees, and the VSS rail seven image read registers at the core's east
-edge. The narrower pin metal of the cells next to the rails reaches 18.9% (VDD) and 17.7% (VSS), and every TopMetal wire stays under
+edge. The narrower pin metal of the cells next to the rails reaches 18.9% (VDD) and 18.0% (VSS), and every TopMetal wire stays under
 3%. The LEF gives no unit for the cut layers. We read their values per cut, and read per um2 of cut
 area instead they would put the worst via at about 30%. With every limit cut to a
 tenth the check fails, at 147% and 181% on Metal1 (``make em-check-test``).
