@@ -53,3 +53,6 @@ candidate-2-1,2026-12-25,2eb2dbe,6_final,0.196,0.000,0.005,0,0,870988,"make sign
 extra-drc-candidate-2-1,2026-12-25,47c3918,6_final,,,,,0,,"kit's extra DRC rules on candidate-2-1's GDS beside its sign-off runs (4 threads): PASS drc 3 of 3 (863 rules) in 3,552 s, 0 markers"
 release-2-1,2026-12-25,f364ebc,6_final,0.156,0.000,0.020,0,0,870792,"make signoff on a clean clone of 74f9d71 (the placement step takes back the ungated sinks that legalization leaves outside the east region), 8 threads, 151 min: SIGNOFF OPEN on the routing tool row alone (28 passed), OWN CHECKS PASS (random-init 273 of 273, MOSI setup +0.641 ns, hand-off SDC propagated in both modes); floorplan check 115 of 115 sinks in the region; release run at f364ebc SIGNOFF FAIL on routing alone (29 passed, record 22 of 22); gatesim 24 of 24, mutants 29 of 30, control 20 of 20"
 extra-drc-2-1,2026-12-25,74f9d71,6_final,,,,,0,,"kit's extra DRC rules on release-2-1's GDS beside its sign-off runs (4 threads): PASS drc 3 of 3 (863 rules) in 3,488 s, 0 markers"
+tm2-space-2-1,2026-12-26,7f72173,6_final,,,,,2,,"release 2.1's flow rebuilt from 7f72173 (8 threads): make tm2-space-check (TM2.bR as the rule text gives it) 2 markers, the ring gaps at (1343.04, 342.60) and (1343.04, 2341.20); the kit's tables topmetal2, mim and npnsubstratetie 0 markers"
+release-2-2,2026-12-26,b2d15ad,6_final,0.179,0.000,0.022,0,0,870878,"make signoff on a clean clone of 930a6ed (ring lines 5 um apart), 8 threads, 138 min: SIGNOFF OPEN on the routing tool row alone (28 passed); OWN CHECKS FAIL on ir-check alone (matplotlib not installed), ir-check passed on rerun (VDD 1.89, VSS 1.74 mV); tm2-space-check 0 markers and its test at b2d15ad; floorplan check 115 of 115; release run at b2d15ad SIGNOFF FAIL on routing alone (29 passed, record 22 of 22); gatesim 24 of 24, mutants 29 of 30, control 20 of 20"
+extra-drc-2-2,2026-12-26,930a6ed,6_final,,,,,0,,"kit's extra DRC rules on release-2-2's GDS beside its sign-off runs (4 threads): PASS drc 3 of 3 (863 rules) in 3,248 s, 0 markers"
